@@ -65,8 +65,19 @@ module me_luma_in #(
     .pop        (pop)
   );
 
-  assign last_word = {cfg_wb - 7'd1, 1'b1};
-  assign last_line = cfg_hl - 10'd1;
+  // The configuration is static through a pair and settles two cycles before
+  // its start, so the picture size is registered to keep the cfg ports off the
+  // FIFO's ready path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_word <= '0;
+      last_line <= '0;
+    end else begin
+      last_word <= {cfg_wb - 7'd1, 1'b1};
+      last_line <= cfg_hl - 10'd1;
+    end
+  end
+
   assign line_end = word == last_word;
   assign picture_end = line_end && lines_done == last_line;
   assign slot_next = slot == SLOT_BITS'(SLOTS - 1) ? '0 : slot + 1'b1;

@@ -39,6 +39,7 @@ module me_pvec_in (
   logic        take;
   logic        fill;
   logic        row_end;
+  logic [6:0]  last_column;
   logic        field_end;
   logic [15:0] in_vx;
   logic [15:0] in_vy;
@@ -66,7 +67,16 @@ module me_pvec_in (
   assign sat_vx = (&in_vx[15:9] || ~|in_vx[15:9]) ? in_vx[9:0] : {in_vx[15], {9{~in_vx[15]}}};
   assign sat_vy = (&in_vy[15:6] || ~|in_vy[15:6]) ? in_vy[6:0] : {in_vy[15], {6{~in_vy[15]}}};
 
-  assign row_end = column == cfg_wb - 7'd1;
+  // static through a pair, registered to keep cfg_wb off the ready path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_column <= '0;
+    end else begin
+      last_column <= cfg_wb - 7'd1;
+    end
+  end
+
+  assign row_end = column == last_column;
   assign field_end = row_end && rows_done == hb_m1;
   assign row_free = column != 7'd0 || occupancy < 3'd4;
 

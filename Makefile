@@ -32,6 +32,15 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Cell views for the GDS. The SRAM layouts hold a few empty bit-cell
+# helper cells of their own.
+SRAM_SIZES := 1024x32 512x32 256x32
+KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach size,$(SRAM_SIZES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_$(size)_c2_bm_bist.lef)
+KIT_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(foreach size,$(SRAM_SIZES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_$(size)_c2_bm_bist.gds)
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 # Stages of one level
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
@@ -71,35 +80,82 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/.place.stamp
 	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
 	  $(OPENROAD) flow/detail_place.tcl > $$(@D)/logs/3_place.log
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+$$($(1)_DIR)/.cts.stamp: $$($(1)_DIR)/3_place.odb $$($(1)_SDC) flow/clock_tree.tcl flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+	$$(update_stamp)
+
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/.cts.stamp
+	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
+	  $(OPENROAD) flow/clock_tree.tcl > $$(@D)/logs/4_cts.log
+
+$$($(1)_DIR)/.grt.stamp: $$($(1)_DIR)/4_cts.odb $$($(1)_SDC) flow/global_route.tcl flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+	$$(update_stamp)
+
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/.grt.stamp
+	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
+	  $(OPENROAD) flow/global_route.tcl > $$(@D)/logs/5_1_grt.log
+
+$$($(1)_DIR)/.route.stamp: $$($(1)_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
+	$$(update_stamp)
+
+$$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/.route.stamp
+	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
+	  $(OPENROAD) flow/detail_route.tcl > $$(@D)/logs/5_2_route.log
+
+$$($(1)_DIR)/.final.stamp: $$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) flow/final.tcl flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+	$$(update_stamp)
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/.final.stamp
+	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
+	  $(OPENROAD) flow/final.tcl > $$(@D)/logs/6_final.log
+
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/stream_gds.py $$($(1)_GDS)
+	klayout -zz -r flow/stream_gds.py -rd def_file=$$($(1)_DIR)/6_final.def -rd top=$(1) \
+	  -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  -rd lefs="$(KIT_LEFS) $$($(1)_LEFS)" -rd gds_files="$(KIT_GDS) $$($(1)_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$$@ > $$($(1)_DIR)/logs/6_gds.log
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
 synth-$(1): $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 place-$(1): $$($(1)_DIR)/3_place.odb
+cts-$(1): $$($(1)_DIR)/4_cts.odb
+grt-$(1): $$($(1)_DIR)/5_1_grt.odb
+route-$(1): $$($(1)_DIR)/5_2_route.odb
+final-$(1): $$($(1)_DIR)/6_final.odb
+gds-$(1): $$($(1)_DIR)/6_final.gds
 endef
 
 # The top reads me_core as a hardened block, from views of its placed database
 ME_CORE_VIEW_DIR := $(BUILD)/me_core/views
-gumweed_me_VIEWS = $(ME_CORE_VIEW_DIR)/me_core.lef $(ME_CORE_VIEW_DIR)/me_core_slow.lib $(ME_CORE_VIEW_DIR)/me_core_fast.lib
+gumweed_me_LEFS = $(ME_CORE_VIEW_DIR)/me_core.lef
+gumweed_me_GDS = $(BUILD)/me_core/6_final.gds
+gumweed_me_VIEWS = $(ME_CORE_VIEW_DIR)/me_core.lef $(ME_CORE_VIEW_DIR)/me_core_slow.lib $(ME_CORE_VIEW_DIR)/me_core_typ.lib $(ME_CORE_VIEW_DIR)/me_core_fast.lib
 gumweed_me_ENV = EXTRA_LEFS=$(ME_CORE_VIEW_DIR)/me_core.lef \
-  EXTRA_LIBS_SLOW=$(ME_CORE_VIEW_DIR)/me_core_slow.lib EXTRA_LIBS_FAST=$(ME_CORE_VIEW_DIR)/me_core_fast.lib
+  EXTRA_LIBS_SLOW=$(ME_CORE_VIEW_DIR)/me_core_slow.lib EXTRA_LIBS_TYP=$(ME_CORE_VIEW_DIR)/me_core_typ.lib \
+  EXTRA_LIBS_FAST=$(ME_CORE_VIEW_DIR)/me_core_fast.lib
 
 $(foreach level,me_core gumweed_me,$(eval $(call level_rules,$(level))))
 
-$(BUILD)/me_core/.views.stamp: $(BUILD)/me_core/3_place.odb $(me_core_SDC) flow/abstract.tcl $(FLOW_COMMON) FORCE
+# The top can start early from the partition's clock tree database
+# (ME_CORE_VIEW_STAGE=4_cts, estimated wires); hand-off views come from
+# 6_final and its extraction.
+ME_CORE_VIEW_STAGE ?= 6_final
+$(BUILD)/me_core/.views.stamp: STAMP_SETTINGS = $(ME_CORE_VIEW_STAGE)
+$(BUILD)/me_core/.views.stamp: $(BUILD)/me_core/$(ME_CORE_VIEW_STAGE).odb $(me_core_SDC) flow/abstract.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
+# One session a corner: with several corners loaded, every view would get
+# the slow corner's clock to output
 $(ME_CORE_VIEW_DIR)/me_core.lef: $(BUILD)/me_core/.views.stamp
 	@mkdir -p $(@D)
-	for corner in slow fast; do \
-	  DESIGN=me_core BUILD_DIR=$(BUILD)/me_core SDC_FILES="$(me_core_SDC)" CORNER=$$corner VIEW_STAGE=3_place \
+	for corner in slow typ fast; do \
+	  DESIGN=me_core BUILD_DIR=$(BUILD)/me_core SDC_FILES="$(me_core_SDC)" CORNER=$$corner VIEW_STAGE=$(ME_CORE_VIEW_STAGE) \
 	    $(OPENROAD) flow/abstract.tcl > $(BUILD)/me_core/logs/views_$$corner.log || exit 1; \
 	done
 
-$(ME_CORE_VIEW_DIR)/me_core_slow.lib $(ME_CORE_VIEW_DIR)/me_core_fast.lib: $(ME_CORE_VIEW_DIR)/me_core.lef
+$(ME_CORE_VIEW_DIR)/me_core_slow.lib $(ME_CORE_VIEW_DIR)/me_core_typ.lib $(ME_CORE_VIEW_DIR)/me_core_fast.lib: $(ME_CORE_VIEW_DIR)/me_core.lef
 
 # Picture of the placed partition for the run records
-KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(foreach size,1024x32 512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_$(size)_c2_bm_bist.lef)
 
 runs/me_core_placed.png: $(BUILD)/me_core/3_place.odb flow/write_def.tcl flow/layout_picture.py
 	DESIGN=me_core BUILD_DIR=$(BUILD)/me_core ODB=$< DEF=$(BUILD)/me_core/3_place.def $(OPENROAD) flow/write_def.tcl > /dev/null
@@ -118,3 +174,8 @@ ci-flow: $(BUILD)/me_core/3_1_gpl.odb
 
 # Our own checks beside the sign-off command
 include checks/checks.mk
+
+# Both levels to GDS, the signoff command on each and our own checks; takes hours
+.PHONY: signoff
+signoff:
+	scripts/make_signoff.sh

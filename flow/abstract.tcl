@@ -22,12 +22,24 @@ proc set_driving_cell { args } {
   set data_ports [lmap port $ports { expr {[get_name $port] == "clk" ? [continue] : $port} }]
   set_driving_cell_on_all {*}[lrange $args 0 end-1] $data_ports
 }
+set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
-estimate_parasitics -placement
+# The final stage's extraction at nominal rules serves every corner's view.
+# Views of an earlier stage, for a first pass of the top, take estimates.
+if { $::env(VIEW_STAGE) == "6_final" } {
+  read_spef $build/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/me_core.lef
 }
 write_timing_model -library_name me_core_$corner $views/me_core_$corner.lib
+
+# Mean clock arrival at the registers, from the clock pin, for the top's tree
+set out [open $views/me_core_clock_$corner.txt w]
+puts $out [format "%.4f" [mean_clock_arrival clk_core]]
+close $out

@@ -106,3 +106,14 @@ proc read_flow_constraints { } {
     }
   }
 }
+
+# Reports are functional: scan and test mode off again. The SDC is not read
+# a second time once the tree is built, since OpenSTA cannot replace an input
+# delay that has a reference pin.
+proc restore_case_analysis { } {
+  foreach port {scan_en test_mode} {
+    if { [llength [get_ports -quiet $port]] > 0 } {
+      set_case_analysis 0 [get_ports $port]
+    }
+  }
+}

@@ -20,10 +20,16 @@ set first_power [expr {$first_power - floor($first_power / $grid_pitch) * $grid_
 
 # Rails and straps. Metal1 rails reach TopMetal1 through narrow via stacks,
 # which leave most Metal2 to Metal4 tracks under the straps free.
+#
+# The drop from the six edge taps is mostly spreading in the straps near each
+# tap, so the TopMetal1 straps are made as wide as the layer's 70% density
+# limit allows (two 26 um straps in each 77.92 um pitch, 67%). No signal uses
+# TopMetal1, so the width costs no routing.
+set strap_width 26.0
 define_pdn_grid -name me_grid -voltage_domains Core
 add_pdn_stripe -grid me_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid me_grid -layer TopMetal1 -width $tap_width -pitch $grid_pitch \
-  -spacing [expr {$grid_pitch / 2 - $tap_width}] -offset $first_power -starts_with POWER \
+add_pdn_stripe -grid me_grid -layer TopMetal1 -width $strap_width -pitch $grid_pitch \
+  -spacing [expr {$grid_pitch / 2 - $strap_width}] -offset $first_power -starts_with POWER \
   -extend_to_boundary
 add_pdn_connect -grid me_grid -layers {Metal1 TopMetal1} -max_columns 2
 

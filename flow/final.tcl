@@ -1,0 +1,29 @@
+# Final database, netlist, DEF and parasitics, with timing on extracted wires
+
+source $::env(FLOW_DIR)/platform.tcl
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+
+load_stage $build/5_2_route.odb
+global_connect
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+
+# Extraction at the nominal rules, for the hand-off and the reports
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+# Reports
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+read_spef $build/6_final.spef
+source $::env(FLOW_DIR)/report_timing.tcl
+report_stage_timing 6_final none
+report_clock_tree_summary 6_final
+report_parasitic_annotation

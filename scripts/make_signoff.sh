@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Both levels from RTL to GDS, the signoff command on each, and our own checks.
+# Every step runs, and the summary at the end gives each verdict.
+set -u -o pipefail
+
+cd "$(dirname "$0")/.."
+logs=build/make_signoff
+mkdir -p "$logs"
+summary=$logs/summary.txt
+: > "$summary"
+failed=0
+
+record() {
+  echo "$1" | tee -a "$summary"
+}
+
+# step NAME COMMAND...: run it, keep its log, note the result
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    record "PASS $name ($((SECONDS - start)) s)"
+    return 0
+  fi
+  record "FAIL $name ($((SECONDS - start)) s), see $logs/$name.log"
+  tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+  failed=1
+  return 1
+}
+
+# A signoff run ends with its verdict. OPEN means that every miss is on the
+# pending list, and only PASS is signed off, so the step passes on PASS alone.
+signoff_level() {
+  signoff run signoff/$1.toml -j 8 --out build/signoff/$1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS '
+}
+
+if step build_me_core make gds-me_core views-me_core; then
+  step build_gumweed_me make gds-gumweed_me
+  step signoff_me_core signoff_level me_core
+  step signoff_gumweed_me signoff_level gumweed_me
+else
+  record "FAIL build_gumweed_me, signoff_me_core, signoff_gumweed_me: me_core was not built"
+  failed=1
+fi
+
+for check in xcheck iso pass-time scan-flush flat-timing utilization; do
+  step check_$check make check-$check CHECK_VIEW=6_final CHECK_STAGE=6_final
+done
+
+# The signoff verdicts, as printed
+for level in me_core gumweed_me; do
+  verdict=$(grep -h '^SIGNOFF ' "$logs/signoff_$level.log" 2>/dev/null | tail -n 1)
+  record "$level: ${verdict:-no verdict}"
+done
+exit $failed

@@ -660,13 +660,24 @@ module gumweed_me_tb;
   end
 
   // pwr_me_idle and the readies
+  int accept_age;
+
   always @(posedge clk_core) begin
     if (checks_on && rst_core_n) begin
       if (pwr_me_idle && (ref_ready || cur_ready || pvec_ready))
         fail("pwr_me_idle high while a stream is ready");
       if (pwr_me_idle && pair_active && pair_started() && !streams_done())
         fail("pwr_me_idle high while a pair runs");
+
+      // pwr_me_idle stays low for two cycles after a word is taken, because the word
+      // sits in the input stage and then in the partition's input register.
+      if (pwr_me_idle && accept_age < 2)
+        fail($sformatf("pwr_me_idle high %0d cycles after a stream word was accepted", accept_age + 1));
     end
+    if ((ref_valid && ref_ready) || (cur_valid && cur_ready) || (pvec_valid && pvec_ready))
+      accept_age <= 0;
+    else if (accept_age < 2)
+      accept_age <= accept_age + 1;
   end
 
   // irq changes only on a rising hclk edge or with hresetn
@@ -1660,6 +1671,7 @@ module gumweed_me_tb;
     case_hb = 1;
     pvec1_words = 0;
     expected_errors = 4'h0;
+    accept_age = 2;
     for (int i = 0; i < 128; i++)
       row_vectors[i] = '0;
 

@@ -78,10 +78,11 @@
       "+test=wide +case=wide",
       "+test=stalls +case=random3 +seed=2",
       "+test=framing",
-      "+test=resets +case=random3 +seed=3",
+      "+test=resets +case=random3,height60 +seed=3",
       "+test=power +case=random3",
       "+test=config",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=stalls +case=height60 +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -388,6 +388,16 @@ def case_framing2():
     )
 
 
+def case_framing3():
+    case = moving_case(
+        "framing3", 66, 8, 45, cseed=0x3C5A, regions=2,
+        ref_framing={2: lambda words: early(words, 16 * 9 + 6)},
+        cur_framing={1: lambda words: early(words, 16 * 37)},
+    )
+    require(case.result.errors[0][1] and case.result.errors[1][0], "framing errors missing")
+    return case
+
+
 CASES = (
     ("random3", case_random3),
     ("still", case_still),
@@ -396,6 +406,7 @@ CASES = (
     ("wide", case_wide),
     ("framing", case_framing),
     ("framing2", case_framing2),
+    ("framing3", case_framing3),
 )
 
 

@@ -159,6 +159,7 @@ module gumweed_me_tb;
   // run settings
   string test_name;
   string case_name;
+  string case_list [$];
   int    seed;
   real   core_period;
   real   hclk_phase;
@@ -1030,6 +1031,7 @@ module gumweed_me_tb;
     set_stalls(10, 10);
     run_pair("framing");
     run_pair("framing2");
+    run_pair("framing3");
 
     // The extra words of a late ref_last in pass 3 are held back until the
     // last vector has left. The pair must stay open until ref_last arrives,
@@ -1631,6 +1633,17 @@ module gumweed_me_tb;
     restart_streams();
   endtask
 
+  // +case may name several cases, separated by commas, for the tests that take them in turn
+  task automatic split_cases(input string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        case_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
   // main
   initial begin : main
     test_name = "workload";
@@ -1641,6 +1654,8 @@ module gumweed_me_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    split_cases(case_name);
+    case_name = case_list[0];
     random_state = 64'h2545F4914F6CDD1D ^ (64'(seed) * 64'h9E3779B97F4A7C15);
     hclk_phase = 1.0 + real'((seed * 7919) % 17000) / 1000.0 + 0.137;
     core_clock_on = 1;
@@ -1684,6 +1699,9 @@ module gumweed_me_tb;
     scan_in = '0;
     $display("test %s, case %s, seed %0d, clk_core %0.3f ns, hclk phase %0.3f ns", test_name,
              case_name, seed, core_period, hclk_phase);
+    if (case_list.size() > 1 && test_name != "still" && test_name != "height60" && test_name != "edges"
+        && test_name != "wide" && test_name != "resets")
+      fail({"test ", test_name, " takes one case"});
     configured = 1;
 
     // both resets, ME off
@@ -1714,11 +1732,16 @@ module gumweed_me_tb;
       "still", "height60", "edges", "wide": begin
         set_stalls(test_name == "still" || test_name == "wide" ? 0 : 10,
                    test_name == "still" || test_name == "wide" ? 0 : 10);
-        run_pair(case_name);
+        foreach (case_list[i])
+          run_pair(case_list[i]);
       end
       "stalls": test_stalls();
       "framing": test_framing();
-      "resets": test_resets();
+      "resets":
+        foreach (case_list[i]) begin
+          case_name = case_list[i];
+          test_resets();
+        end
       "power": test_power();
       "config": test_config();
       "ahb": test_ahb();

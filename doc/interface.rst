@@ -213,9 +213,13 @@ Power-down:
 A low ``pwr_me_good`` also closes the clamps at once, so the order of steps 2
 and 3 is free, and the clamps close whether or not ``clk_core`` runs. Closing
 the clamps during a pair abandons it: ``BUSY`` falls, and the sources must
-start again with pass 1 of a new pair. Vectors already in the output stage
-are still offered on ``vec_*``, and no new pair starts until they have left.
-In ``test_mode`` the clamps stay open and ME's clock runs.
+start again with pass 1 of a new pair. The stream ``*_ready`` outputs fall
+within 8 ``clk_core`` cycles after the clamps close, and words accepted
+meanwhile are dropped with the pair. Vectors already in the output stage are
+still offered on ``vec_*``, and no new pair starts until they have left.
+``pwr_me_idle`` does not wait for them, so it may rise while vectors of the
+abandoned pair are still offered. In ``test_mode`` the clamps stay open and
+ME's clock runs.
 
 Resets
 ------

@@ -77,7 +77,8 @@ parasitics, so it is an estimate until the routed sign-off run.
 | Static IR drop | 2% at 1.25 x peak (1.2% in `me_core`) | 4.9% on VDD_ME in a first estimate at an assumed activity, not the workload | run 16 |
 | Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the placed netlists (`CHECK_VIEW=3_place`), not yet on the final netlist | `make check-iso` |
 | Acceptance 2 | IR on both supplies, LVS | not run | |
-| Mutants | 85% and 70% | 27 of 30 and 18 of 20, with three survivors | `signoff run --only mutants` in CI |
+| Mutants | 85% and 70% | 29 of 30 and 19 of 20 on `a186298`, with two survivors | `signoff run --only mutants` in CI |
+| Coverage | 90% of lines and of branches | 99.6% of lines and 99.2% of branches on `a186298` | `signoff run --only coverage` |
 
 ## Open items
 
@@ -88,8 +89,16 @@ parasitics, so it is an estimate until the routed sign-off run.
 - The first IR estimate of `me_core` is 4.9% against its 1.2% share. It rests
   on an assumed activity, and the grid is to be judged again at the
   workload's power.
-- Three mutants survive the bench and need better tests: the reference-stage
-  empty flag in `pwr_me_idle`, bit 3 of the aligner's bank entry, and
-  `hready` in the read-data register.
+- Two mutants survive, and we have found no input that makes either change an
+  output. One inverts bit 3 of the aligner's bank entry on its wrap branch.
+  Inverted like that on each bank of a private copy, it is caught on banks 0
+  to 7, while on bank 8 it changes only the tenth entry, which no issue reads,
+  and bank 9 never takes that branch. The other lets the read-data register
+  load while `hready` is low, which shows only if `hready` falls in the
+  slave's own zero-wait data phase, and an AHB-Lite bus never does that.
+- No bench run arms the meander-loop monitor in `me_core` (its two branches
+  are the only uncovered ones outside `test_mode`), because S1 never has to
+  wait for the previous decision, so the 9-cycle bound is asserted but never
+  evaluated.
 - Our own checks that need routed data (flat timing, insertion and skew) have
   only been tried on placed netlists.

@@ -46,9 +46,12 @@ define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RTL = $$(shell python3 flow/design_files.py $(1))
 $(1)_SDC = $$(shell python3 flow/design_files.py --sdc $(1))
-$(1)_FLOOR := $$(wildcard flow/$(1)/*.tcl)
+$(1)_FLOOR := $$(wildcard $$(foreach part,outline macros pins pdn,flow/$(1)/$$(part).tcl))
+$(1)_CLOCK := $$(wildcard flow/$(1)/clock_*.tcl)
+$(1)_ROUTE := $$(wildcard flow/$(1)/route.tcl)
+$(1)_ECO := $$(wildcard flow/$(1)/eco.tcl)
 
-$$($(1)_DIR)/.synth.stamp: STAMP_SETTINGS = $$($(1)_BLACKBOXES) $(CLOCK_PERIOD_PS)
+$$($(1)_DIR)/.synth.stamp: private STAMP_SETTINGS = $$($(1)_BLACKBOXES) $(CLOCK_PERIOD_PS)
 $$($(1)_DIR)/.synth.stamp: $$($(1)_RTL) flow/synth.tcl flow/abc_delay.script flow/design_files.py FORCE
 	$$(update_stamp)
 
@@ -80,14 +83,14 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/.place.stamp
 	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
 	  $(OPENROAD) flow/detail_place.tcl > $$(@D)/logs/3_place.log
 
-$$($(1)_DIR)/.cts.stamp: $$($(1)_DIR)/3_place.odb $$($(1)_SDC) flow/clock_tree.tcl flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+$$($(1)_DIR)/.cts.stamp: $$($(1)_DIR)/3_place.odb $$($(1)_SDC) flow/clock_tree.tcl $$($(1)_CLOCK) flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
 
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/.cts.stamp
 	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
 	  $(OPENROAD) flow/clock_tree.tcl > $$(@D)/logs/4_cts.log
 
-$$($(1)_DIR)/.grt.stamp: $$($(1)_DIR)/4_cts.odb $$($(1)_SDC) flow/global_route.tcl flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+$$($(1)_DIR)/.grt.stamp: $$($(1)_DIR)/4_cts.odb $$($(1)_SDC) flow/global_route.tcl $$($(1)_ROUTE) flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
 
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/.grt.stamp
@@ -101,7 +104,14 @@ $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/.route.stamp
 	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
 	  $(OPENROAD) flow/detail_route.tcl > $$(@D)/logs/5_2_route.log
 
-$$($(1)_DIR)/.final.stamp: $$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) flow/final.tcl flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+$$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) flow/eco.tcl $$($(1)_ECO) $$($(1)_CLOCK) flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+	$$(update_stamp)
+
+$$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
+	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
+	  $(OPENROAD) flow/eco.tcl > $$(@D)/logs/5_3_eco.log
+
+$$($(1)_DIR)/.final.stamp: $$($(1)_DIR)/5_3_eco.odb $$($(1)_SDC) flow/final.tcl flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/.final.stamp
@@ -114,13 +124,14 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/stream_gds.py $$($(1)_GD
 	  -rd lefs="$(KIT_LEFS) $$($(1)_LEFS)" -rd gds_files="$(KIT_GDS) $$($(1)_GDS)" \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$$@ > $$($(1)_DIR)/logs/6_gds.log
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 synth-$(1): $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 place-$(1): $$($(1)_DIR)/3_place.odb
 cts-$(1): $$($(1)_DIR)/4_cts.odb
 grt-$(1): $$($(1)_DIR)/5_1_grt.odb
 route-$(1): $$($(1)_DIR)/5_2_route.odb
+eco-$(1): $$($(1)_DIR)/5_3_eco.odb
 final-$(1): $$($(1)_DIR)/6_final.odb
 gds-$(1): $$($(1)_DIR)/6_final.gds
 endef
@@ -140,8 +151,8 @@ $(foreach level,me_core gumweed_me,$(eval $(call level_rules,$(level))))
 # (ME_CORE_VIEW_STAGE=4_cts, estimated wires); hand-off views come from
 # 6_final and its extraction.
 ME_CORE_VIEW_STAGE ?= 6_final
-$(BUILD)/me_core/.views.stamp: STAMP_SETTINGS = $(ME_CORE_VIEW_STAGE)
-$(BUILD)/me_core/.views.stamp: $(BUILD)/me_core/$(ME_CORE_VIEW_STAGE).odb $(me_core_SDC) flow/abstract.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/me_core/.views.stamp: private STAMP_SETTINGS = $(ME_CORE_VIEW_STAGE)
+$(BUILD)/me_core/.views.stamp: $(BUILD)/me_core/$(ME_CORE_VIEW_STAGE).odb $(me_core_SDC) flow/abstract.tcl flow/abstract_pins.py $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 # One session a corner: with several corners loaded, every view would get
@@ -162,8 +173,14 @@ runs/me_core_placed.png: $(BUILD)/me_core/3_place.odb flow/write_def.tcl flow/la
 	klayout -zz -r flow/layout_picture.py -rd def_file=$(BUILD)/me_core/3_place.def -rd png=$@ \
 	  -rd width=1100 -rd height=680 -rd lefs="$(KIT_LEFS)"
 
-.PHONY: views-me_core ci-flow picture-me_core
+# Pictures of both levels' final GDS
+runs/%_final.png: $(BUILD)/%/6_final.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd png=$@ -rd width=900 -rd height=560
+
+.PHONY: views-me_core ci-flow picture-me_core pictures
 picture-me_core: runs/me_core_placed.png
+pictures: runs/me_core_final.png runs/gumweed_me_final.png
 views-me_core: $(ME_CORE_VIEW_DIR)/me_core.lef
 
 # CI: the partition from RTL through global placement, held to its constraints

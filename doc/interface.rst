@@ -218,7 +218,9 @@ within 8 ``clk_core`` cycles after the clamps close, and words accepted
 meanwhile are dropped with the pair. Vectors already in the output stage are
 still offered on ``vec_*``, and no new pair starts until they have left.
 ``pwr_me_idle`` does not wait for them, so it may rise while vectors of the
-abandoned pair are still offered. In ``test_mode`` the clamps stay open and
+abandoned pair are still offered. For the same reason it may be high for a
+cycle while a word taken just after the clamps closed is still held, since
+that word is dropped too. In ``test_mode`` the clamps stay open and
 ME's clock runs.
 
 Resets

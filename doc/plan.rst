@@ -106,18 +106,34 @@ configuration.
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` enters at the north centre. Its root buffer drives the AON tree
-and the clock gate ``u_me_cg``, whose output enters ``me_core`` above the
-central throat. The partition's trunk runs south through the throat into
-channel A and fans out along both channels. Insertion delay must be at most
-3.0 ns in every mode, split as 0.8 ns from the pin to the partition's clock
-pin and 2.2 ns inside it. Skew must be within 0.6 ns over every ``clk_core``
-sink, SRAM pins included, across both levels. The AON registers are therefore
-balanced to the partition's latency, which the top reads from the partition's
-Liberty, and our flat script measures skew across the boundary at both
-corners. Without that balance, AON registers near the root (0.8 ns) would
-face ME registers at about 3.0 ns, and about 300 AON-to-ME bits would need
-hold padding.
+``clk_core`` enters at the north centre. Its root buffer drives the clock
+gate ``u_me_cg`` directly and a tap buffer beside it, which takes every AON
+``clk_core`` register. The gate's output enters ``me_core`` above the central
+throat. Insertion delay must be at most 3.0 ns in every mode, split as 0.8 ns
+from the pin to the partition's clock pin and 2.2 ns inside it. Skew must be
+within 0.6 ns over every ``clk_core`` sink, SRAM pins included, across both
+levels. The AON registers are therefore balanced to the partition's latency,
+which the top reads from the files that the partition's views come with, and
+our flat script measures skew across the boundary at both corners. Without
+that balance, AON registers near the root (0.8 ns) would face ME registers
+at about 3.0 ns, and about 300 AON-to-ME bits would need hold padding.
+
+Inside ``me_core`` the stock tree builder gave twenty buffers in series and
+1.4 ns of spread over a block this wide, so we lay the trunk ourselves. From
+the clock pin, chains of buf_16 run to eight taps, four across channel A and
+four across channel B, each at the centre of its sinks. The chains to
+channel A run south through the throat. Every chain has the same number of
+stages, spaced at most about 600 um on the longest one. The tree builder
+grows a tree under each tap, and a balance step then puts buffers in front of
+the taps that come early, against the latest tap's first figure, and in
+front of any SRAM clock pin more than 0.25 ns ahead of the registers' mean.
+
+At the top the tree builder grows only the AON tree under its tap. A chain
+of buf_4 in front of the tap then moves the middle of the AON registers'
+arrival range onto the middle of the partition's (its clock pin's arrival
+plus the earliest and latest sink inside, as the partition's view files
+record them). Matching the middles rather than the means keeps the AON
+tree's late tail inside the partition's range.
 
 IR drop
 ~~~~~~~
@@ -179,6 +195,12 @@ half and five sixths of the width. VDD_AON has four along the north edge. The
 block has no other supply pins, so sign-off feeds the grid only there. The
 partition's supply pins are TopMetal1 shapes only where the top's taps land,
 so its own run covers the drop along its straps.
+
+Most of the drop from six edge taps is spreading in the straps near each
+tap, so ``me_core``'s TopMetal1 straps are as wide as the layer's 70% density
+limit allows, two 26 um straps in each 77.92 um pitch (67%). No signal uses
+TopMetal1, so the width costs no routing. The Metal5 straps are 4 um wide
+at a 40 um pitch, since Metal5 also carries signals.
 
 Test
 ----

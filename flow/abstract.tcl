@@ -34,12 +34,22 @@ if { $::env(VIEW_STAGE) == "6_final" } {
   estimate_parasitics -placement
 }
 
+# The block obstructs every layer that it uses, and its pins are cut out of
+# the obstruction by one track pitch, so that the top reaches them from
+# outside (this release's -bloat_occupied_layers covers the pins too).
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $views/me_core.lef
+  write_abstract_lef -bloat_occupied_layers $views/me_core_whole.lef
+  puts [exec python3 $::env(FLOW_DIR)/abstract_pins.py $views/me_core_whole.lef $views/me_core.lef 0.48]
 }
 write_timing_model -library_name me_core_$corner $views/me_core_$corner.lib
 
-# Mean clock arrival at the registers, from the clock pin, for the top's tree
+# Clock arrival from the clock pin, for the top's tree: the registers' mean,
+# and the earliest and latest sink, SRAM clock pins included
+set arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk_core] {
+  lappend arrivals [sta::time_sta_ui [lindex [dict values $corners] 0]]
+}
 set out [open $views/me_core_clock_$corner.txt w]
-puts $out [format "%.4f" [mean_clock_arrival clk_core]]
+puts $out [format "mean %.4f min %.4f max %.4f" [mean_clock_arrival clk_core] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 close $out

@@ -16,12 +16,13 @@ set_dont_use {sg13g2_IOPad* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2
 # it, and may even out the tree after it is built.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_tree_nets {}
+set clock_tree_options {}
 set level_trunk $::env(FLOW_DIR)/$design/clock_trunk.tcl
 if { [file exists $level_trunk] } {
   source $level_trunk
 }
 set net_option [expr {[llength $clock_tree_nets] ? [list -clk_nets $clock_tree_nets] : {}}]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers {*}$net_option \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers {*}$net_option {*}$clock_tree_options \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -macro_clustering_size 2 -macro_clustering_max_diameter 50 \
   -distance_between_buffers 400 -repair_clock_nets

@@ -11,6 +11,11 @@ read_flow_constraints
 set_dont_use {sg13g2_IOPad* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn_* sg13g2_einvn_*}
 estimate_parasitics -placement
+
+# A buffer at every switching port, so that the port sees one known cell
+# and the wire beyond it is the level's own. The clock port is left to the
+# tree.
+buffer_ports -inputs -outputs
 repair_design -max_wire_length 400
 repair_timing -setup -repair_tns 50 -max_passes 50 -skip_last_gasp
 

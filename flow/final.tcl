@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/platform.tcl
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 
-load_stage $build/5_2_route.odb
+load_stage $build/5_3_eco.odb
 global_connect
 
 write_db $build/6_final.odb

@@ -48,6 +48,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the boundary carries test_mode as the architecture lists it, but the partition holds no clock gate and no generated reset for it to force, so nothing inside reads it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -23,3 +23,12 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# Nor on the north edge, where the rail vias under the TopMetal1 straps
+# would cross the signal pins
+set last_row_top [expr {round(($die_height - $row_height) * $dbu)}]
+foreach row [$block getRows] {
+  if { [[$row getBBox] yMax] > $last_row_top } {
+    odb::dbRow_destroy $row
+  }
+}

@@ -7,13 +7,10 @@
 # one tree under each tap, and the regions are evened out after it. With
 # fewer, wider regions the far ends of channel A came 0.4 ns late.
 
+source $::env(FLOW_DIR)/me_core/clock_pins.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-
-proc um { value } {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
 
 proc add_trunk_buffer { name input x y } {
   global block dbu trunk_master

@@ -1,9 +1,13 @@
 # me_core outline, with no ring
 #
+# The top row is left out: its upper rail lay on the north edge, and the rail
+# vias under the TopMetal1 straps crossed the signal pins there (LVS joined
+# VDD_ME, VSS and cfg_pen_zero[3]).
+#
 # Rows stop 11.52 um short of the east edge: the last TopMetal1 VDD_ME strap
 # ends 3.9 um from the edge and leaves no room for a VSS strap to feed rails
 # beyond it.
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $me_core_width $me_core_height] \
-  -core_area [list 0 0 [expr {$me_core_width - 11.52}] $me_core_height]
+  -core_area [list 0 0 [expr {$me_core_width - 11.52}] [expr {$me_core_height - 3.78}]]

@@ -1,0 +1,86 @@
+# ECO on the routed database: early SRAM clock pins, hold and setup on
+# extracted wires, then an incremental route of what changed
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/report_timing.tcl
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+
+load_stage $build/5_2_route.odb
+set ::clock_tree_built 1
+read_flow_constraints
+
+set_dont_use {sg13g2_IOPad* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Wires as routed, at the nominal rules. The signoff command's own
+# extraction is about 12% either side.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco_before.spef
+read_spef $build/5_3_eco_before.spef
+report_stage_timing 5_3_eco_before none
+report_clock_tree_summary 5_3_eco_before
+
+# Only new and resized cells may move, and the fill makes room for them
+set block [ord::get_db_block]
+remove_fillers
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# Level edits, such as clock pins that the extracted tree shows early
+set level_eco $::env(FLOW_DIR)/$design/eco.tcl
+if { [file exists $level_eco] } {
+  source $level_eco
+}
+
+# Repair on the extracted wires. The margins cover the signoff command's
+# max and min RC. Moves that reconnect existing cells (pin swaps, clones,
+# buffer removal) are left out, since only the nets of new or changed cells
+# are routed again.
+repair_design -max_wire_length 400 -cap_margin 15 -slew_margin 15
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20 -skip_last_gasp \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Legalize the new cells around the old ones
+foreach inst [$block getInsts] {
+  if { [dict exists $existing [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $existing $name] && [lindex [dict get $existing $name] 0] == [$inst getMaster]
+       && [lindex [dict get $existing $name] 1] == [$inst getLocation] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added, $touched nets to route again"
+
+global_route -end_incremental
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc [report_file 5_3_eco_drc.rpt]
+check_antennas -report_file [report_file 5_3_eco_antenna.txt]
+
+write_db $build/5_3_eco.odb

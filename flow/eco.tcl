@@ -59,28 +59,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $existing $name] && [lindex [dict get $existing $name] 0] == [$inst getMaster]
-       && [lindex [dict get $existing $name] 1] == [$inst getLocation] } {
+# Every signal net loses its wires and keeps its guides, and the router
+# starts again. Removing only the touched nets' wires failed: the router
+# cannot read back its own pin access jogs on ports (DRT-1010), and an
+# antenna diode's net then failed its connectivity check (DRT-0206).
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
+  set wire [$net getWire]
+  if { $wire != "NULL" && $wire != "" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added, $touched nets to route again"
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added, wires of $destroyed nets removed"
 
 global_route -end_incremental
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc [report_file 5_3_eco_drc.rpt]
-check_antennas -report_file [report_file 5_3_eco_antenna.txt]
+set route_args [list -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc [report_file 5_3_eco_drc.rpt]]
+detailed_route {*}$route_args
+
+# Antennas, as after the first route
+set antenna_round 0
+while { [check_antennas -report_file [report_file 5_3_eco_antenna.txt]] > 0 && $antenna_round < 2 } {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_args
+  incr antenna_round
+}
 
 write_db $build/5_3_eco.odb

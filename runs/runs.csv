@@ -18,3 +18,14 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 17,me_core,detailed placement,-0.639,-3.585,-0.559,,,682022,08_me_core_rtl_timing_fixes.rst
 18,me_core,detailed placement,-0.046,-0.096,-0.531,,,685355,08_me_core_rtl_timing_fixes.rst
 19,me_core,detailed placement,-0.307,-0.335,-0.517,,,674982,08_me_core_rtl_timing_fixes.rst
+20,me_core,detailed placement,-0.368,-0.752,-0.534,,,675089,09_me_core_clock_tree.rst
+21,me_core,clock tree (stock tree),-0.280,-0.702,-0.394,,,751853,09_me_core_clock_tree.rst
+22,me_core,clock tree (stock tree at 400 um buffer distance),,,,,,,09_me_core_clock_tree.rst
+23,me_core,clock tree (stock tree at 250 um buffer distance),,,,,,,09_me_core_clock_tree.rst
+24,me_core,clock tree (two taps),0.051,0.000,-0.154,,,728968,09_me_core_clock_tree.rst
+25,me_core,clock tree (four taps),0.028,0.000,0.037,,,730327,09_me_core_clock_tree.rst
+26,me_core,clock tree (eight taps with a moving target),0.087,0.000,0.006,,,,09_me_core_clock_tree.rst
+27,me_core,clock tree (eight taps),0.048,0.000,0.048,,,,09_me_core_clock_tree.rst
+28,me_core,final (signoff run),-0.344,-1.031,-0.022,0,0,746197,10_first_routed_pass.rst
+29,gumweed_me,clock tree (views of run 27),1.071,0.000,0.040,,,,10_first_routed_pass.rst
+30,gumweed_me,detailed route (failed at pin access),,,,0,,,10_first_routed_pass.rst

@@ -10,4 +10,11 @@
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $me_core_width $me_core_height] \
-  -core_area [list 0 0 [expr {$me_core_width - 11.52}] [expr {$me_core_height - 3.78}]]
+  -core_area [list 0 0 [expr {$me_core_width - 11.52}] $me_core_height]
+set block [ord::get_db_block]
+set last_row_top [expr {round(($me_core_height - 3.78) * [$block getDbUnitsPerMicron])}]
+foreach row [$block getRows] {
+  if { [[$row getBBox] yMax] > $last_row_top } {
+    odb::dbRow_destroy $row
+  }
+}

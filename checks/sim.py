@@ -83,11 +83,12 @@ read_db $::env(CHECK_ODB)
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    set signals 0
+    # fill, decap and antenna diodes drive nothing
+    set outputs 0
     foreach pin [$master getMTerms] {
-      if {[$pin getSigType] ni {POWER GROUND}} { incr signals }
+      if {[$pin getSigType] ni {POWER GROUND} && [$pin getIoType] in {OUTPUT INOUT}} { incr outputs }
     }
-    if {!$signals} { lappend physical [$master getName] }
+    if {!$outputs} { lappend physical [$master getName] }
   }
 }
 write_verilog -remove_cells $physical $::env(CHECK_NETLIST)

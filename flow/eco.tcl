@@ -46,9 +46,11 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20 -skip_las
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
-# Legalize the new cells around the old ones
+# Legalize the new and resized cells around the others
 foreach inst [$block getInsts] {
-  if { [dict exists $existing [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+  set name [$inst getName]
+  if { [dict exists $existing $name] && [lindex [dict get $existing $name] 0] == [$inst getMaster]
+       && [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
   }
 }

@@ -117,3 +117,57 @@ proc restore_case_analysis { } {
     }
   }
 }
+
+# pdngen lays the rails' via stacks to TopMetal1 without seeing the Metal5
+# straps of the other grid, so a stack under one net's TopMetal1 strap that
+# passes through the other net's Metal5 strap shorts the two. The Metal5
+# straps are therefore centred on rails of their own net. This stops the
+# flow if any stack still crosses a strap of another net.
+proc check_rail_vias { nets } {
+  set block [ord::get_db_block]
+  set metal5 [[ord::get_db_tech] findLayer Metal5]
+  set straps {}
+  foreach name $nets {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [$box getTechLayer] == $metal5 } {
+          dict lappend straps $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set crossings 0
+  foreach name $nets {
+    set others {}
+    dict for {other boxes} $straps {
+      if { $other != $name } {
+        lappend others {*}$boxes
+      }
+    }
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] } {
+          continue
+        }
+        set via [$box getTechVia]
+        if { $via == "NULL" } {
+          set via [$box getBlockVia]
+        }
+        if { $metal5 ni [list [$via getBottomLayer] [$via getTopLayer]] } {
+          continue
+        }
+        foreach strap $others {
+          lassign $strap x0 y0 x1 y1
+          if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+            incr crossings
+            break
+          }
+        }
+      }
+    }
+  }
+  if { $crossings > 0 } {
+    error "$crossings rail vias cross a Metal5 strap of another net"
+  }
+  puts "rail vias crossing another net's Metal5 strap: 0"
+}

@@ -24,11 +24,12 @@ add_pdn_connect -grid aon_grid -layers {Metal1 TopMetal1} -max_columns 2
 
 # Metal5 in a grid of its own, as in me_core
 define_pdn_grid -name aon_mesh -voltage_domains Core
-add_pdn_stripe -grid aon_mesh -layer Metal5 -width 4.0 -pitch 40.0 -spacing 16.0 -offset 10.0 \
+add_pdn_stripe -grid aon_mesh -layer Metal5 -width 4.0 -pitch 37.8 -spacing 14.9 -offset 11.34 \
   -starts_with POWER -nets {VDD_AON VSS}
 add_pdn_connect -grid aon_mesh -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
+check_rail_vias {VDD_AON VDD_ME VSS}
 
 # Taps and the TopMetal1 runs from them to me_core's supply pins
 set block [ord::get_db_block]

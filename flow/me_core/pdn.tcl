@@ -35,8 +35,11 @@ add_pdn_connect -grid me_grid -layers {Metal1 TopMetal1} -max_columns 2
 
 # Metal5 sits in a grid of its own: pdngen looks for the rails' connection on
 # the next layer of the same grid, and Metal5 runs parallel to the rails.
+# Each strap is centred on a rail of its own net (pitch ten rows, VDD_ME on
+# the odd rails and VSS on the even ones), since the rails' via stacks to
+# TopMetal1 pass through Metal5 and would short on the other net's strap.
 define_pdn_grid -name me_mesh -voltage_domains Core
-add_pdn_stripe -grid me_mesh -layer Metal5 -width 4.0 -pitch 40.0 -spacing 16.0 -offset 10.0 \
+add_pdn_stripe -grid me_mesh -layer Metal5 -width 4.0 -pitch 37.8 -spacing 14.9 -offset 11.34 \
   -starts_with POWER
 add_pdn_connect -grid me_mesh -layers {Metal5 TopMetal1}
 
@@ -44,6 +47,7 @@ define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_2P_*} -voltage_domains
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 
 pdngen -dont_add_pins
+check_rail_vias {VDD_ME VSS}
 
 # Tap pins: TopMetal1 on the north and south edge, on the strap at each tap
 set block [ord::get_db_block]

@@ -101,8 +101,11 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
   fail "unparsed parasitic annotation report: [string range $annotation 0 200]"
 }
+# Missing parasitics fail the check, but the figures are still worked out
+# and printed, since insertion and skew are read from the same session
+set annotation ""
 if { $unannotated > 0 || $partial > 0 } {
-  fail "$unannotated drivers have no parasitics and $partial only some, in $mode at $corner"
+  set annotation "$unannotated drivers have no parasitics and $partial only some; "
 }
 
 # Slack
@@ -144,8 +147,8 @@ set skew [expr {$latest - $earliest}]
 
 set figures [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns; clk_core insertion %.3f ns (limit 3.0), skew %.3f ns (limit 0.6) over %d sinks, %d of them SRAM pins" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $latest $skew $sinks $sram_sinks]
-if { $setup_wns < 0 || $hold_wns < 0 || $latest > 3.0 || $skew > 0.6 } {
-  puts "flat_timing FAIL: $figures"
+if { $annotation ne "" || $setup_wns < 0 || $hold_wns < 0 || $latest > 3.0 || $skew > 0.6 } {
+  puts "flat_timing FAIL: $annotation$figures"
   exit 1
 }
 puts "flat_timing PASS: $figures"

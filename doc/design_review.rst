@@ -33,15 +33,15 @@ R7     Shadows loaded at every pass, so a write during       medium    Shadows l
        field.
 R8     Vectors left in meander order but came back in        low       The interface states both orders and the        every bench run (frame-store model)
        raster order, so pass 2 saw odd rows mirrored.                  frame-store writer reverses odd rows.
-R9     AON registers near the root faced ME registers at     high      AON sinks are balanced to the partition's       ``make check-flat-timing``, open
-       about 3.0 ns, 2.2 ns of skew against 0.6.                       latency, and skew spans the boundary.           until routed parasitics exist
+R9     AON registers near the root faced ME registers at     high      AON sinks are balanced to the partition's       ``make check-flat-timing`` (runs 31
+       about 3.0 ns, 2.2 ns of skew against 0.6.                       latency, and skew spans the boundary.           and 32: 0.661 ns at slow, open)
 R10    ``me_core`` had no port budgets, so its sign-off      medium    The partition's configuration states them for   ``signoff run --early`` on
        would fail on every timed port.                                 ``func`` and ``shift``.                         ``me_core`` in CI
 R11    Locked cell counts let 81,000 cells pass.             medium    The locks hold 36,000 and 4,000, and size is    first-synthesis count,
                                                                        bound by the 53% utilization check.             ``make check-utilization`` (open)
 R12    At 8 lanes a block takes 64 cycles plus changes.      low       None to the goal. 16 lanes is the width.        first synthesis
-R13    With five macros per row centred, no gap lies at      low       The clock pin sits above the widest gap         open: no clock tree built yet
-       the die centre for the planned trunk.                           between the second and third macros.
+R13    With five macros per row centred, no gap lies at      low       The clock pin sits above the widest gap         ``flow/me_core/clock_trunk.tcl``,
+       the die centre for the planned trunk.                           between the second and third macros.            runs 27 and 31
 R14    At the end of pass 3 the rings accept up to 24        high      Every input ``*_ready`` stays low from the      ``test=config``, ``test=power``
        lines of the next pair, stored under the old                    stream's third ``*_last`` until the next pair
        ``WB``, and lost if ME is switched off.                         starts. ``pwr_me_idle`` rises only while they

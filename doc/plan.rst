@@ -199,8 +199,11 @@ so its own run covers the drop along its straps.
 Most of the drop from six edge taps is spreading in the straps near each
 tap, so ``me_core``'s TopMetal1 straps are as wide as the layer's 70% density
 limit allows, two 26 um straps in each 77.92 um pitch (67%). No signal uses
-TopMetal1, so the width costs no routing. The Metal5 straps are 4 um wide
-at a 40 um pitch, since Metal5 also carries signals.
+TopMetal1, so the width costs no routing. The Metal5 straps are 4 um wide,
+one pair every 37.8 um (ten rows), since Metal5 also carries signals. Each
+Metal5 strap is centred on a Metal1 rail of its own net, because the rails'
+via stacks up to TopMetal1 pass through Metal5, and a stack inside the other
+net's strap shorts the two. The flow stops if any stack does.
 
 Test
 ----
@@ -226,3 +229,27 @@ shift      ``test_mode`` 1, ``scan_en`` 1, clamps open          scan chains, 25 
 Timing is signed off at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV
 derates, setup uncertainty of 3% of each period and 50 ps of hold
 uncertainty.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that registers the picture size in the
+stream write stages (the last failing placed paths, run 19). The runs after
+it called for no RTL change: the clock tree, the ECO and the grid closed what
+they found. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit gives that reason.
+
+The frozen design measures, after routing (runs 31 and 32):
+
+=================================  =============================================
+Item                               Value
+=================================  =============================================
+standard-cell area, both levels    837,162 um2 (fill aside)
+SRAM area                          3,945,259 um2
+flat utilization                   54.65% over the 3,740.16 x 2,339.82 um core
+outline for 53% at 1.6:1           3,799.68 x 2,377.62 um (whole sites and rows)
+=================================  =============================================
+
+The outline stays at 3,740.16 x 2,339.82 um for this pass. Moving it to
+about 3,800 x 2,378 um means a new floorplan of both levels and new tap
+positions, which is left to the next pass and listed as open.

@@ -38,13 +38,11 @@ if { [file exists $level_eco] } {
 }
 
 # Repair on the extracted wires. The margins cover the signoff command's
-# max and min RC. Moves that reconnect existing cells (pin swaps, clones,
-# buffer removal) are left out, since only the nets of new or changed cells
-# are routed again.
+# max and min RC: with 0.15 ns of setup margin a control path of the aligner
+# still missed by 0.29 ns there.
 repair_design -max_wire_length 400 -cap_margin 15 -slew_margin 15
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20 -skip_last_gasp \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.35 -repair_tns 100 -max_passes 20 -skip_last_gasp
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 
 # Legalize the new and resized cells around the others
 foreach inst [$block getInsts] {

@@ -29,3 +29,7 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 28,me_core,final (signoff run),-0.344,-1.031,-0.022,0,0,746197,10_first_routed_pass.rst
 29,gumweed_me,clock tree (views of run 27),1.071,0.000,0.040,,,,10_first_routed_pass.rst
 30,gumweed_me,detailed route (failed at pin access),,,,0,,,10_first_routed_pass.rst
+31a,me_core,final (signoff run: Metal5 grid short),-0.293,-0.834,,0,0,750915,11_grid_shorts_and_final_pass.rst
+32a,gumweed_me,final (signoff run: Metal5 grid short),,,,0,,85667,11_grid_shorts_and_final_pass.rst
+31,me_core,final (signoff run),-0.057,-0.057,0.015,0,0,752134,11_grid_shorts_and_final_pass.rst
+32,gumweed_me,final (signoff run),0.673,0.000,0.076,0,0,85028,11_grid_shorts_and_final_pass.rst

@@ -9,23 +9,27 @@ matching datapath and all SRAMs form the partition `me_core` on the
 switchable supply VDD_ME, and the top level `gumweed_me` keeps the registers,
 stream stages, sequencer and clamps on VDD_AON.
 
-![me_core after detailed placement](runs/me_core_placed.png)
+![gumweed_me after routing](runs/gumweed_me_final.png)
 
-The picture shows `me_core` after detailed placement (run 19 in
-`runs/runs.csv`): the row-above SRAM at the north edge, rows R3 and R2 back
-to back in the middle, the ten reference banks facing channel A, and R1 on
-the south edge.
+The picture shows the routed top with `me_core` in place (runs 31 and 32 in
+`runs/runs.csv`, Metal2 to Metal4): the AON strip along the north edge, the
+row-above SRAM below it, rows R3 and R2 back to back in the middle, the ten
+reference banks facing channel A, and R1 on the south edge.
+`runs/me_core_final.png` shows the partition alone.
 
-**The design is not signed off.** It has been taken through placement at
-both levels. Clock trees, routing, GDS and the full `signoff run` are still
-to come, so the timing figures below are placement estimates.
+**The design is not signed off.** Both levels have been built from RTL to GDS
+with clock trees, routing, antenna repair, an ECO, fill and the partition's
+views, and both have been through `signoff run`. The misses stand in
+`signoff/pending` with their figures and in the table below. The RTL is
+frozen (see RTL freeze).
 
 ## Tools
 
 | Tool | Use |
 | --- | --- |
 | Yosys with read_slang | synthesis |
-| OpenROAD | floorplan, placement, clock tree, routing, views |
+| OpenROAD | floorplan, placement, clock tree, routing, ECO, views |
+| KLayout | GDS streaming and layout pictures |
 | Verilator 5 | testbench |
 | Icarus Verilog | four-state and gate-level runs |
 | Python 3 | reference model and case generator |
@@ -44,51 +48,96 @@ which synthesizes `me_core` and takes it through global placement. CI runs
 `.ci/run` on every landing. It installs what it needs, runs the test command,
 and also runs:
 
-- `signoff run signoff/gumweed_me.toml --only lock,design,bench,mutants`
+- `signoff run signoff/gumweed_me.toml --only lock,design,bench,mutants,coverage`
 - `signoff run signoff/me_core.toml --early build/me_core/3_1_gpl.odb`
 - `signoff run signoff/gumweed_me.toml --early build/gumweed_me/1_synth.v`
 - `python3 model/test_model.py`
 - `scripts/check_floorplan.tcl` in OpenROAD on `build/me_core/3_place.odb`, after
   `make place-me_core`, which stitches the scan chains
 
-It ends with a line giving the number of steps that passed and failed. The
-full sign-off, `make signoff`, rebuilds both levels to GDS and takes hours,
-so it runs outside CI.
+It ends with a line giving the number of steps that passed and failed.
+
+## Sign-off
+
+    make signoff
+
+rebuilds both levels from RTL to GDS (`make gds-me_core views-me_core`, then
+`make gds-gumweed_me`), runs `signoff run` on `signoff/me_core.toml` and then
+on `signoff/gumweed_me.toml` in every mode, and then our own checks
+(`checks/README.rst`) on the final netlists. It takes about two hours for the
+build and more for the two signoff runs, whose DRC decks are the longest
+part, so it runs outside CI. `scripts/make_signoff.sh` prints each step's
+verdict, and only SIGNOFF PASS at both levels with every own check passing
+is signed off.
+
+The flow stages are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
+`eco`, `final` and `gds` for each level (`make gds-me_core`). The top reads
+`me_core` as a hardened block through `build/me_core/views/` (abstract LEF,
+and Liberty written at the slow, typical and fast corner, each in a session
+of its own). The hand-off views of each level are `6_final.gds`,
+`6_final.v`, `6_final.spef` (nominal extraction), `6_final.def` and the
+partition's LEF and Liberty, with the SDC in `constraints/` and the UPF in
+`flow/upf/`.
+
+## RTL freeze
+
+The RTL is frozen at `1e6e103`, which registered the picture size in the
+stream write stages. Every later run called for no RTL change: the clock
+tree, the ECO and the grid closed what they found. An RTL change now needs a
+reason from a report, a review finding or a failing test, given in its
+commit. The frozen design measures 837,162 um2 of standard cells (fill
+aside) and 3,945,259 um2 of SRAM at both levels after routing, a flat
+utilization of 54.65% over the 3,740.16 x 2,339.82 um core (run 32,
+`make check-utilization`). At 53% and 1.6:1 the same design needs a die of
+about 3,800 x 2,378 um (3,799.68 x 2,377.62 um in whole sites and rows). The
+outline is not moved in this pass.
 
 ## Targets
 
-Figures come from the runs named. Run 19 and the bench figures are on
-commit `db70359`. Timing is at the slow corner with ideal clocks and placement
-parasitics, so it is an estimate until the routed sign-off run.
+Figures come from the runs named in `runs/runs.csv`: run 31 is `me_core` and
+run 32 the top, both built from the flow of the commit that records them. Timing is the signoff command's, extracted, at the
+slow corner for setup and both corners for hold, unless flat timing is named.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS -0.307 ns after placement (target at placement -0.485 ns) | run 19 |
-| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | WNS +1.579 ns after placement, against early views of the partition | run 15 |
-| Hold, both corners | 50 ps uncertainty | not repaired yet (-0.517 ns at the fast corner before repair, `me_core`) | run 19 |
-| Scan shift | 25 MHz | constraints checked by `signoff run --early` only | CI |
-| Insertion delay, skew | at most 3.0 ns, 0.6 ns | not measured (no clock tree yet) | |
+| Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS -0.057 ns, one endpoint (`cand_first_bank[3]` to `ref_rd_addr[4]`), func at slow | run 31, signoff `slack` |
+| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | met in every mode and corner, with `me_core` by its Liberty | run 32, signoff `slack` |
+| Hold, both corners | 50 ps uncertainty | met at both levels; flat across both, +0.015 ns at fast | runs 31 and 32, `make check-flat-timing` |
+| Scan shift | 25 MHz | met (flat: setup +8.28 ns slow, hold +0.015 ns fast); every chain flushed | `make check-flat-timing`, `make check-scan-flush` |
+| Insertion delay | at most 3.0 ns | 2.643 ns flat at slow, 1.157 ns at fast | `make check-flat-timing` |
+| Skew over every clk_core sink | 0.6 ns | 0.661 ns flat at slow (miss), 0.302 ns at fast | `make check-flat-timing` |
 | Outline | near 1.6:1 | 3,740.16 x 2,339.82 um (1.60:1) | run 3 |
-| Utilization, flat | 53% | 53.38% after placement, before the clock tree (`make check-utilization` fails) | runs 13 and 15 |
-| Cells, `me_core` | about 27,000 (ceiling 54,000) | 28,579 logic cells, 8,962 buffers aside | run 19 synthesis |
+| Utilization, flat | 53% | 54.65% (miss) | run 32, `make check-utilization` |
+| Cells, `me_core` | about 27,000 (ceiling 54,000) | 28,590 logic cells at synthesis | run 20 synthesis |
 | Cells, `gumweed_me` | about 3,000 (ceiling 6,000) | 3,376 logic cells | run 4 |
 | Block time | at most 64 cycles | 32 cycles (`FIGURE block_cycles`) | bench `test=workload` |
-| Full-size pass time | 572,222 cycles | 271,776 cycles (47.5%) at 33 cycles a block, before the block interval returned to 32 | `make check-pass-time` |
-| Static IR drop | 2% at 1.25 x peak (1.2% in `me_core`) | 4.9% on VDD_ME in a first estimate at an assumed activity, not the workload | run 16 |
-| Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the placed netlists (`CHECK_VIEW=3_place`), not yet on the final netlist | `make check-iso` |
-| Acceptance 2 | IR on both supplies, LVS | not run | |
-| Mutants | 85% and 70% | 29 of 30 and 19 of 20 on `a186298`, with two survivors | `signoff run --only mutants` in CI |
-| Coverage | 90% of lines and of branches | 99.6% of lines and 99.2% of branches on `a186298` | `signoff run --only coverage` |
+| Full-size pass time | 572,222 cycles | 263,616 cycles (46.1%) | `make check-pass-time` |
+| Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | `me_core` VDD_ME 0.36%, VSS 0.38% at 97.4 mW; top VSS 0.24% at 6.2 mW | runs 31 and 32, signoff `ir` |
+| Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the final netlists of both levels (384 of 384 vectors) | `make check-iso CHECK_VIEW=6_final` |
+| Acceptance 2 | IR on both supplies, LVS | IR met; LVS see `signoff/pending` | signoff `ir`, `lvs` |
+| Four-state reset | no control output unknown | passes on the final netlists | `make check-xcheck CHECK_VIEW=6_final` |
+| Mutants | 85% and 70% | 29 of 30 and 19 of 20, with two survivors | `signoff run --only mutants` in CI |
+| Coverage | 90% of lines and of branches | 99.6% of lines and 99.2% of branches | `signoff run --only coverage` in CI |
 
 ## Open items
 
-- Clock tree, routing, antenna repair, fill, GDS and the partition's final
-  views are not built yet, so no full `signoff run` has been made.
-- The flat utilization is 53.38% at placement against 53%, and the clock tree
-  and repairs will add to it. The outline or the cell count must move.
-- The first IR estimate of `me_core` is 4.9% against its 1.2% share. It rests
-  on an assumed activity, and the grid is to be judged again at the
-  workload's power.
+Every miss of the signoff command stands in `signoff/pending` with its
+figure. Beyond those:
+
+- Skew over all `clk_core` sinks is 0.661 ns at the slow corner against
+  0.6 ns. The partition's own spread after routing is 0.58 ns on nominal
+  wires, where the placement estimate was 0.41 ns. The balance steps work on
+  estimated wires and the ECO trims only the SRAM clock pins.
+- `make check-flat-timing` also fails because the two levels' parasitics do
+  not join at the partition pins: 237 boundary nets are only partly
+  annotated, and 669 drivers with no load (the tree builder's dummy loads and
+  the unread `htrans[0]`) have none. The figures above come from the same
+  sessions.
+- The flat utilization is 54.65% against 53%. The outline for 53% is given
+  under RTL freeze.
+- The top's own run reports no current on VDD_ME (0 W), so the top's share of
+  the VDD_ME drop (the TopMetal1 runs through the AON strip) is not really
+  judged there.
 - Two mutants survive, and we have found no input that makes either change an
   output. One inverts bit 3 of the aligner's bank entry on its wrap branch.
   Inverted like that on each bank of a private copy, it is caught on banks 0
@@ -100,5 +149,5 @@ parasitics, so it is an estimate until the routed sign-off run.
   are the only uncovered ones outside `test_mode`), because S1 never has to
   wait for the previous decision, so the 9-cycle bound is asserted but never
   evaluated.
-- Our own checks that need routed data (flat timing, insertion and skew) have
-  only been tried on placed netlists.
+- `make signoff` has been run step by step on the working build, not yet
+  end to end from a clean checkout.

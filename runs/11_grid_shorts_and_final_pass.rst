@@ -66,5 +66,11 @@ LVS and routing shorts         1 and 1         see the signoff rows
 flat skew, slow                not run         0.661 ns
 =============================  ==============  ==============
 
-Not finished when this was written: the DRC decks and the LVS of both
-levels, whose verdicts are in ``signoff/pending`` or the README.
+The first full ``me_core`` run at six jobs was killed by the kernel when
+the DRC decks (10 to 15 GB each) and the top's run together filled the
+48 GB. The items that it had not reached were run again with ``--only`` and
+passed: routing (no short), lvs (12 of 12, VDD_ME and VSS apart), ir,
+mutants, macros and rtl. The DRC decks of both levels had not finished
+after more than two hours and were stopped, and so was the top's run before
+its lvs, drc, gatesim, mutants and levels items. The drc column of the table
+holds the router's count.

@@ -32,8 +32,10 @@ step() {
 
 # A signoff run ends with its verdict. OPEN means that every miss is on the
 # pending list, and only PASS is signed off, so the step passes on PASS alone.
+# Three jobs at most: each DRC deck of a level takes 10 to 15 GB, and at six
+# jobs the machine's 48 GB ran out and the kernel killed the run.
 signoff_level() {
-  signoff run signoff/$1.toml -j 8 --out build/signoff/$1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS '
+  signoff run signoff/$1.toml -j 3 --out build/signoff/$1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS '
 }
 
 if step build_me_core make gds-me_core views-me_core; then

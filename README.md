@@ -114,7 +114,8 @@ slow corner for setup and both corners for hold, unless flat timing is named.
 | Full-size pass time | 572,222 cycles | 263,616 cycles (46.1%) | `make check-pass-time` |
 | Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | `me_core` VDD_ME 0.36%, VSS 0.38% at 97.4 mW; top VSS 0.24% at 6.2 mW | runs 31 and 32, signoff `ir` |
 | Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the final netlists of both levels (384 of 384 vectors) | `make check-iso CHECK_VIEW=6_final` |
-| Acceptance 2 | IR on both supplies, LVS | IR met; LVS see `signoff/pending` | signoff `ir`, `lvs` |
+| Acceptance 2 | IR on both supplies, LVS | IR met on every net; `me_core` LVS passes (12 of 12 items, supplies apart); top LVS not finished | signoff `ir`, `lvs` |
+| DRC | no violation | not finished for either level (see open items) | signoff `drc` |
 | Four-state reset | no control output unknown | passes on the final netlists | `make check-xcheck CHECK_VIEW=6_final` |
 | Mutants | 85% and 70% | 29 of 30 and 19 of 20, with two survivors | `signoff run --only mutants` in CI |
 | Coverage | 90% of lines and of branches | 99.6% of lines and 99.2% of branches | `signoff run --only coverage` in CI |
@@ -124,6 +125,16 @@ slow corner for setup and both corners for hold, unless flat timing is named.
 Every miss of the signoff command stands in `signoff/pending` with its
 figure. Beyond those:
 
+- Neither level's DRC finished in this pass. Each of the signoff command's
+  DRC decks takes 10 to 15 GB and ran for more than two hours on `me_core`
+  without ending. At six jobs the machine ran out of memory and the kernel
+  killed the first full `me_core` run and several decks of the top's
+  (`make signoff` now uses three jobs). The `me_core` checks that the killed
+  run had not reached (routing, lvs, ir, mutants, macros, rtl) were run again
+  with `--only` and all passed. The top's run was stopped before its lvs,
+  drc, gatesim, mutants and levels items; its lvs needs `me_core` signed off
+  first. So the verdict of both levels is missing, and neither is SIGNOFF
+  OPEN yet.
 - Skew over all `clk_core` sinks is 0.661 ns at the slow corner against
   0.6 ns. The partition's own spread after routing is 0.58 ns on nominal
   wires, where the placement estimate was 0.41 ns. The balance steps work on

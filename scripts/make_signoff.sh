@@ -40,20 +40,36 @@ signoff_level() {
 
 if step build_me_core make gds-me_core views-me_core; then
   step build_gumweed_me make gds-gumweed_me
+
+  # Our own checks read only the built databases, so they run beside the
+  # signoff runs, which take hours.
+  (
+    for check in xcheck iso pass-time scan-flush flat-timing utilization; do
+      step check_$check make check-$check CHECK_VIEW=6_final CHECK_STAGE=6_final
+    done
+  ) &
+  checks=$!
+
+  # The top's lvs and drc take the partition's GDS as clean only once the
+  # partition's own run has passed both, so the levels go in turn.
   step signoff_me_core signoff_level me_core
   step signoff_gumweed_me signoff_level gumweed_me
+  wait $checks
 else
   record "FAIL build_gumweed_me, signoff_me_core, signoff_gumweed_me: me_core was not built"
-  failed=1
+  for check in xcheck iso pass-time scan-flush flat-timing utilization; do
+    step check_$check make check-$check CHECK_VIEW=6_final CHECK_STAGE=6_final
+  done
 fi
-
-for check in xcheck iso pass-time scan-flush flat-timing utilization; do
-  step check_$check make check-$check CHECK_VIEW=6_final CHECK_STAGE=6_final
-done
 
 # The signoff verdicts, as printed
 for level in me_core gumweed_me; do
   verdict=$(grep -h '^SIGNOFF ' "$logs/signoff_$level.log" 2>/dev/null | tail -n 1)
   record "$level: ${verdict:-no verdict}"
 done
+
+# The checks ran in a subshell, so the summary holds every step's result
+if grep -q '^FAIL ' "$summary"; then
+  exit 1
+fi
 exit $failed

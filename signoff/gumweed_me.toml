@@ -1,6 +1,10 @@
 include = "signoff/gumweed_me.limits.toml"
 design = "design.json"
 
+# Each DRC deck may take up to three hours alone on this die (8.8 mm2), so
+# every time-out is doubled.
+patience = 2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gumweed_me_func.sdc"]

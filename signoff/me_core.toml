@@ -1,6 +1,10 @@
 include = "signoff/me_core.limits.toml"
 design = "designs/me_core.json"
 
+# Each DRC deck may take up to three hours alone on this die (8.8 mm2), so
+# every time-out is doubled.
+patience = 2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/me_core_func.sdc"]
@@ -33,6 +37,11 @@ output_pct = [0.0, 40.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Over 10,000 cells the kit's extra rules are left out, as they are at a
+# release. They add six single-threaded deck runs of about an hour each.
+[decks]
+extra_rules = false
 
 [files]
 synth = "build/me_core/1_synth.v"

@@ -26,10 +26,10 @@ set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
-# The final stage's extraction at nominal rules serves every corner's view.
-# Views of an earlier stage, for a first pass of the top, take estimates.
+# The final stage's extraction at this corner's RC. Views of an earlier
+# stage, for a first pass of the top, take estimates.
 if { $::env(VIEW_STAGE) == "6_final" } {
-  read_spef $build/6_final.spef
+  read_spef $build/6_final_$corner.spef
 } else {
   estimate_parasitics -placement
 }

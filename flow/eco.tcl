@@ -13,12 +13,11 @@ read_flow_constraints
 set_dont_use {sg13g2_IOPad* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn_* sg13g2_einvn_*}
 
-# Wires as routed, at the nominal rules. The signoff command's own
-# extraction is about 12% either side.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_eco_before.spef
-read_spef $build/5_3_eco_before.spef
+# Wires as routed, with the signoff command's max RC at the slow corner and
+# min RC at the fast one
+source $::env(FLOW_DIR)/extract.tcl
+extract_corners $build/5_3_eco_before
+read_corner_parasitics $build/5_3_eco_before
 report_stage_timing 5_3_eco_before none
 report_clock_tree_summary 5_3_eco_before
 
@@ -37,11 +36,10 @@ if { [file exists $level_eco] } {
   source $level_eco
 }
 
-# Repair on the extracted wires. The margins cover the signoff command's
-# max and min RC: with 0.15 ns of setup margin a control path of the aligner
-# still missed by 0.29 ns there.
+# Repair on the extracted wires. The margins cover the changes of a second
+# detailed route.
 repair_design -max_wire_length 400 -cap_margin 15 -slew_margin 15
-repair_timing -setup -setup_margin 0.35 -repair_tns 100 -max_passes 20 -skip_last_gasp
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 20 -skip_last_gasp
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 
 # Legalize the new and resized cells around the others

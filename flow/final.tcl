@@ -12,17 +12,17 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 
-# Extraction at the nominal rules, for the hand-off and the reports
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
+# Extraction at the nominal rules for the hand-off, and at each corner's
+# RC for the views and the reports
+source $::env(FLOW_DIR)/extract.tcl
+extract_corners $build/6_final
 
 # Reports
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
-read_spef $build/6_final.spef
+read_corner_parasitics $build/6_final
 source $::env(FLOW_DIR)/report_timing.tcl
 report_stage_timing 6_final none
 report_clock_tree_summary 6_final

@@ -1,35 +1,124 @@
 # me_core ECO edits
+
+# Clock regions on extracted wires
 #
-# The balance step works on estimated wires. On the routed and extracted
-# tree the SRAM clock pins came 0.54 ns ahead of the registers' mean, so
-# they are trimmed again here.
+# The tree's balance step works on estimated wires. Extracted, the region
+# means at the slow corner spread from 1.66 to 2.20 ns (run 31), the far
+# east taps being earliest, so each region's tap gets buf_4 steps again
+# until its mean lies within 60 ps of the latest region's first figure.
 source $::env(FLOW_DIR)/me_core/clock_pins.tcl
+set block [ord::get_db_block]
+
+proc tap_of { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set name [[$driver getInst] getName]
+    if { [string match clk_tap_* $name] } {
+      return $name
+    }
+    set input [lindex [lmap term [[$driver getInst] getITerms] {
+      expr {[[$term getMTerm] getIoType] == "INPUT" && [[$term getMTerm] getSigType] ni {POWER GROUND} ? $term : [continue]} }] 0]
+    if { $input == "" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set tap_of_sink [dict create]
+dict for {iterm sink} [sink_arrivals] {
+  if { ![[[$iterm getInst] getMaster] isBlock] } {
+    dict set tap_of_sink $iterm [tap_of $iterm]
+  }
+}
+
+set region_buffers 0
+for { set round 0 } { $round < 8 } { incr round } {
+  set sums {}
+  set counts {}
+  dict for {iterm sink} [sink_arrivals] {
+    if { ![dict exists $tap_of_sink $iterm] || [dict get $tap_of_sink $iterm] == "" } {
+      continue
+    }
+    set tap [dict get $tap_of_sink $iterm]
+    dict set sums $tap [expr {[dict exists $sums $tap] ? [dict get $sums $tap] + [lindex $sink 1] : [lindex $sink 1]}]
+    dict incr counts $tap
+  }
+  set means [dict map {tap sum} $sums { expr {$sum / [dict get $counts $tap]} }]
+  if { $round == 0 } {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts "ECO clock regions: [dict map {tap mean} $means { format %.3f $mean }]"
+  set early [dict keys [dict filter $means script {tap mean} { expr {$mean < $latest - 0.06} }]]
+  if { [llength $early] == 0 } {
+    break
+  }
+  foreach tap $early {
+    set inst [$block findInst $tap]
+    add_clock_delay [[[$inst findITerm A] getNet] getName] [list $tap/A] [$inst getLocation] \
+      clk_eco_balance_${tap}_$round
+    incr region_buffers
+  }
+}
+puts "ECO clock region buffers: $region_buffers"
+
+# SRAM clock pins, against the registers' new mean
 puts "ECO SRAM clock buffers: [trim_sram_clocks 6 extracted clk_eco_sram_delay]"
 
-# An SRAM output with several loads (the row-above store feeds the candidate
-# generator directly) drove up to 82 fF against the macro's 64 fF limit, and
-# repair left it, so a buf_4 at the pin takes all its loads
-set sram_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
+# SRAM data pins
+#
+# An SRAM output that drove a far load (up to 400 um, 83.5 fF against the
+# macro's 64 fF in run 31) or several loads gets a buf_4 at the pin that
+# takes all its loads. An SRAM input whose slew at the slow corner exceeds
+# 0.35 ns gets a buf_4 of its own at the pin, since its limit is 0.595 ns
+# and a buf_1 far away had given 0.748 ns there.
+proc sram_pin_buffer { net loads iterm name } {
+  set box [$iterm getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+    -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name $name -net_name ${name}_net
+}
+
+set output_buffers 0
+set input_buffers 0
+foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net == "NULL" || [[$iterm getMTerm] getIoType] != "OUTPUT" || [llength [$net getITerms]] < 3 } {
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
       continue
     }
-    set loads {}
-    foreach load [$net getITerms] {
-      if { $load != $iterm } {
+    set box [$iterm getBBox]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if { [[$iterm getMTerm] getIoType] == "OUTPUT" } {
+      set loads {}
+      set farthest 0.0
+      foreach load [$net getITerms] {
+        if { $load == $iterm } {
+          continue
+        }
         lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        set load_box [$load getBBox]
+        set distance [um [expr {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin])}]]
+        set farthest [expr {max($farthest, $distance)}]
+      }
+      if { [llength $loads] > 1 || $farthest > 100.0 } {
+        sram_pin_buffer [$net getName] $loads $iterm eco_sram_out_$output_buffers
+        incr output_buffers
+      }
+    } elseif { [[$iterm getMTerm] getSigType] == "SIGNAL" && ![string match *CLK [[$iterm getMTerm] getName]] } {
+      set pin [get_pins $pin_name]
+      if { [get_property $pin slew_max] > 0.35 } {
+        sram_pin_buffer [$net getName] [list $pin_name] $iterm eco_sram_in_$input_buffers
+        incr input_buffers
       }
     }
-    set box [$iterm getBBox]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $loads \
-      -location [list [um [$box xMin]] [um [$box yMin]]] \
-      -buffer_name eco_sram_out_$sram_buffers -net_name eco_sram_out_${sram_buffers}_net
-    incr sram_buffers
   }
 }
-puts "ECO SRAM output buffers: $sram_buffers"
+puts "ECO SRAM output buffers: $output_buffers, input buffers: $input_buffers"

@@ -34,8 +34,14 @@ step() {
 # pending list, and only PASS is signed off, so the step passes on PASS alone.
 # Three jobs at most: each DRC deck of a level takes 10 to 15 GB, and at six
 # jobs the machine's 48 GB ran out and the kernel killed the run.
+# RECORD=1 writes each level's main figures to runs/signoff.csv, whose
+# record check later runs compare against; commit the file after such a run.
 signoff_level() {
-  signoff run signoff/$1.toml -j 3 --out build/signoff/$1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS '
+  local record=()
+  if [ "${RECORD:-0}" = 1 ]; then
+    record=(--record)
+  fi
+  signoff run signoff/$1.toml -j 3 "${record[@]}" --out build/signoff/$1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS '
 }
 
 if step build_me_core make gds-me_core views-me_core; then

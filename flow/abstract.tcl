@@ -29,7 +29,7 @@ foreach sdc $::env(SDC_FILES) {
 # The final stage's extraction at this corner's RC. Views of an earlier
 # stage, for a first pass of the top, take estimates.
 if { $::env(VIEW_STAGE) == "6_final" } {
-  read_spef $build/6_final_$corner.spef
+  read_spef $build/6_final[expr {$corner == "typ" ? "" : "_$corner"}].spef
 } else {
   estimate_parasitics -placement
 }

@@ -13,6 +13,11 @@ read_flow_constraints
 set_dont_use {sg13g2_IOPad* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn_* sg13g2_einvn_*}
 
+# Repair sees a new net without parasitics, so it sized a long-wire buffer
+# as buf_1, which then drove 390 um and an SRAM address pin at 0.88 ns
+# against the pin's 0.595 ns
+set_dont_use sg13g2_buf_1
+
 # Wires as routed, with the signoff command's max RC at the slow corner and
 # min RC at the fast one
 source $::env(FLOW_DIR)/extract.tcl

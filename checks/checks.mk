@@ -38,23 +38,35 @@ check-scan-flush:
 	$(CHECK_PYTHON) checks/scan_flush.py --level gumweed_me --view $(CHECK_STAGE)
 
 # Flat timing reads the final netlists and parasitics that the signoff
-# command writes for each level, one mode and one corner a session.
+# command writes for each level. Each corner's two SPEF files are stitched
+# into one flat file first, then timed one mode a session.
 CHECK_FLAT_TOP ?= build/signoff/gumweed_me
 CHECK_FLAT_CORE ?= build/signoff/me_core
 CHECK_FLAT_MODES ?= func me_off shift
+CHECK_FLAT_CORNERS ?= slow fast
 CHECK_SPEF_slow := slow_1p08V_125C
 CHECK_SPEF_fast := fast_1p32V_m40C
 
 check-flat-timing:
 	@mkdir -p build/checks/flat_timing
 	@failed=0; \
-	for mode in $(CHECK_FLAT_MODES); do \
-	  for corner in slow fast; do \
-	    spef=$$([ $$corner = slow ] && echo $(CHECK_SPEF_slow) || echo $(CHECK_SPEF_fast)); \
+	for corner in $(CHECK_FLAT_CORNERS); do \
+	  spef=$$([ $$corner = slow ] && echo $(CHECK_SPEF_slow) || echo $(CHECK_SPEF_fast)); \
+	  flat=build/checks/flat_timing/$$corner.spef; \
+	  stitch_log=build/checks/flat_timing/stitch_$$corner.log; \
+	  rm -f $$flat; \
+	  if ! $(CHECK_PYTHON) checks/stitch_spef.py --instance u_core --output $$flat \
+	      --top-netlist $(CHECK_FLAT_TOP)/layout/final.v --top-spef $(CHECK_FLAT_TOP)/parasitics/$$spef.spef \
+	      --core-netlist $(CHECK_FLAT_CORE)/layout/final.v --core-spef $(CHECK_FLAT_CORE)/parasitics/$$spef.spef \
+	      > $$stitch_log 2>&1; then \
+	    echo "flat_timing FAIL: $$corner parasitics not stitched, no mode timed; $$(tail -n 1 $$stitch_log)"; \
+	    failed=1; \
+	    continue; \
+	  fi; \
+	  for mode in $(CHECK_FLAT_MODES); do \
 	    log=build/checks/flat_timing/$${mode}_$$corner.log; \
-	    CHECK_TOP_NETLIST=$(CHECK_FLAT_TOP)/layout/final.v CHECK_TOP_SPEF=$(CHECK_FLAT_TOP)/parasitics/$$spef.spef \
-	    CHECK_CORE_NETLIST=$(CHECK_FLAT_CORE)/layout/final.v CHECK_CORE_SPEF=$(CHECK_FLAT_CORE)/parasitics/$$spef.spef \
-	    CHECK_SDC=constraints/gumweed_me_$$mode.sdc CHECK_CORNER=$$corner \
+	    CHECK_TOP_NETLIST=$(CHECK_FLAT_TOP)/layout/final.v CHECK_CORE_NETLIST=$(CHECK_FLAT_CORE)/layout/final.v \
+	    CHECK_SPEF=$$flat CHECK_SDC=constraints/gumweed_me_$$mode.sdc CHECK_CORNER=$$corner \
 	      $(CHECK_STA) checks/flat_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    grep -h '^flat_timing ' $$log || echo "flat_timing FAIL: $$mode $$corner gave no verdict, see $$log"; \

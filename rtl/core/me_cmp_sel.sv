@@ -60,9 +60,9 @@ module me_cmp_sel (
   end
 
   always_ff @(posedge clk) begin
-    assert (!(accept && pending == 3'd4 && !sad_valid))
+    assert (!rst_n || !(accept && pending == 3'd4 && !sad_valid))
       else $error("me_cmp_sel: more than four candidates in flight");
-    assert (!(sad_valid && pending == 3'd0))
+    assert (!rst_n || !(sad_valid && pending == 3'd0))
       else $error("me_cmp_sel: SAD without a candidate");
   end
 

@@ -59,9 +59,9 @@ module me_sad (
   end
 
   always_ff @(posedge clk) begin
-    assert (!(copy_en && loaded))
+    assert (!rst_n || !(copy_en && loaded))
       else $error("me_sad: block copy overwrites a block that has not been matched");
-    assert (!(block_swap && !loaded))
+    assert (!rst_n || !(block_swap && !loaded))
       else $error("me_sad: block starts before its copy is complete");
   end
 

@@ -89,11 +89,11 @@ set_max_delay 9.708 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # The power controller's inputs preset the isolation synchronizer, whose
-# output closes the clamps without waiting for a clock. Their path into the
-# presets is bounded to one clk_core period (the path on from the
-# synchronizer is timed as clk_core logic), so the clamps close within
-# about one cycle of the input and an AON register takes an unclamped ME
-# output on one edge at most.
+# output presets the clamp synchronizer, so the clamps close without waiting
+# for a clock. Their path into the presets is bounded to one clk_core period
+# (the path on from the synchronizers is timed as clk_core logic), so the
+# clamps close within about one cycle of the input and an AON register takes
+# an unclamped ME output on one edge at most.
 set_max_delay 9.708 -ignore_clock_latency -from [get_ports {pwr_me_good pwr_me_iso}]
 set_false_path -hold -from [get_ports {pwr_me_good pwr_me_iso}]
 

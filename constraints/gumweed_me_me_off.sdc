@@ -22,10 +22,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # ME off
-# The isolation synchronizer's last stage is held set: the clamps drive 0
-# and the ME reset is held. Its output is forced here because case analysis
-# does not pass through the preset of a flip-flop.
+# The last stages of the isolation and clamp synchronizers are held set:
+# the ME clock is stopped, the ME reset is held and the clamps drive 0.
+# Their outputs are forced here because case analysis does not pass through
+# the preset of a flip-flop.
 set_case_analysis 1 [get_pins {u_seq.u_iso_sync.u_stage2/Q}]
+set_case_analysis 1 [get_pins {u_seq.u_clamp_sync.u_stage2/Q}]
 # The ME clock is stopped at the gate's output, since the gate's latch keeps
 # case analysis on its enable from reaching it. Nothing inside me_core is
 # timed in this mode.
@@ -94,11 +96,11 @@ set_max_delay 9.708 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # The power controller's inputs preset the isolation synchronizer, whose
-# output closes the clamps without waiting for a clock. Their path into the
-# presets is bounded to one clk_core period (the path on from the
-# synchronizer is timed as clk_core logic), so the clamps close within
-# about one cycle of the input and an AON register takes an unclamped ME
-# output on one edge at most.
+# output presets the clamp synchronizer, so the clamps close without waiting
+# for a clock. Their path into the presets is bounded to one clk_core period
+# (the path on from the synchronizers is timed as clk_core logic), so the
+# clamps close within about one cycle of the input and an AON register takes
+# an unclamped ME output on one edge at most.
 set_max_delay 9.708 -ignore_clock_latency -from [get_ports {pwr_me_good pwr_me_iso}]
 set_false_path -hold -from [get_ports {pwr_me_good pwr_me_iso}]
 

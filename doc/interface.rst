@@ -197,9 +197,10 @@ Power-up:
 1. The power controller switches ME on and raises ``pwr_me_good``, with
    ``pwr_me_iso`` high.
 2. It lowers ``pwr_me_iso``. Two ``clk_core`` edges after both inputs are in
-   the on state, the clamps open and ME's clock starts.
-3. ME's reset ends 16 ``clk_core`` cycles later, so ME sees 16 clock edges
-   in reset, and ``ME_READY`` is set.
+   the on state, ME's clock starts, and the clamps open two edges later.
+   ME is thus clocked in reset before its outputs are let through.
+3. ME's reset ends 16 ``clk_core`` cycles after its clock starts, so ME sees
+   16 clock edges in reset, and ``ME_READY`` is set.
 
 Power-down:
 

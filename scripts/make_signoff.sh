@@ -47,10 +47,10 @@ signoff_level() {
 if step build_me_core make gds-me_core views-me_core; then
   step build_gumweed_me make gds-gumweed_me
 
-  # Our own checks read only the built databases, so they run beside the
+  # These own checks read only the built databases, so they run beside the
   # signoff runs, which take hours.
   (
-    for check in xcheck iso pass-time scan-flush flat-timing utilization; do
+    for check in xcheck iso pass-time scan-flush utilization; do
       step check_$check make check-$check CHECK_VIEW=6_final CHECK_STAGE=6_final
     done
   ) &
@@ -61,6 +61,9 @@ if step build_me_core make gds-me_core views-me_core; then
   step signoff_me_core signoff_level me_core
   step signoff_gumweed_me signoff_level gumweed_me
   wait $checks
+
+  # Flat timing reads the netlists and parasitics of both signoff runs
+  step check_flat-timing make check-flat-timing
 else
   record "FAIL build_gumweed_me, signoff_me_core, signoff_gumweed_me: me_core was not built"
   for check in xcheck iso pass-time scan-flush flat-timing utilization; do

@@ -60,7 +60,7 @@ reason = "core reset pin, asserted at once and released through the two-stage re
 scheme = "reset"
 from = ["pwr_me_iso", "pwr_me_good"]
 gated_by = ["pwr_me_iso", "pwr_me_good"]
-reason = "power controller pins: either one presets the isolation synchronizer, which closes the clamps at once and releases them two clk_core edges after both are in the on state"
+reason = "power controller pins: either one presets the isolation synchronizer, which stops the ME clock and, through the clamp synchronizer, closes the clamps at once; the clock starts two clk_core edges after both are in the on state and the clamps open two edges later"
 
 [[crossing]]
 scheme = "synchroniser"

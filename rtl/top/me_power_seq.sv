@@ -1,10 +1,10 @@
 // Power and picture-pair sequencer on clk_core. A high pwr_me_iso or a low
 // pwr_me_good presets the isolation synchronizer, which closes the clamps,
-// stops the ME clock and asserts the ME reset at once. The clamps open and
-// the ME clock starts on the second edge after both inputs are on, and the ME
-// reset ends 16 edges later. A pair starts from a configuration request once
-// ME is ready, moves on a pass at each vec_last leaving the top port, and is
-// abandoned when the clamps close.
+// stops the ME clock and asserts the ME reset at once. The ME clock starts on
+// the second edge after both inputs are on, the clamps open two edges later,
+// and the ME reset ends 16 edges after the clock starts. A pair starts from a
+// configuration request once ME is ready, moves on a pass at each vec_last
+// leaving the top port, and is abandoned when the clamps close.
 module me_power_seq (
   input  logic       clk,
   input  logic       rst_n,
@@ -46,22 +46,35 @@ module me_power_seq (
     .q(iso_closed)
   );
 
-  assign isolated = iso_closed;
-  assign clamp_n = ~iso_closed | test_mode;
-
   // The close is asynchronous, so it may cut one ME clock pulse short. That
   // is harmless because the clamps and the ME reset assert at the same moment
   // and the pair in flight is abandoned.
   assign me_clk_enable = ~iso_closed;
 
-  // ME reset release, 16 edges after the clamps open
+  // The clamps open two edges after the ME clock starts, so that ME has been
+  // clocked in reset before its outputs are let through. A simulation that
+  // starts ME's registers at random with its reset already low otherwise
+  // passes their start values for one edge, since an asynchronous reset
+  // there acts only on an edge. The close still follows the preset at once.
+  logic clamp_closed;
+
+  aon_sync_preset u_clamp_sync (
+    .clk(clk),
+    .d(iso_closed),
+    .q(clamp_closed)
+  );
+
+  assign isolated = clamp_closed;
+  assign clamp_n = ~clamp_closed | test_mode;
+
+  // ME reset release, 14 edges after the clamps open
   logic       on_rst_n;
   logic [3:0] settle_count;
   logic       settled;
   logic       me_rst_q;
 
   assign on_rst_n = rst_n & clamp_n;
-  assign settled = settle_count == 4'd15;
+  assign settled = settle_count == 4'd13;
 
   always_ff @(posedge clk or negedge on_rst_n) begin
     if (!on_rst_n) begin

@@ -82,7 +82,7 @@
       "+test=power +case=random3",
       "+test=config",
       "+test=ahb",
-      "+test=stalls +case=height60 +seed=5"
+      "+test=stalls +case=height60,height41 +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

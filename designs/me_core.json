@@ -69,7 +69,8 @@
       "+test=resets +case=random3 +seed=3",
       "+test=power +case=random3",
       "+test=config",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=stalls +case=height60,height41 +seed=5"
     ],
     "instance": "dut.u_core"
   },

@@ -276,6 +276,13 @@ def case_height60():
     return moving_case("height60", 60, 16, 60, pen=pen, cseed=0)
 
 
+def case_height41():
+    pen = {"zero": 0x0C, "previous": 0x03, "temporal": 0x05, "spatial": 0x01, "update": 0x14}
+    case = moving_case("height41", 41, 8, 41, pen=pen, cseed=0x4141)
+    require(case.config.hb % 2 == 0, "the last block row does not run right to left")
+    return case
+
+
 def case_edges():
     pen = {"zero": 0x40, "previous": 0x10, "temporal": 0x00, "spatial": 0x10, "update": 0x04}
     config = model.Config(16, 64, pen, 0x0F0F)
@@ -402,6 +409,7 @@ CASES = (
     ("random3", case_random3),
     ("still", case_still),
     ("height60", case_height60),
+    ("height41", case_height41),
     ("edges", case_edges),
     ("wide", case_wide),
     ("framing", case_framing),

@@ -985,6 +985,11 @@ module gumweed_me_tb;
     $display("FIGURE cycles %0d", int'(vector_sink.last_cycle - pair_start_cycle));
     $display("FIGURE pair_start_ns %0d", pair_start_ns);
     $display("FIGURE pair_end_ns %0d", vector_sink.last_time);
+
+    // With the streams keeping up, block N + 1 starts before block N is
+    // decided, so a row runs at the planned 36 cycles a block or better.
+    if (vector_sink.block_cycles > 36)
+      fail($sformatf("block_cycles %0d, planned 36 at most", vector_sink.block_cycles));
   endtask
 
   // Each stream in turn runs slowest, so every row starts exactly when that
@@ -1001,6 +1006,76 @@ module gumweed_me_tb;
     pvec_source.pace = 40;
     wait_vectors(3 * per_pass);
     pvec_source.pace = 0;
+  endtask
+
+  // Waits until the held stream has delivered every word before its stop, and
+  // then until no vector has left for 300 cycles.
+  task automatic wait_held(input int which, input int stop);
+    string name;
+    int taken;
+    int quiet;
+    int waited;
+    int seen;
+    case (which)
+      0: name = "ref";
+      1: name = "cur";
+      default: name = "pvec";
+    endcase
+    taken = 0;
+    quiet = 0;
+    waited = 0;
+    seen = vector_sink.received;
+    while (taken < stop || quiet < 300) begin
+      @(posedge clk_core);
+      case (which)
+        0: taken = ref_source.accepted;
+        1: taken = cur_source.accepted;
+        default: taken = pvec_source.accepted;
+      endcase
+      quiet = vector_sink.received == seen ? quiet + 1 : 0;
+      seen = vector_sink.received;
+      if (++waited > stall_limit)
+        fail($sformatf("%s stream never reached word %0d of its hold", name, stop));
+    end
+    $display("stalls: %s held at word %0d with %0d vectors out", name, stop, vector_sink.received);
+  endtask
+
+  // Each stream in turn stops at the first word of its last line (the last
+  // field row for pvec) until the estimator has run dry. The last block rows,
+  // whose windows are cut off by the end of the picture, must wait for that
+  // line, and with the current stream the last row's first copy then meets a
+  // free block buffer. Pass 3 holds pvec and cur and lets pvec go first.
+  task automatic hold_last_lines();
+    int per_pass;
+    int ref_stop;
+    int cur_stop;
+    int pvec_stop;
+    per_pass = case_wb * case_hb;
+    for (int picture = 0; picture < 3; picture++)
+      if (ref_source.picture_start(picture + 1) - ref_source.picture_start(picture) != 2 * case_wb * case_hl
+          || cur_source.picture_start(picture + 1) - cur_source.picture_start(picture) != 2 * case_wb * case_hl)
+        fail({case_name, ": the held lines need pictures of full length"});
+
+    ref_stop = ref_source.picture_start(0) + 2 * case_wb * (case_hl - 1);
+    ref_source.stop_at = ref_stop;
+    wait_held(0, ref_stop);
+    ref_source.stop_at = -1;
+    wait_vectors(per_pass);
+
+    cur_stop = cur_source.picture_start(1) + 2 * case_wb * (case_hl - 1);
+    cur_source.stop_at = cur_stop;
+    wait_held(1, cur_stop);
+    cur_source.stop_at = -1;
+    wait_vectors(2 * per_pass);
+
+    pvec_stop = pvec1_words + per_pass + (case_hb - 1) * case_wb;
+    cur_stop = cur_source.picture_start(2) + 2 * case_wb * (case_hl - 1);
+    pvec_source.stop_at = pvec_stop;
+    cur_source.stop_at = cur_stop;
+    wait_held(2, pvec_stop);
+    pvec_source.stop_at = -1;
+    wait_held(1, cur_stop);
+    cur_source.stop_at = -1;
   endtask
 
   task automatic test_stalls();
@@ -1022,6 +1097,11 @@ module gumweed_me_tb;
     holdoffs_on = 0;
     set_stalls(0, 0);
     $display("stalls: %0d hold-offs", holdoffs_done);
+
+    prepare_pair(case_name);
+    begin_pair();
+    hold_last_lines();
+    end_pair();
   endtask
 
   task automatic test_framing();
@@ -1700,7 +1780,7 @@ module gumweed_me_tb;
     $display("test %s, case %s, seed %0d, clk_core %0.3f ns, hclk phase %0.3f ns", test_name,
              case_name, seed, core_period, hclk_phase);
     if (case_list.size() > 1 && test_name != "still" && test_name != "height60" && test_name != "edges"
-        && test_name != "wide" && test_name != "resets")
+        && test_name != "wide" && test_name != "resets" && test_name != "stalls")
       fail({"test ", test_name, " takes one case"});
     configured = 1;
 
@@ -1735,7 +1815,11 @@ module gumweed_me_tb;
         foreach (case_list[i])
           run_pair(case_list[i]);
       end
-      "stalls": test_stalls();
+      "stalls":
+        foreach (case_list[i]) begin
+          case_name = case_list[i];
+          test_stalls();
+        end
       "framing": test_framing();
       "resets":
         foreach (case_list[i]) begin

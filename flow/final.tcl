@@ -7,6 +7,16 @@ set build $::env(BUILD_DIR)
 load_stage $build/5_3_eco.odb
 global_connect
 
+# Supply vias that pdngen laid twice
+source $::env(FLOW_DIR)/grid_vias.tcl
+set supply_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    lappend supply_nets [$net getName]
+  }
+}
+puts "nested TopVia1 arrays removed: [remove_nested_top_vias $supply_nets]"
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v

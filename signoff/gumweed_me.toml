@@ -94,7 +94,7 @@ reason = "BUSY and PASS code, of which one bit changes in each clk_core cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_seq.me_rst_q", "u_seq.u_iso_sync.u_stage2"]
+from = ["u_seq.me_rst_q", "u_seq.u_clamp_sync.u_stage2"]
 reason = "ME_READY and ISOLATED status levels"
 
 # Supply taps on TopMetal1: VDD_ME and VSS in pairs near a sixth, a half and

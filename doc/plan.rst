@@ -135,6 +135,14 @@ plus the earliest and latest sink inside, as the partition's view files
 record them). Matching the middles rather than the means keeps the AON
 tree's late tail inside the partition's range.
 
+Both balance steps work on estimated wires, and routed trees differ. In run
+31 the partition's regions spread from 1.66 to 2.20 ns on extracted wires,
+and the AON tree came out 0.24 ns faster than estimated. The ECO of each
+level therefore repeats its balance step on the extracted wires, at the
+signoff command's slow-corner RC, before the SRAM clock pins are trimmed
+again. After that the partition's sinks spread by 0.33 ns and the flat skew
+was 0.33 ns at the slow corner (run 33).
+
 IR drop
 ~~~~~~~
 
@@ -234,10 +242,23 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit that registers the picture size in the
-stream write stages (the last failing placed paths, run 19). The runs after
-it called for no RTL change: the clock tree, the ECO and the grid closed what
-they found. From here on an RTL change needs a reason from a report, a
-review finding or a failing test, and its commit gives that reason.
+stream write stages (the last failing placed paths, run 19). From there on
+an RTL change needs a reason from a report, a review finding or a failing
+test, and its commit gives that reason. Two changes have been made since,
+both for the signoff command's gate-level runs of the top from random
+starts:
+
+- The assertions of the SAD array and the compare-select are held off while
+  ``rst_n`` is low. They fired on ME's first clock edge, before its reset
+  had cleared their state. The logic is unchanged, though synthesis of the
+  partition moved by 53 of 28,590 cells.
+- The clamps open two ``clk_core`` edges after ME's clock starts, where
+  they used to open with it, and the ME reset still ends 16 edges after the
+  clock starts. ME's reset is low from the start of such a run, and its
+  registers took it only on their first clock edge, so for one edge their
+  start values reached the always-on logic (a spurious ``vec_valid``).
+  Silicon resets on the level, but the order also keeps any ME state that
+  is cleared by a clock behind the clamps.
 
 The frozen design measures, after routing (runs 31 and 32):
 

@@ -33,3 +33,9 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 32a,gumweed_me,final (signoff run: Metal5 grid short),,,,0,,85667,11_grid_shorts_and_final_pass.rst
 31,me_core,final (signoff run),-0.057,-0.057,0.015,0,0,752134,11_grid_shorts_and_final_pass.rst
 32,gumweed_me,final (signoff run),0.673,0.000,0.076,0,0,85028,11_grid_shorts_and_final_pass.rst
+33,me_core,final (signoff --only timing; ECO on run 31's route),0.156,0.000,0.052,0,0,752582,12_signoff_rc_and_clock_balance.rst
+34,gumweed_me,final (signoff --only timing),0.670,0.000,0.027,0,0,85251,12_signoff_rc_and_clock_balance.rst
+35,me_core,final (clean-checkout signoff run: drc TV1.a and TV1.b),0.199,0.000,0.061,0,6937,752615,13_clean_checkout_signoff.rst
+36,gumweed_me,final (clean-checkout signoff run stopped in drc),,,,0,,,13_clean_checkout_signoff.rst
+37,me_core,final (new RTL; figures from the flow report, signoff stopped),0.091,0.000,0.037,0,,751695,13_clean_checkout_signoff.rst
+38,gumweed_me,final (new power sequence; signoff --only timing and gatesim),0.409,0.000,0.080,0,,86340,13_clean_checkout_signoff.rst

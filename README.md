@@ -17,11 +17,14 @@ row-above SRAM below it, rows R3 and R2 back to back in the middle, the ten
 reference banks facing channel A, and R1 on the south edge.
 `runs/me_core_final.png` shows the partition alone.
 
-**The design is not signed off.** Both levels have been built from RTL to GDS
-with clock trees, routing, antenna repair, an ECO, fill and the partition's
-views, and both have been through `signoff run`. The misses stand in
-`signoff/pending` with their figures and in the table below. The RTL is
-frozen (see RTL freeze).
+**The design is not signed off.** Both levels are built from RTL to GDS
+by `make signoff`, with clock trees, routing, antenna repair, an ECO on the
+routed database, fill and the partition's views. `make signoff` has run from
+a clean checkout twice. The partition passed every signoff check but DRC on
+the first run, and the DRC fault (overlapping TopVia1 arrays in the power
+grid) is mended in the flow. The second run's results are in the table
+below and in `runs/13_clean_checkout_signoff.rst`. The misses stand in
+`signoff/pending` with their figures. The RTL is frozen (see RTL freeze).
 
 ## Tools
 
@@ -63,34 +66,54 @@ It ends with a line giving the number of steps that passed and failed.
 
 rebuilds both levels from RTL to GDS (`make gds-me_core views-me_core`, then
 `make gds-gumweed_me`), runs `signoff run` on `signoff/me_core.toml` and then
-on `signoff/gumweed_me.toml` in every mode, and then our own checks
-(`checks/README.rst`) on the final netlists. It takes about two hours for the
-build and more for the two signoff runs, whose DRC decks are the longest
-part, so it runs outside CI. `scripts/make_signoff.sh` prints each step's
-verdict, and only SIGNOFF PASS at both levels with every own check passing
-is signed off.
+on `signoff/gumweed_me.toml` in every mode, and our own checks
+(`checks/README.rst`). The own checks that read only the databases run beside
+the signoff runs, and flat timing runs last, since it reads the parasitics of
+both signoff runs. `scripts/make_signoff.sh` prints each step's verdict, and
+only SIGNOFF PASS at both levels with every own check passing is signed off.
+On this machine the build takes about an hour, the partition's signoff run
+35 minutes and the top's about two hours, most of it in the kit's extra DRC
+rules, so it runs outside CI.
+
+`make signoff RECORD=1` also writes each level's main figures to
+`runs/signoff.csv`, which the signoff command's `record` check compares
+later runs against. Run it so once after a change that moves the figures,
+and commit the file.
+
+Two settings in `signoff/` bear on the DRC decks. Every time-out is doubled
+(`patience = 2`), since each deck may take up to three hours alone on this
+die. The partition leaves out the kit's extra rules
+(`decks.extra_rules = false`), as a release does for a design of over
+10,000 cells. The top has fewer cells, so its run keeps them, and they take
+10 to 15 GB each. `make signoff` therefore runs signoff at three jobs.
 
 The flow stages are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `eco`, `final` and `gds` for each level (`make gds-me_core`). The top reads
 `me_core` as a hardened block through `build/me_core/views/` (abstract LEF,
 and Liberty written at the slow, typical and fast corner, each in a session
-of its own). The hand-off views of each level are `6_final.gds`,
-`6_final.v`, `6_final.spef` (nominal extraction), `6_final.def` and the
-partition's LEF and Liberty, with the SDC in `constraints/` and the UPF in
-`flow/upf/`.
+of its own and from that corner's extraction). The hand-off views of each
+level are `6_final.gds`, `6_final.v`, `6_final.spef` (nominal extraction,
+with `6_final_slow.spef` and `6_final_fast.spef` at the signoff command's max
+and min RC), `6_final.def` and the partition's LEF and Liberty, with the SDC
+in `constraints/` and the UPF in `flow/upf/`.
 
 ## RTL freeze
 
 The RTL is frozen at `1e6e103`, which registered the picture size in the
-stream write stages. Every later run called for no RTL change: the clock
-tree, the ECO and the grid closed what they found. An RTL change now needs a
-reason from a report, a review finding or a failing test, given in its
-commit. The frozen design measures 837,162 um2 of standard cells (fill
-aside) and 3,945,259 um2 of SRAM at both levels after routing, a flat
-utilization of 54.65% over the 3,740.16 x 2,339.82 um core (run 32,
-`make check-utilization`). At 53% and 1.6:1 the same design needs a die of
-about 3,800 x 2,378 um (3,799.68 x 2,377.62 um in whole sites and rows). The
-outline is not moved in this pass.
+stream write stages. An RTL change now needs a reason from a report, a
+review finding or a failing test, given in its commit. Two have been made,
+both for the signoff command's gate-level runs of the top from random
+starts. At `7f794e4` the assertions of the SAD array and the compare-select
+are held off while `rst_n` is low. At `120ae9a` the clamps open two
+`clk_core` edges after ME's clock starts, so that ME is clocked in reset
+before its outputs are let through (`doc/plan.rst`, RTL freeze).
+
+The frozen design measures 837,866 um2 of standard cells (fill aside) and
+3,945,259 um2 of SRAM at both levels after routing, a flat utilization of
+54.66% over the 3,740.16 x 2,339.82 um core (run 35, `make
+check-utilization`). At 53% and 1.6:1 the same design needs a die of about
+3,800 x 2,378 um (3,799.68 x 2,377.62 um in whole sites and rows). The
+outline has not been moved.
 
 ## Targets
 

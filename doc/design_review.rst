@@ -33,8 +33,8 @@ R7     Shadows loaded at every pass, so a write during       medium    Shadows l
        field.
 R8     Vectors left in meander order but came back in        low       The interface states both orders and the        every bench run (frame-store model)
        raster order, so pass 2 saw odd rows mirrored.                  frame-store writer reverses odd rows.
-R9     AON registers near the root faced ME registers at     high      AON sinks are balanced to the partition's       ``make check-flat-timing`` (runs 31
-       about 3.0 ns, 2.2 ns of skew against 0.6.                       latency, and skew spans the boundary.           and 32: 0.661 ns at slow, open)
+R9     AON registers near the root faced ME registers at     high      AON sinks are balanced to the partition's       ``make check-flat-timing`` (runs 33
+       about 3.0 ns, 2.2 ns of skew against 0.6.                       latency, and skew spans the boundary.           and 34: 0.328 ns at slow)
 R10    ``me_core`` had no port budgets, so its sign-off      medium    The partition's configuration states them for   ``signoff run --early`` on
        would fail on every timed port.                                 ``func`` and ``shift``.                         ``me_core`` in CI
 R11    Locked cell counts let 81,000 cells pass.             medium    The locks hold 36,000 and 4,000, and size is    first-synthesis count,

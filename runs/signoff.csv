@@ -1,0 +1,19 @@
+name,figure,value
+me_core,bench_block_cycles,32
+me_core,bench_cycles,12984
+me_core,bench_pair_end_ns,127151
+me_core,bench_pair_start_ns,1100
+me_core,bench_pass_start_cycles,32
+me_core,bench_row_turn_cycles,0
+me_core,cell_area_um2,751673
+me_core,core_area_um2,8.31486e+06
+me_core,die_area_um2,8.34068e+06
+me_core,excepted_endpoints,0
+me_core,exceptions,4
+me_core,hold_slack_ns,0.06043
+me_core,period_ns,9.708
+me_core,power_mw,97.3072
+me_core,setup_slack_ns,0.203692
+me_core,synth_cells,37564
+me_core,timed_endpoints,23144
+me_core,wire_length_um,3.41826e+06

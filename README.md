@@ -19,12 +19,13 @@ reference banks facing channel A, and R1 on the south edge.
 
 **The design is not signed off.** Both levels are built from RTL to GDS
 by `make signoff`, with clock trees, routing, antenna repair, an ECO on the
-routed database, fill and the partition's views. `make signoff` has run from
-a clean checkout twice. The partition passed every signoff check but DRC on
-the first run, and the DRC fault (overlapping TopVia1 arrays in the power
-grid) is mended in the flow. The second run's results are in the table
-below and in `runs/13_clean_checkout_signoff.rst`. The misses stand in
-`signoff/pending` with their figures. The RTL is frozen (see RTL freeze).
+routed database, fill and the partition's views. In the second run of
+`make signoff` from a clean checkout, `me_core` gave SIGNOFF PASS, and the
+top passed every check that had finished while its DRC was still running
+(runs 39 and 40, `runs/13_clean_checkout_signoff.rst`). Flat timing across
+both levels passes, and flat utilization misses (54.66% against 53%). The
+misses stand in `signoff/pending` with their figures. The RTL is frozen
+(see RTL freeze).
 
 ## Tools
 
@@ -117,71 +118,73 @@ outline has not been moved.
 
 ## Targets
 
-Figures come from the runs named in `runs/runs.csv`: run 31 is `me_core` and
-run 32 the top, both built from the flow of the commit that records them. Timing is the signoff command's, extracted, at the
-slow corner for setup and both corners for hold, unless flat timing is named.
+Figures come from the runs named in `runs/runs.csv`. Runs 39 (`me_core`)
+and 40 (the top) are the second clean-checkout `make signoff`. Timing is the
+signoff command's, extracted, at the slow corner for setup and both corners
+for hold, unless flat timing is named.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS -0.057 ns, one endpoint (`cand_first_bank[3]` to `ref_rd_addr[4]`), func at slow | run 31, signoff `slack` |
-| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | met in every mode and corner, with `me_core` by its Liberty | run 32, signoff `slack` |
-| Hold, both corners | 50 ps uncertainty | met at both levels; flat across both, +0.015 ns at fast | runs 31 and 32, `make check-flat-timing` |
-| Scan shift | 25 MHz | met (flat: setup +8.28 ns slow, hold +0.015 ns fast); every chain flushed | `make check-flat-timing`, `make check-scan-flush` |
-| Insertion delay | at most 3.0 ns | 2.643 ns flat at slow, 1.157 ns at fast | `make check-flat-timing` |
-| Skew over every clk_core sink | 0.6 ns | 0.661 ns flat at slow (miss), 0.302 ns at fast | `make check-flat-timing` |
+| `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 39 |
+| `gumweed_me` sign-off | SIGNOFF PASS | no verdict: 27 checks passed, DRC unfinished | run 40 |
+| Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS +0.204 ns, func at slow | run 39, signoff `slack` |
+| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | met in every mode and corner (flow report +0.472 ns) | run 40, signoff `slack` |
+| Hold, both corners | 50 ps uncertainty | `me_core` +0.060 ns; flat across both levels +0.060 ns at fast | run 39, `make check-flat-timing` |
+| Scan shift | 25 MHz | met (flat: setup +8.53 ns slow, hold +0.060 ns fast); every chain flushed | `make check-flat-timing`, `make check-scan-flush` |
+| Insertion delay | at most 3.0 ns | 2.695 ns flat at slow, 1.183 ns at fast | runs 39 and 40, `make check-flat-timing` |
+| Skew over every clk_core sink | 0.6 ns | 0.344 ns flat at slow, 0.176 ns at fast | runs 39 and 40, `make check-flat-timing` |
 | Outline | near 1.6:1 | 3,740.16 x 2,339.82 um (1.60:1) | run 3 |
-| Utilization, flat | 53% | 54.65% (miss) | run 32, `make check-utilization` |
-| Cells, `me_core` | about 27,000 (ceiling 54,000) | 28,590 logic cells at synthesis | run 20 synthesis |
-| Cells, `gumweed_me` | about 3,000 (ceiling 6,000) | 3,376 logic cells | run 4 |
+| Utilization, flat | 53% | 54.66% (miss) | run 39, `make check-utilization` |
+| Cells, `me_core` | about 27,000 (ceiling 54,000) | 28,537 logic cells at synthesis | run 39 synthesis |
+| Cells, `gumweed_me` | about 3,000 (ceiling 6,000) | 3,184 logic cells | run 40 synthesis |
 | Block time | at most 64 cycles | 32 cycles (`FIGURE block_cycles`) | bench `test=workload` |
 | Full-size pass time | 572,222 cycles | 263,616 cycles (46.1%) | `make check-pass-time` |
-| Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | `me_core` VDD_ME 0.36%, VSS 0.38% at 97.4 mW; top VSS 0.24% at 6.2 mW | runs 31 and 32, signoff `ir` |
-| Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the final netlists of both levels (384 of 384 vectors) | `make check-iso CHECK_VIEW=6_final` |
-| Acceptance 2 | IR on both supplies, LVS | IR met on every net; `me_core` LVS passes (12 of 12 items, supplies apart); top LVS not finished | signoff `ir`, `lvs` |
-| DRC | no violation | not finished for either level (see open items) | signoff `drc` |
+| Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | met on every net of both levels at 97.3 mW | runs 39 and 40, signoff `ir` |
+| Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the final netlists of both levels (384 of 384 vectors) | run 39, `make check-iso CHECK_VIEW=6_final` |
+| Acceptance 2 | IR on both supplies, LVS | IR met on every net; LVS passes at both levels (12 of 12, 10 of 10) | runs 39 and 40, signoff `ir`, `lvs` |
+| DRC | no violation | `me_core` passes; top unfinished | runs 39 and 40, signoff `drc` |
 | Four-state reset | no control output unknown | passes on the final netlists | `make check-xcheck CHECK_VIEW=6_final` |
-| Mutants | 85% and 70% | 29 of 30 and 19 of 20, with two survivors | `signoff run --only mutants` in CI |
-| Coverage | 90% of lines and of branches | 99.6% of lines and 99.2% of branches | `signoff run --only coverage` in CI |
+| Mutants | 85% and 70% | pass at both levels; survivors listed below | signoff `mutants`, runs 39 and 40 |
+| Coverage | 90% of lines and of branches | 99.6% of lines and 99.2% of branches | signoff `coverage` |
 
 ## Open items
 
 Every miss of the signoff command stands in `signoff/pending` with its
 figure. Beyond those:
 
-- Neither level's DRC finished in this pass. Each of the signoff command's
-  DRC decks takes 10 to 15 GB and ran for more than two hours on `me_core`
-  without ending. At six jobs the machine ran out of memory and the kernel
-  killed the first full `me_core` run and several decks of the top's
-  (`make signoff` now uses three jobs). The `me_core` checks that the killed
-  run had not reached (routing, lvs, ir, mutants, macros, rtl) were run again
-  with `--only` and all passed. The top's run was stopped before its lvs,
-  drc, gatesim, mutants and levels items; its lvs needs `me_core` signed off
-  first. So the verdict of both levels is missing, and neither is SIGNOFF
-  OPEN yet.
-- Skew over all `clk_core` sinks is 0.661 ns at the slow corner against
-  0.6 ns. The partition's own spread after routing is 0.58 ns on nominal
-  wires, where the placement estimate was 0.41 ns. The balance steps work on
-  estimated wires and the ECO trims only the SRAM clock pins.
-- `make check-flat-timing` also fails because the two levels' parasitics do
-  not join at the partition pins: 237 boundary nets are only partly
-  annotated, and 669 drivers with no load (the tree builder's dummy loads and
-  the unread `htrans[0]`) have none. The figures above come from the same
-  sessions.
-- The flat utilization is 54.65% against 53%. The outline for 53% is given
+- The top has no verdict. Its signoff run in the second clean checkout
+  passed every check it had finished (27), and its DRC was still running
+  the kit's extra rules, which take about two hours on the whole die. So
+  `make signoff` has not yet run to its end from a clean checkout, and the
+  top's `levels`, `record` and DRC are unjudged. A DRC run of the working
+  build's top was started beside it and had not finished either.
+- Both clean checkouts were fast-forwarded during their builds by commits
+  that no build stage reads (`runs/13_clean_checkout_signoff.rst` names
+  them). The first run's layouts predate the two RTL changes.
+- Runs do not repeat exactly at a fixed thread count on this machine: the
+  working build of the same flow gave the partition +0.091 ns where the
+  clean checkout gave +0.204 ns (flow reports).
+- The flat utilization is 54.66% against 53%. The outline for 53% is given
   under RTL freeze.
-- The top's own run reports no current on VDD_ME (0 W), so the top's share of
-  the VDD_ME drop (the TopMetal1 runs through the AON strip) is not really
-  judged there.
-- Two mutants survive, and we have found no input that makes either change an
-  output. One inverts bit 3 of the aligner's bank entry on its wrap branch.
-  Inverted like that on each bank of a private copy, it is caught on banks 0
-  to 7, while on bank 8 it changes only the tenth entry, which no issue reads,
-  and bank 9 never takes that branch. The other lets the read-data register
-  load while `hready` is low, which shows only if `hready` falls in the
-  slave's own zero-wait data phase, and an AHB-Lite bus never does that.
-- No bench run arms the meander-loop monitor in `me_core` (its two branches
-  are the only uncovered ones outside `test_mode`), because S1 never has to
-  wait for the previous decision, so the 9-cycle bound is asserted but never
-  evaluated.
-- `make signoff` has been run step by step on the working build, not yet
-  end to end from a clean checkout.
+- The top's own run reports no current on VDD_ME (0 W), so the top's share
+  of the VDD_ME drop is not really judged there.
+- Mutant survivors. At the top: bit 3 of the aligner's bank entry on its wrap
+  branch and the read-data register loading while `hready` is low, both
+  argued equivalent before, and a removed reset of the reference input's
+  word count (`me_luma_in`), not yet studied. In the partition's own set,
+  three in the block sequencer are argued equivalent: letting `start` leave
+  `cur_release_en` alone (a pair starts only after the previous pair's last
+  copy has ended), keeping `next_valid` high after pass 3 (no fourth
+  reference picture ever arrives), and reading the vector band at every
+  candidate (the extra reads are replaced before use). The last one can
+  meet a band write at the same word, which the SRAM wrapper's assertion
+  reports in RTL simulation, but the mutant check runs without assertions.
+- The bench's workload run now fails above 36 cycles a block, the plan's
+  figure rather than the requirement's 64, so an eight-lane build would need
+  that bound changed.
+- No bench run arms the meander-loop monitor in `me_core`, because S1 never
+  has to wait for the previous decision, so the 9-cycle bound is asserted
+  but never evaluated.
+- The flat check stitches the two levels' SPEF files with its own reader,
+  which takes only the flow's flat netlists and tells corners apart by the
+  SPEF capacitance unit that the signoff command writes.

@@ -11,7 +11,7 @@ stream stages, sequencer and clamps on VDD_AON.
 
 ![gumweed_me after routing](runs/gumweed_me_final.png)
 
-The picture shows the routed top with `me_core` in place (runs 31 and 32 in
+The picture shows the routed top with `me_core` in place (runs 39 and 40 in
 `runs/runs.csv`, Metal2 to Metal4): the AON strip along the north edge, the
 row-above SRAM below it, rows R3 and R2 back to back in the middle, the ten
 reference banks facing channel A, and R1 on the south edge.

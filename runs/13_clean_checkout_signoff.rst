@@ -84,7 +84,7 @@ The clone was made at ``7f51e0d`` and fast-forwarded during its build to
 ``2787082``, whose only change is the crossing's name in
 ``signoff/gumweed_me.toml``.
 
-The partition built in 66 minutes and the top in 5, with the dev top's DRC
+The partition built in 66 minutes and the top in 5, with a DRC run of the working build's top
 run beside them. The partition's signoff run took 31 minutes and passed::
 
     PASS  drc          3 of 3 items passed
@@ -95,13 +95,18 @@ run beside them. The partition's signoff run took 31 minutes and passed::
     SIGNOFF PASS me_core: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 ``record`` was not applicable because the run wrote ``runs/signoff.csv``,
-which is committed from it. The top's run then passed 27 checks in its
-first 20 minutes, LVS (10 of 10, the partition taken as clean from the run
-above), gatesim (24 of 24) and crossings (13 of 13) among them. Its DRC,
-with the kit's extra rules, was still running when this record was
-written, so the top has no verdict and ``make signoff`` did not reach its
-end. Flat timing was run by hand in the clone, as the script's last step
-would run it, on both signoff runs' netlists and parasitics::
+which is committed from it. The top's run took 57 minutes, most of it in
+the kit's extra DRC rules, and passed::
+
+    PASS  lvs          10 of 10 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    figures: power_mw=103.59 setup_slack_ns=0.49044 hold_slack_ns=0.080317
+    SIGNOFF PASS gumweed_me: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Flat timing, the script's last step, then read both signoff runs' netlists
+and parasitics::
 
     flat_timing PASS: func slow: setup WNS 0.204 TNS 0.000, hold WNS 0.138 TNS 0.000 ns;
       clk_core insertion 2.695 ns (limit 3.0), skew 0.344 ns (limit 0.6) over 5494 sinks
@@ -110,8 +115,8 @@ would run it, on both signoff runs' netlists and parasitics::
 
 and passed in ``me_off`` and ``shift`` too. Four-state reset, isolation,
 pass time and the scan flush passed, and utilization failed at 54.66%. The
-top's slack in the table of runs is the flow's final report, since the
-signoff run prints its figures only at its end.
+whole ``make signoff`` took 161 minutes, and its only failing step was
+utilization.
 
 The partition's build in this clone was not the same as the working build
 of the same flow and RTL at the same thread count (setup +0.204 against

@@ -40,4 +40,4 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 37,me_core,final (new RTL; figures from the flow report, signoff stopped),0.091,0.000,0.037,0,,751695,13_clean_checkout_signoff.rst
 38,gumweed_me,final (new power sequence; signoff --only timing and gatesim),0.409,0.000,0.080,0,,86340,13_clean_checkout_signoff.rst
 39,me_core,final (clean-checkout signoff run: SIGNOFF PASS),0.204,0.000,0.060,0,0,751673,13_clean_checkout_signoff.rst
-40,gumweed_me,final (clean-checkout signoff run: all but drc passed; drc unfinished at landing),0.472,0.000,0.078,0,,86340,13_clean_checkout_signoff.rst
+40,gumweed_me,final (clean-checkout signoff run: SIGNOFF PASS),0.490,0.000,0.080,0,0,86340,13_clean_checkout_signoff.rst

@@ -17,15 +17,13 @@ row-above SRAM below it, rows R3 and R2 back to back in the middle, the ten
 reference banks facing channel A, and R1 on the south edge.
 `runs/me_core_final.png` shows the partition alone.
 
-**The design is not signed off.** Both levels are built from RTL to GDS
-by `make signoff`, with clock trees, routing, antenna repair, an ECO on the
-routed database, fill and the partition's views. In the second run of
-`make signoff` from a clean checkout, `me_core` gave SIGNOFF PASS, and the
-top passed every check that had finished while its DRC was still running
-(runs 39 and 40, `runs/13_clean_checkout_signoff.rst`). Flat timing across
-both levels passes, and flat utilization misses (54.66% against 53%). The
-misses stand in `signoff/pending` with their figures. The RTL is frozen
-(see RTL freeze).
+**The design is not signed off**, because flat utilization misses its
+target (54.66% against 53%). Everything else passes. `make signoff` ran from
+a clean checkout, end to end in 161 minutes, and both levels gave SIGNOFF
+PASS: `me_core` with 28 checks and `gumweed_me` with 30 (runs 39 and 40,
+`runs/13_clean_checkout_signoff.rst`). Flat timing passes across both levels,
+and so do our other own checks. The utilization miss stands in
+`signoff/pending` with its figure. The RTL is frozen (see RTL freeze).
 
 ## Tools
 
@@ -126,9 +124,9 @@ for hold, unless flat timing is named.
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
 | `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 39 |
-| `gumweed_me` sign-off | SIGNOFF PASS | no verdict: 27 checks passed, DRC unfinished | run 40 |
+| `gumweed_me` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | run 40 |
 | Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS +0.204 ns, func at slow | run 39, signoff `slack` |
-| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | met in every mode and corner (flow report +0.472 ns) | run 40, signoff `slack` |
+| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | WNS +0.490 ns, met in every mode and corner | run 40, signoff `slack` |
 | Hold, both corners | 50 ps uncertainty | `me_core` +0.060 ns; flat across both levels +0.060 ns at fast | run 39, `make check-flat-timing` |
 | Scan shift | 25 MHz | met (flat: setup +8.53 ns slow, hold +0.060 ns fast); every chain flushed | `make check-flat-timing`, `make check-scan-flush` |
 | Insertion delay | at most 3.0 ns | 2.695 ns flat at slow, 1.183 ns at fast | runs 39 and 40, `make check-flat-timing` |
@@ -142,7 +140,7 @@ for hold, unless flat timing is named.
 | Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | met on every net of both levels at 97.3 mW | runs 39 and 40, signoff `ir` |
 | Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the final netlists of both levels (384 of 384 vectors) | run 39, `make check-iso CHECK_VIEW=6_final` |
 | Acceptance 2 | IR on both supplies, LVS | IR met on every net; LVS passes at both levels (12 of 12, 10 of 10) | runs 39 and 40, signoff `ir`, `lvs` |
-| DRC | no violation | `me_core` passes; top unfinished | runs 39 and 40, signoff `drc` |
+| DRC | no violation | passes at both levels, the top with the kit's extra rules | runs 39 and 40, signoff `drc` |
 | Four-state reset | no control output unknown | passes on the final netlists | `make check-xcheck CHECK_VIEW=6_final` |
 | Mutants | 85% and 70% | pass at both levels; survivors listed below | signoff `mutants`, runs 39 and 40 |
 | Coverage | 90% of lines and of branches | 99.6% of lines and 99.2% of branches | signoff `coverage` |
@@ -152,12 +150,6 @@ for hold, unless flat timing is named.
 Every miss of the signoff command stands in `signoff/pending` with its
 figure. Beyond those:
 
-- The top has no verdict. Its signoff run in the second clean checkout
-  passed every check it had finished (27), and its DRC was still running
-  the kit's extra rules, which take about two hours on the whole die. So
-  `make signoff` has not yet run to its end from a clean checkout, and the
-  top's `levels`, `record` and DRC are unjudged. A DRC run of the working
-  build's top was started beside it and had not finished either.
 - Both clean checkouts were fast-forwarded during their builds by commits
   that no build stage reads (`runs/13_clean_checkout_signoff.rst` names
   them). The first run's layouts predate the two RTL changes.

@@ -1,7 +1,7 @@
 include = "signoff/gumweed_me.limits.toml"
 design = "design.json"
 
-# Each DRC deck may take up to three hours alone on this die (8.8 mm2), so
+# Each DRC deck may take up to three hours alone on this die (9.1 mm2), so
 # every time-out is doubled.
 patience = 2
 
@@ -107,13 +107,13 @@ workload = "test=workload,case=random3"
 from_ns = "pair_start_ns"
 to_ns = "pair_end_ns"
 sources.VDD_AON = [
-  ["TopMetal1", 428.56, 2337.82], ["TopMetal1", 1363.60, 2337.82], ["TopMetal1", 2298.64, 2337.82], ["TopMetal1", 3233.68, 2337.82],
+  ["TopMetal1", 516.88, 2383.18], ["TopMetal1", 1471.12, 2383.18], ["TopMetal1", 2425.36, 2383.18], ["TopMetal1", 3379.60, 2383.18],
 ]
 sources.VDD_ME = [
-  ["TopMetal1", 603.88, 2337.82], ["TopMetal1", 1850.60, 2337.82], ["TopMetal1", 3097.32, 2337.82],
-  ["TopMetal1", 603.88, 2.00], ["TopMetal1", 1850.60, 2.00], ["TopMetal1", 3097.32, 2.00],
+  ["TopMetal1", 616.28, 2383.18], ["TopMetal1", 1888.60, 2383.18], ["TopMetal1", 3160.92, 2383.18],
+  ["TopMetal1", 616.28, 2.00], ["TopMetal1", 1888.60, 2.00], ["TopMetal1", 3160.92, 2.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 642.84, 2337.82], ["TopMetal1", 1889.56, 2337.82], ["TopMetal1", 3136.28, 2337.82],
-  ["TopMetal1", 642.84, 2.00], ["TopMetal1", 1889.56, 2.00], ["TopMetal1", 3136.28, 2.00],
+  ["TopMetal1", 656.04, 2383.18], ["TopMetal1", 1928.36, 2383.18], ["TopMetal1", 3200.68, 2383.18],
+  ["TopMetal1", 656.04, 2.00], ["TopMetal1", 1928.36, 2.00], ["TopMetal1", 3200.68, 2.00],
 ]

@@ -1,7 +1,7 @@
 include = "signoff/me_core.limits.toml"
 design = "designs/me_core.json"
 
-# Each DRC deck may take up to three hours alone on this die (8.8 mm2), so
+# Each DRC deck may take up to three hours alone on this die (9.1 mm2), so
 # every time-out is doubled.
 patience = 2
 
@@ -77,10 +77,10 @@ workload = "test=workload,case=random3"
 from_ns = "pair_start_ns"
 to_ns = "pair_end_ns"
 sources.VDD_ME = [
-  ["TopMetal1", 594.28, 2239.54], ["TopMetal1", 1841.00, 2239.54], ["TopMetal1", 3087.72, 2239.54],
-  ["TopMetal1", 594.28, 2.00], ["TopMetal1", 1841.00, 2.00], ["TopMetal1", 3087.72, 2.00],
+  ["TopMetal1", 606.68, 2284.90], ["TopMetal1", 1879.00, 2284.90], ["TopMetal1", 3151.32, 2284.90],
+  ["TopMetal1", 606.68, 2.00], ["TopMetal1", 1879.00, 2.00], ["TopMetal1", 3151.32, 2.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 633.24, 2239.54], ["TopMetal1", 1879.96, 2239.54], ["TopMetal1", 3126.68, 2239.54],
-  ["TopMetal1", 633.24, 2.00], ["TopMetal1", 1879.96, 2.00], ["TopMetal1", 3126.68, 2.00],
+  ["TopMetal1", 646.44, 2284.90], ["TopMetal1", 1918.76, 2284.90], ["TopMetal1", 3191.08, 2284.90],
+  ["TopMetal1", 646.44, 2.00], ["TopMetal1", 1918.76, 2.00], ["TopMetal1", 3191.08, 2.00],
 ]

@@ -4,9 +4,9 @@
 # vias under the TopMetal1 straps crossed the signal pins there (LVS joined
 # VDD_ME, VSS and cfg_pen_zero[3]).
 #
-# Rows stop 11.52 um short of the east edge: the last TopMetal1 VDD_ME strap
-# ends 3.9 um from the edge and leaves no room for a VSS strap to feed rails
-# beyond it.
+# Rows stop 11.52 um short of the east edge. Rails that ran on past the last
+# TopMetal1 straps left pdngen no room for a repair strap (PDN-0179), and
+# the east SRAM column ends 15 um from the edge anyway.
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $me_core_width $me_core_height] \

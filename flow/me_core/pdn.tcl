@@ -23,7 +23,7 @@ set first_power [expr {$first_power - floor($first_power / $grid_pitch) * $grid_
 #
 # The drop from the six edge taps is mostly spreading in the straps near each
 # tap, so the TopMetal1 straps are made as wide as the layer's 70% density
-# limit allows (two 26 um straps in each 77.92 um pitch, 67%). No signal uses
+# limit allows (two 26 um straps in each 79.52 um pitch, 65%). No signal uses
 # TopMetal1, so the width costs no routing.
 set strap_width 26.0
 define_pdn_grid -name me_grid -voltage_domains Core

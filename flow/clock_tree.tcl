@@ -27,6 +27,48 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers {*}$net_op
   -macro_clustering_size 2 -macro_clustering_max_diameter 50 \
   -distance_between_buffers 400 -repair_clock_nets
 
+# Clock nets over the fanout limit
+#
+# In a tall, narrow region the tree builder laid no buffers inside the
+# H-tree, so the region's root drove all 32 of its cluster buffers (run 41).
+# Such a net's loads are split along the region's longer side into groups
+# of at most eight, each behind a buf_16 at the group's centre. The balance
+# step below evens out the extra level.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set split_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+       || ![string match clk* [[$driver getInst] getName]] } {
+    continue
+  }
+  set loads [lmap term [$net getITerms] { expr {$term == $driver ? [continue] : $term} }]
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  set placed [lmap term $loads { list $term {*}[[$term getInst] getLocation] }]
+  set xs [lmap load $placed { lindex $load 1 }]
+  set ys [lmap load $placed { lindex $load 2 }]
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set ordered [lsort -integer -index $along $placed]
+  set groups [expr {([llength $ordered] + 7) / 8}]
+  set size [expr {double([llength $ordered]) / $groups}]
+  for { set group 0 } { $group < $groups } { incr group } {
+    set members [lrange $ordered [expr {round($group * $size)}] [expr {round(($group + 1) * $size) - 1}]]
+    set count [llength $members]
+    set x [expr {[::tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double($count * $dbu)}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / double($count * $dbu)}]
+    set pins [lmap member $members { set term [lindex $member 0]; string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+    set name clk_split_${split_buffers}
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    incr split_buffers
+  }
+}
+puts "clock fanout split buffers: $split_buffers"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set level_balance $::env(FLOW_DIR)/$design/clock_balance.tcl

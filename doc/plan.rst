@@ -156,8 +156,10 @@ Floorplan
 
 The die is a rectangle near 1.6:1 sized for 53% utilization, cells and
 macros over the core, flat. The SRAMs take 3.945 mm2 and the cells about
-0.6 mm2, which gives about 3,740 x 2,340 um. The outline is fixed at RTL
-freeze from the measured cell area.
+0.6 mm2, which first gave about 3,740 x 2,340 um. At RTL freeze the cells
+measured 0.84 mm2 after routing, and the die became 3,816.96 x 2,385.18 um
+(7,952 sites by 631 rows), 52.5% flat with room for the buffers that a
+larger die brings.
 
 From north to south:
 
@@ -206,7 +208,7 @@ so its own run covers the drop along its straps.
 
 Most of the drop from six edge taps is spreading in the straps near each
 tap, so ``me_core``'s TopMetal1 straps are as wide as the layer's 70% density
-limit allows, two 26 um straps in each 77.92 um pitch (67%). No signal uses
+limit allows, two 26 um straps in each 79.52 um pitch (65%). No signal uses
 TopMetal1, so the width costs no routing. The Metal5 straps are 4 um wide,
 one pair every 37.8 um (ten rows), since Metal5 also carries signals. Each
 Metal5 strap is centred on a Metal1 rail of its own net, because the rails'
@@ -260,17 +262,20 @@ starts:
   Silicon resets on the level, but the order also keeps any ME state that
   is cleared by a clock behind the clamps.
 
-The frozen design measures, after routing (runs 31 and 32):
+The frozen design measures, after routing:
 
-=================================  =============================================
+=================================  ==================================================
 Item                               Value
-=================================  =============================================
-standard-cell area, both levels    837,162 um2 (fill aside)
+=================================  ==================================================
+standard-cell area, both levels    837,162 um2 (fill aside, run 32)
 SRAM area                          3,945,259 um2
-flat utilization                   54.65% over the 3,740.16 x 2,339.82 um core
+flat utilization                   54.65% over the first 3,740.16 x 2,339.82 um die
 outline for 53% at 1.6:1           3,799.68 x 2,377.62 um (whole sites and rows)
-=================================  =============================================
+outline taken                      3,816.96 x 2,385.18 um, 1.60:1
+flat utilization on it             52.54%, 838,391 um2 of cells (run 41)
+=================================  ==================================================
 
-The outline stays at 3,740.16 x 2,339.82 um for this pass. Moving it to
-about 3,800 x 2,378 um means a new floorplan of both levels and new tap
-positions, which is left to the next pass and listed as open.
+We took a die slightly larger than the 53% outline, since a die that only
+just met the target would have left 0.6% for the buffers that longer wires
+need. The TopMetal1 pitch became a 48th of the die width (79.52 um), so
+that a supply pair still lands on each tap.

@@ -41,3 +41,6 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 38,gumweed_me,final (new power sequence; signoff --only timing and gatesim),0.409,0.000,0.080,0,,86340,13_clean_checkout_signoff.rst
 39,me_core,final (clean-checkout signoff run: SIGNOFF PASS),0.204,0.000,0.060,0,0,751673,13_clean_checkout_signoff.rst
 40,gumweed_me,final (clean-checkout signoff run: SIGNOFF PASS),0.490,0.000,0.080,0,0,86340,13_clean_checkout_signoff.rst
+41,me_core,final (clean-checkout signoff run on the new outline: SIGNOFF FAIL on slack and clock fanout),-0.096,-0.096,-0.039,0,0,752891,14_outline_move.rst
+42,gumweed_me,final (clean-checkout signoff run on the new outline: every check but levels passes),0.375,0.000,0.056,0,0,85500,14_outline_move.rst
+43,me_core,cts (run 41's placement with the clock fanout split),0.012,0.000,0.043,,,739112,14_outline_move.rst

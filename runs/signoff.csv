@@ -5,34 +5,34 @@ gumweed_me,bench_pair_end_ns,127151
 gumweed_me,bench_pair_start_ns,1100
 gumweed_me,bench_pass_start_cycles,32
 gumweed_me,bench_row_turn_cycles,0
-gumweed_me,cell_area_um2,86340
-gumweed_me,core_area_um2,8.7513e+06
-gumweed_me,die_area_um2,8.7513e+06
+gumweed_me,cell_area_um2,85500
+gumweed_me,core_area_um2,9.10414e+06
+gumweed_me,die_area_um2,9.10414e+06
 gumweed_me,excepted_endpoints,550
 gumweed_me,exceptions,29
-gumweed_me,hold_slack_ns,0.080317
+gumweed_me,hold_slack_ns,0.056122
 gumweed_me,max_delays_ns,9.708
 gumweed_me,period_ns,9.708
-gumweed_me,power_mw,103.593
-gumweed_me,setup_slack_ns,0.490436
+gumweed_me,power_mw,103.944
+gumweed_me,setup_slack_ns,0.374725
 gumweed_me,synth_cells,3417
 gumweed_me,timed_endpoints,7262
-gumweed_me,wire_length_um,358567
+gumweed_me,wire_length_um,358371
 me_core,bench_block_cycles,32
 me_core,bench_cycles,12984
 me_core,bench_pair_end_ns,127151
 me_core,bench_pair_start_ns,1100
 me_core,bench_pass_start_cycles,32
 me_core,bench_row_turn_cycles,0
-me_core,cell_area_um2,751673
-me_core,core_area_um2,8.31486e+06
-me_core,die_area_um2,8.34068e+06
+me_core,cell_area_um2,752891
+me_core,core_area_um2,8.65875e+06
+me_core,die_area_um2,8.6851e+06
 me_core,excepted_endpoints,0
 me_core,exceptions,4
-me_core,hold_slack_ns,0.06043
+me_core,hold_slack_ns,-0.039201
 me_core,period_ns,9.708
-me_core,power_mw,97.3072
-me_core,setup_slack_ns,0.203692
+me_core,power_mw,97.6035
+me_core,setup_slack_ns,-0.095682
 me_core,synth_cells,37564
 me_core,timed_endpoints,23144
-me_core,wire_length_um,3.41826e+06
+me_core,wire_length_um,3.48912e+06

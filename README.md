@@ -11,19 +11,23 @@ stream stages, sequencer and clamps on VDD_AON.
 
 ![gumweed_me after routing](runs/gumweed_me_final.png)
 
-The picture shows the routed top with `me_core` in place (runs 39 and 40 in
+The picture shows the routed top with `me_core` in place (runs 41 and 42 in
 `runs/runs.csv`, Metal2 to Metal4): the AON strip along the north edge, the
 row-above SRAM below it, rows R3 and R2 back to back in the middle, the ten
 reference banks facing channel A, and R1 on the south edge.
 `runs/me_core_final.png` shows the partition alone.
 
-**The design is not signed off**, because flat utilization misses its
-target (54.66% against 53%). Everything else passes. `make signoff` ran from
-a clean checkout, end to end in 161 minutes, and both levels gave SIGNOFF
-PASS: `me_core` with 28 checks and `gumweed_me` with 30 (runs 39 and 40,
-`runs/13_clean_checkout_signoff.rst`). Flat timing passes across both levels,
-and so do our other own checks. The utilization miss stands in
-`signoff/pending` with its figure. The RTL is frozen (see RTL freeze).
+**The design is not signed off.** The die was moved to 3,816.96 x 2,385.18
+um, which brings flat utilization to 52.54% against 53%, and on the first
+clean-checkout `make signoff` of that outline (runs 41 and 42,
+`runs/14_outline_move.rst`) the partition missed setup by 0.096 ns and hold
+by 0.039 ns at the slow corner, and one clock buffer drove 32 loads against
+a fanout limit of 8. The top passed every check but `levels`, which waits
+for the partition. On the old outline both levels gave SIGNOFF PASS (runs 39
+and 40), and utilization was the only miss. The clock stage and the ECO
+have been changed since run 41 and not yet rebuilt end to end. Every miss
+stands in `signoff/pending` with its figure. The RTL is frozen (see RTL
+freeze).
 
 ## Tools
 
@@ -107,42 +111,45 @@ are held off while `rst_n` is low. At `120ae9a` the clamps open two
 `clk_core` edges after ME's clock starts, so that ME is clocked in reset
 before its outputs are let through (`doc/plan.rst`, RTL freeze).
 
-The frozen design measures 837,866 um2 of standard cells (fill aside) and
+The frozen design measured 837,866 um2 of standard cells (fill aside) and
 3,945,259 um2 of SRAM at both levels after routing, a flat utilization of
-54.66% over the 3,740.16 x 2,339.82 um core (run 35, `make
-check-utilization`). At 53% and 1.6:1 the same design needs a die of about
-3,800 x 2,378 um (3,799.68 x 2,377.62 um in whole sites and rows). The
-outline has not been moved.
+54.66% over the first 3,740.16 x 2,339.82 um die (run 35, `make
+check-utilization`). The outline was then moved to 3,816.96 x 2,385.18 um
+(7,952 sites by 631 rows, 1.60:1), which holds that area at 52.5% and leaves
+room for the buffers of a larger die. On it the design measures 838,391 um2
+of cells, 52.54% flat (run 41). The derivation is in
+`runs/14_outline_move.rst`.
 
 ## Targets
 
-Figures come from the runs named in `runs/runs.csv`. Runs 39 (`me_core`)
-and 40 (the top) are the second clean-checkout `make signoff`. Timing is the
+Figures come from the runs named in `runs/runs.csv`. Runs 41 (`me_core`)
+and 42 (the top) are the clean-checkout `make signoff` on the present
+outline, at `9d71908`. Timing is the
 signoff command's, extracted, at the slow corner for setup and both corners
 for hold, unless flat timing is named.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 39 |
-| `gumweed_me` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | run 40 |
-| Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS +0.204 ns, func at slow | run 39, signoff `slack` |
-| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | WNS +0.490 ns, met in every mode and corner | run 40, signoff `slack` |
-| Hold, both corners | 50 ps uncertainty | `me_core` +0.060 ns; flat across both levels +0.060 ns at fast | run 39, `make check-flat-timing` |
-| Scan shift | 25 MHz | met (flat: setup +8.53 ns slow, hold +0.060 ns fast); every chain flushed | `make check-flat-timing`, `make check-scan-flush` |
-| Insertion delay | at most 3.0 ns | 2.695 ns flat at slow, 1.183 ns at fast | runs 39 and 40, `make check-flat-timing` |
-| Skew over every clk_core sink | 0.6 ns | 0.344 ns flat at slow, 0.176 ns at fast | runs 39 and 40, `make check-flat-timing` |
-| Outline | near 1.6:1 | 3,740.16 x 2,339.82 um (1.60:1) | run 3 |
-| Utilization, flat | 53% | 54.66% (miss) | run 39, `make check-utilization` |
+| `me_core` sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical failed, 26 checks passed (SIGNOFF PASS on the old outline, run 39) | run 41 |
+| `gumweed_me` sign-off | SIGNOFF PASS | SIGNOFF FAIL on `levels` alone, 29 checks passed (SIGNOFF PASS on the old outline, run 40) | run 42 |
+| Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS -0.096 ns, func at slow, one endpoint (miss) | run 41, signoff `slack` |
+| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | WNS +0.375 ns, met in every mode and corner | run 42, signoff `slack` |
+| Hold, both corners | 50 ps uncertainty | `me_core` -0.039 ns at slow, two SRAM data pins (miss); flat +0.056 ns at fast, -0.040 ns at slow | runs 41 and 42, `make check-flat-timing` |
+| Scan shift | 25 MHz | setup +8.55 ns flat at slow; hold +0.081 ns at fast and -0.040 ns at slow (the SRAM pins above); every chain flushed | run 41, `make check-flat-timing`, `make check-scan-flush` |
+| Insertion delay | at most 3.0 ns | 2.851 ns flat at slow, 1.356 ns at fast | runs 41 and 42, `make check-flat-timing` |
+| Skew over every clk_core sink | 0.6 ns | 0.342 ns flat at slow, 0.283 ns at fast | runs 41 and 42, `make check-flat-timing` |
+| Outline | near 1.6:1 | 3,816.96 x 2,385.18 um (1.60:1) | run 41 |
+| Utilization, flat | 53% | 52.54% | run 41, `make check-utilization` |
 | Cells, `me_core` | about 27,000 (ceiling 54,000) | 28,537 logic cells at synthesis | run 39 synthesis |
 | Cells, `gumweed_me` | about 3,000 (ceiling 6,000) | 3,184 logic cells | run 40 synthesis |
 | Block time | at most 64 cycles | 32 cycles (`FIGURE block_cycles`) | bench `test=workload` |
 | Full-size pass time | 572,222 cycles | 263,616 cycles (46.1%) | `make check-pass-time` |
-| Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | met on every net of both levels at 97.3 mW | runs 39 and 40, signoff `ir` |
-| Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the final netlists of both levels (384 of 384 vectors) | run 39, `make check-iso CHECK_VIEW=6_final` |
-| Acceptance 2 | IR on both supplies, LVS | IR met on every net; LVS passes at both levels (12 of 12, 10 of 10) | runs 39 and 40, signoff `ir`, `lvs` |
-| DRC | no violation | passes at both levels, the top with the kit's extra rules | runs 39 and 40, signoff `drc` |
+| Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | met on every net of both levels at 97.6 mW | runs 41 and 42, signoff `ir` |
+| Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the final netlists of both levels (384 of 384 vectors) | run 41, `make check-iso CHECK_VIEW=6_final` |
+| Acceptance 2 | IR on both supplies, LVS | IR met on every net; LVS passes at both levels (12 of 12, 10 of 10) | runs 41 and 42, signoff `ir`, `lvs` |
+| DRC | no violation | passes at both levels, the top with the kit's extra rules | runs 41 and 42, signoff `drc` |
 | Four-state reset | no control output unknown | passes on the final netlists | `make check-xcheck CHECK_VIEW=6_final` |
-| Mutants | 85% and 70% | pass at both levels; survivors listed below | signoff `mutants`, runs 39 and 40 |
+| Mutants | 85% and 70% | pass at both levels; survivors listed below | signoff `mutants`, runs 41 and 42 |
 | Coverage | 90% of lines and of branches | 99.6% of lines and 99.2% of branches | signoff `coverage` |
 
 ## Open items
@@ -150,20 +157,28 @@ for hold, unless flat timing is named.
 Every miss of the signoff command stands in `signoff/pending` with its
 figure. Beyond those:
 
-- Both clean checkouts were fast-forwarded during their builds by commits
-  that no build stage reads (`runs/13_clean_checkout_signoff.rst` names
-  them). The first run's layouts predate the two RTL changes.
+- The partition's timing after the ECO depends on how every signal net
+  routes again. Its repair cannot see the parasitics of the nets that it
+  creates, and several drive-1 gates drive long wires across the throat, so
+  one reroute moved such paths by 0.13 to 0.8 ns (`runs/14_outline_move.rst`).
+  The clock stage's fanout split, the ECO's weak-driver buffers and its
+  second round were added after run 41 and have not yet been through a
+  clean-checkout `make signoff`.
+- The first two clean checkouts were fast-forwarded during their builds by
+  commits that no build stage reads (`runs/13_clean_checkout_signoff.rst`
+  names them). Runs 41 and 42 ran on an unchanged clone.
 - Runs do not repeat exactly at a fixed thread count on this machine: the
   working build of the same flow gave the partition +0.091 ns where the
   clean checkout gave +0.204 ns (flow reports).
-- The flat utilization is 54.66% against 53%. The outline for 53% is given
-  under RTL freeze.
 - The top's own run reports no current on VDD_ME (0 W), so the top's share
   of the VDD_ME drop is not really judged there.
 - Mutant survivors. At the top: bit 3 of the aligner's bank entry on its wrap
   branch and the read-data register loading while `hready` is low, both
   argued equivalent before, and a removed reset of the reference input's
-  word count (`me_luma_in`), not yet studied. In the partition's own set,
+  write-word register (`me_luma_in` `wr_word`), argued equivalent: the
+  register is loaded from the word count on every clock out of reset, and
+  the reference store reads it only with `wr_en`, which is reset low and
+  rises only on the clock after such a load. In the partition's own set,
   three in the block sequencer are argued equivalent: letting `start` leave
   `cur_release_en` alone (a pair starts only after the previous pair's last
   copy has ended), keeping `next_valid` high after pass 3 (no fourth

@@ -26,74 +26,119 @@ read_corner_parasitics $build/5_3_eco_before
 report_stage_timing 5_3_eco_before none
 report_clock_tree_summary 5_3_eco_before
 
-# Only new and resized cells may move, and the fill makes room for them
-set block [ord::get_db_block]
-remove_fillers
-set existing [dict create]
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+# A round: fill out, an incremental route opened, the edits, then the new
+# and resized cells legalized around the others and every signal net routed
+# again. Removing only the touched nets' wires failed: the router cannot
+# read back its own pin access jogs on ports (DRT-1010), and an antenna
+# diode's net then failed its connectivity check (DRT-0206).
+proc open_round { } {
+  global existing
+  remove_fillers
+  set existing [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set existing [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  }
+  global_route -start_incremental
 }
-global_route -start_incremental
 
-# Level edits, such as clock pins that the extracted tree shows early
-set level_eco $::env(FLOW_DIR)/$design/eco.tcl
-if { [file exists $level_eco] } {
-  source $level_eco
+proc close_round { round } {
+  global existing
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $existing $name] && [lindex [dict get $existing $name] 0] == [$inst getMaster]
+         && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" && $wire != "" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added, wires of $destroyed nets removed"
+
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  set route_args [list -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc [report_file 5_3_eco_drc.rpt]]
+  detailed_route {*}$route_args
+
+  # Antennas, as after the first route
+  set antenna_round 0
+  while { [check_antennas -report_file [report_file 5_3_eco_antenna.txt]] > 0 && $antenna_round < 2 } {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$route_args
+    incr antenna_round
+  }
 }
 
 # Repair on the extracted wires. The margins cover the changes of a second
 # detailed route.
-repair_design -max_wire_length 400 -cap_margin 15 -slew_margin 15
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 20 -skip_last_gasp
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
-
-# Legalize the new and resized cells around the others
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $existing $name] && [lindex [dict get $existing $name] 0] == [$inst getMaster]
-       && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
+#
+# SRAM inputs lost up to 0.155 ns of hold at the slow corner to a reroute
+# (run 44), where the repair had judged its new buffers and the macro clock
+# edits without parasitics, so their clock pins get 0.1 ns more hold
+# uncertainty during the repair.
+proc repair_extracted { } {
+  repair_design -max_wire_length 400 -cap_margin 15 -slew_margin 15
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 20 -skip_last_gasp
+  set sram_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+      foreach port {A_CLK B_CLK} {
+        lappend sram_clocks [get_pins "[$inst getName]/$port"]
+      }
+    }
   }
+  if { [llength $sram_clocks] > 0 } {
+    set_clock_uncertainty -hold 0.15 $sram_clocks
+  }
+  repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
-    $inst setPlacementStatus PLACED
-  }
+
+# Round 1, with the level's edits, such as clock pins that the extracted
+# tree shows early
+open_round
+set level_eco $::env(FLOW_DIR)/$design/eco.tcl
+if { [file exists $level_eco] } {
+  source $level_eco
 }
+repair_extracted
+close_round 1
 
-# Every signal net loses its wires and keeps its guides, and the router
-# starts again. Removing only the touched nets' wires failed: the router
-# cannot read back its own pin access jogs on ports (DRT-1010), and an
-# antenna diode's net then failed its connectivity check (DRT-0206).
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
+# Up to two further rounds on the wires of the last, while they miss. New
+# nets have no parasitics until they are routed, so round 1 sized the
+# buffers of the clock and SRAM edits on guesses (-0.096 ns setup and
+# -0.039 ns hold at the slow corner after its route in run 41).
+for { set round 2 } { $round <= 3 } { incr round } {
+  set previous $build/5_3_eco_round[expr {$round - 1}]
+  extract_corners $previous
+  read_corner_parasitics $previous
+  report_stage_timing [file tail $previous] none
+  set corner_hold [lmap corner {slow fast} { sta::worst_slack -min -corner $corner }]
+  if { [sta::worst_slack -max] >= 0.05 && [tcl::mathfunc::min {*}$corner_hold] >= 0.03 } {
+    break
   }
-  set wire [$net getWire]
-  if { $wire != "NULL" && $wire != "" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added, wires of $destroyed nets removed"
-
-global_route -end_incremental
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-set route_args [list -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc [report_file 5_3_eco_drc.rpt]]
-detailed_route {*}$route_args
-
-# Antennas, as after the first route
-set antenna_round 0
-while { [check_antennas -report_file [report_file 5_3_eco_antenna.txt]] > 0 && $antenna_round < 2 } {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route {*}$route_args
-  incr antenna_round
+  open_round
+  repair_extracted
+  close_round $round
 }
 
 write_db $build/5_3_eco.odb

@@ -67,24 +67,48 @@ load model.
 Fixes tried
 -----------
 
-Two changes were made to the ECO. Drive-1 gates whose output slew exceeds
-0.6 ns on a path with less than 0.3 ns of setup slack get a buf_4 at the
-output (28 on run 41's route). After its route, the ECO now extracts again
-and runs a second repair round when setup is under +0.05 ns or hold under
-+0.03 ns at either corner.
+Three changes were made to the ECO, each tried on run 41's routed database
+in the flow's own session (nominal extraction with signoff's max and min RC
+copies), not in the signoff command:
 
-The trial on run 41's route (run 44) did not show that the round closes
-timing. The first round's repair reported +0.155 ns on the interpolator
-path, but after its route the aligner's address paths read -0.824 ns
-(TNS -28.2 ns). The worst is another o21ai_1 driving 107 fF at 1.61 ns
-of slew, which had 0.35 ns of slack before the reroute and so got no
-buffer. Routing every signal net again in each round moves these long
-single-driver wires by several hundred picoseconds, so the ECO as it
-stands cannot promise its margins.
+- Drive-1 gates whose output slew exceeds 0.6 ns on a path with less than
+  0.3 ns of setup slack get a buf_4 at the output (28 on run 41's route).
+- After its route, the ECO extracts again and runs another repair round,
+  up to two more, while setup is under +0.05 ns or hold under +0.03 ns at
+  either corner.
+- During each repair the SRAM clock pins carry 0.1 ns more hold
+  uncertainty than the constraints give.
+
+With the first two (run 44), round 1's repair reported +0.155 ns on the
+interpolator path, but after its route the aligner's address paths read
+-0.824 ns (TNS -28.2 ns). The worst was another o21ai_1 driving 107 fF at
+1.61 ns of slew, which had had 0.35 ns of slack and so got no buffer. Round
+2 resized 55 cells and brought setup to +0.339 ns, but hold at the slow
+corner fell to -0.071 ns at a current bank's A_ADDR[0], where round 2 had
+put a hold buffer. A third round on that database with the SRAM margin
+(run 45) added 167 hold buffers and gave::
+
+    setup_wns_ns 0.351
+    hold_wns_ns 0.085
+    clk_core slow register    sinks  4918  min 2.003  mean 2.198  max 2.302  spread 0.299 ns
+
+=============  ==========  ==========  ==========
+Run            Setup (ns)  Hold (ns)   Cell area
+=============  ==========  ==========  ==========
+41 (signoff)   -0.096      -0.039      752,891
+44 (flow)      +0.339      -0.071      753,727
+45 (flow)      +0.351      +0.085      756,679
+=============  ==========  ==========  ==========
+
+Routing every signal net again in each round moves long single-driver
+wires by up to several hundred picoseconds, and the repair judges the nets
+it creates without parasitics. That is why the rounds repeat until the
+extracted figures meet their thresholds.
 
 What was not run
 ----------------
 
-The build of the changed flow and a signoff run on it were not finished in
-this session, so the misses above stand in ``signoff/pending`` with run
-41's figures.
+The committed ECO applies the SRAM margin from round 1 onwards, so runs 44
+and 45 together are not exactly the flow as committed, and neither the
+whole flow nor a full signoff run has been run on it. The misses above
+stand in ``signoff/pending`` with run 41's figures until they are.

@@ -44,3 +44,5 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 41,me_core,final (clean-checkout signoff run on the new outline: SIGNOFF FAIL on slack and clock fanout),-0.096,-0.096,-0.039,0,0,752891,14_outline_move.rst
 42,gumweed_me,final (clean-checkout signoff run on the new outline: every check but levels passes),0.375,0.000,0.056,0,0,85500,14_outline_move.rst
 43,me_core,cts (run 41's placement with the clock fanout split),0.012,0.000,0.043,,,739112,14_outline_move.rst
+44,me_core,eco trial on run 41's route (weak-driver buffers and a second round; flow report),0.339,0.000,-0.071,0,,753727,14_outline_move.rst
+45,me_core,eco trial: a third round on run 44 with the SRAM hold margin (flow report),0.351,0.000,0.085,0,,756679,14_outline_move.rst

@@ -122,3 +122,40 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO SRAM output buffers: $output_buffers, input buffers: $input_buffers"
+
+# Weak drivers on long nets
+#
+# A drive-1 gate whose output slew at the slow corner exceeds 0.6 ns, on a
+# path with less than 0.3 ns of setup slack, gets a buf_4 at its output
+# that takes all its loads. Repair's own rebuffering failed on such nets
+# (RSZ-0075): an o21ai_1 driving 81 fF across the throat left -0.096 ns
+# after the ECO's route (run 41).
+set weak_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || ![regexp {^sg13g2_.*_1$} [$master getName]]
+       || [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getIoType] != "OUTPUT" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if { [get_property $pin slew_max] <= 0.6 || [get_property $pin slack_max] >= 0.3 } {
+      continue
+    }
+    set net [$iterm getNet]
+    set loads [lmap load [$net getITerms] {
+      expr {$load == $iterm ? [continue] : "[[$load getInst] getName]/[[$load getMTerm] getName]"} }]
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $loads \
+      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name eco_weak_$weak_buffers \
+      -net_name eco_weak_${weak_buffers}_net
+    incr weak_buffers
+  }
+}
+puts "ECO weak-driver buffers: $weak_buffers"

@@ -161,9 +161,11 @@ figure. Beyond those:
   routes again. Its repair cannot see the parasitics of the nets that it
   creates, and several drive-1 gates drive long wires across the throat, so
   one reroute moved such paths by 0.13 to 0.8 ns (`runs/14_outline_move.rst`).
-  The clock stage's fanout split, the ECO's weak-driver buffers and its
-  second round were added after run 41 and have not yet been through a
-  clean-checkout `make signoff`.
+  The clock stage's fanout split and the ECO's weak-driver buffers, further
+  rounds and SRAM hold margin were added after run 41. On run 41's route
+  the changed ECO gave +0.351 ns of setup and +0.085 ns of hold in the
+  flow's own report (runs 44 and 45), but the flow as committed has not
+  been run end to end, nor through a clean-checkout `make signoff`.
 - The first two clean checkouts were fast-forwarded during their builds by
   commits that no build stage reads (`runs/13_clean_checkout_signoff.rst`
   names them). Runs 41 and 42 ran on an unchanged clone.

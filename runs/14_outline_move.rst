@@ -100,6 +100,13 @@ Run            Setup (ns)  Hold (ns)   Cell area
 45 (flow)      +0.351      +0.085      756,679
 =============  ==========  ==========  ==========
 
+The signoff command's slack and electrical checks were then run on run 45's
+database alone (run 46, ``signoff run --only slack,electrical``). Every
+slack item passed, with setup +0.351 ns and hold +0.089 ns, and the
+command reported that nothing fails under the setup and hold rows of
+``signoff/pending`` any more. The clock fanout miss remained, since that
+database keeps run 41's tree.
+
 Routing every signal net again in each round moves long single-driver
 wires by up to several hundred picoseconds, and the repair judges the nets
 it creates without parasitics. That is why the rounds repeat until the
@@ -109,6 +116,8 @@ What was not run
 ----------------
 
 The committed ECO applies the SRAM margin from round 1 onwards, so runs 44
-and 45 together are not exactly the flow as committed, and neither the
-whole flow nor a full signoff run has been run on it. The misses above
-stand in ``signoff/pending`` with run 41's figures until they are.
+and 45 together are not exactly the flow as committed, and the clock
+fanout split comes before them. Neither the whole flow nor a full signoff
+run has been run on the committed files, so the misses above stay in
+``signoff/pending`` with run 41's figures, the setup and hold rows noting
+run 46, until a clean-checkout build shows them gone.

@@ -46,3 +46,4 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 43,me_core,cts (run 41's placement with the clock fanout split),0.012,0.000,0.043,,,739112,14_outline_move.rst
 44,me_core,eco trial on run 41's route (weak-driver buffers and a second round; flow report),0.339,0.000,-0.071,0,,753727,14_outline_move.rst
 45,me_core,eco trial: a third round on run 44 with the SRAM hold margin (flow report),0.351,0.000,0.085,0,,756679,14_outline_move.rst
+46,me_core,signoff --only slack and electrical on run 45's database (slack passes; run 41's clock tree keeps the fanout miss),0.351,0.000,0.089,,,756679,14_outline_move.rst

@@ -164,8 +164,10 @@ figure. Beyond those:
   The clock stage's fanout split and the ECO's weak-driver buffers, further
   rounds and SRAM hold margin were added after run 41. On run 41's route
   the changed ECO gave +0.351 ns of setup and +0.085 ns of hold in the
-  flow's own report (runs 44 and 45), but the flow as committed has not
-  been run end to end, nor through a clean-checkout `make signoff`.
+  flow's own report (runs 44 and 45), and the signoff command's slack check
+  passed on that database (+0.351 ns and +0.089 ns, run 46). The flow as
+  committed has not been run end to end, nor through a clean-checkout
+  `make signoff`.
 - The first two clean checkouts were fast-forwarded during their builds by
   commits that no build stage reads (`runs/13_clean_checkout_signoff.rst`
   names them). Runs 41 and 42 ran on an unchanged clone.

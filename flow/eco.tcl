@@ -123,6 +123,14 @@ if { [file exists $level_eco] } {
 repair_extracted
 close_round 1
 
+# Each round's database is written as soon as it is routed. The extraction
+# that judges it next drops every wire's patches from the session (the
+# signoff command's routing check found 16,286 Metal2 minimum-area faults,
+# and its DRC six Metal2 width and space markers, in a database written
+# after it, run 47). A further round routes every signal net again, so its
+# wires get new patches.
+write_db $build/5_3_eco.odb
+
 # Up to two further rounds on the wires of the last, while they miss. New
 # nets have no parasitics until they are routed, so round 1 sized the
 # buffers of the clock and SRAM edits on guesses (-0.096 ns setup and
@@ -139,6 +147,5 @@ for { set round 2 } { $round <= 3 } { incr round } {
   open_round
   repair_extracted
   close_round $round
+  write_db $build/5_3_eco.odb
 }
-
-write_db $build/5_3_eco.odb

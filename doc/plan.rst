@@ -272,7 +272,7 @@ SRAM area                          3,945,259 um2
 flat utilization                   54.65% over the first 3,740.16 x 2,339.82 um die
 outline for 53% at 1.6:1           3,799.68 x 2,377.62 um (whole sites and rows)
 outline taken                      3,816.96 x 2,385.18 um, 1.60:1
-flat utilization on it             52.54%, 838,391 um2 of cells (run 41)
+flat utilization on it             52.59%, 842,156 um2 of cells (run 48)
 =================================  ==================================================
 
 We took a die slightly larger than the 53% outline, since a die that only

@@ -37,7 +37,7 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 34,gumweed_me,final (signoff --only timing),0.670,0.000,0.027,0,0,85251,12_signoff_rc_and_clock_balance.rst
 35,me_core,final (clean-checkout signoff run: drc TV1.a and TV1.b),0.199,0.000,0.061,0,6937,752615,13_clean_checkout_signoff.rst
 36,gumweed_me,final (clean-checkout signoff run stopped in drc),,,,0,,,13_clean_checkout_signoff.rst
-37,me_core,final (new RTL; figures from the flow report, signoff stopped),0.091,0.000,0.037,0,,751695,13_clean_checkout_signoff.rst
+37,me_core,final (new RTL; figures from the flow report; signoff stopped),0.091,0.000,0.037,0,,751695,13_clean_checkout_signoff.rst
 38,gumweed_me,final (new power sequence; signoff --only timing and gatesim),0.409,0.000,0.080,0,,86340,13_clean_checkout_signoff.rst
 39,me_core,final (clean-checkout signoff run: SIGNOFF PASS),0.204,0.000,0.060,0,0,751673,13_clean_checkout_signoff.rst
 40,gumweed_me,final (clean-checkout signoff run: SIGNOFF PASS),0.490,0.000,0.080,0,0,86340,13_clean_checkout_signoff.rst
@@ -47,3 +47,5 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 44,me_core,eco trial on run 41's route (weak-driver buffers and a second round; flow report),0.339,0.000,-0.071,0,,753727,14_outline_move.rst
 45,me_core,eco trial: a third round on run 44 with the SRAM hold margin (flow report),0.351,0.000,0.085,0,,756679,14_outline_move.rst
 46,me_core,signoff --only slack and electrical on run 45's database (slack passes; run 41's clock tree keeps the fanout miss),0.351,0.000,0.089,,,756679,14_outline_move.rst
+47,me_core,final (clean-checkout make signoff of the committed flow at 7286c8d: SIGNOFF FAIL on routing and drc from patches that the ECO's last extraction dropped and on three stale pending rows),0.336,0.000,0.098,0,6,756619,15_committed_flow_signoff.rst
+48,me_core,final (the same clone rebuilt from the ECO at 6286449: SIGNOFF PASS),0.336,0.000,0.098,0,0,756619,15_committed_flow_signoff.rst

@@ -90,3 +90,19 @@ the ``levels`` row, under which nothing would then fail. The row was
 removed (5a8285d), and the top's signoff run and flat timing were then run
 by hand in the clone with the commands that ``scripts/make_signoff.sh``
 uses (run 49).
+
+The top's signoff run (run 49) passed lock, size, design, structure, equiv,
+placement, antenna, rtl, routing, crossings, parasitics, electrical, slack
+(63 of 63), corners, coverage, grid, bench, lvs (10 of 10), macros, power,
+clocks, constrained, sdc, exceptions, ir, gatesim (24 of 24) and mutants.
+Flat timing, run by hand in the clone while the top's DRC decks ran (it
+reads only the two signoff runs' netlists and parasitics), gave::
+
+    flat_timing PASS: func slow: setup WNS 0.336 TNS 0.000, hold WNS 0.195 TNS 0.000 ns; clk_core insertion 2.791 ns (limit 3.0), skew 0.419 ns (limit 0.6) over 5494 sinks, 32 of them SRAM pins; 677 drivers without loads set aside
+    flat_timing PASS: me_off slow: setup WNS 0.761 TNS 0.000, hold WNS 0.195 TNS 0.000 ns; clk_core insertion 2.599 ns (limit 3.0), skew 0.227 ns (limit 0.6) over 544 sinks, 0 of them SRAM pins; 677 drivers without loads set aside
+    flat_timing PASS: shift slow: setup WNS 8.534 TNS 0.000, hold WNS 0.195 TNS 0.000 ns; clk_core insertion 2.791 ns (limit 3.0), skew 0.419 ns (limit 0.6) over 5494 sinks, 32 of them SRAM pins; 677 drivers without loads set aside
+    flat_timing PASS: func fast: setup WNS 3.042 TNS 0.000, hold WNS 0.081 TNS 0.000 ns; clk_core insertion 1.242 ns (limit 3.0), skew 0.227 ns (limit 0.6) over 5494 sinks, 32 of them SRAM pins; 677 drivers without loads set aside
+    flat_timing PASS: me_off fast: setup WNS 3.446 TNS 0.000, hold WNS 0.060 TNS 0.000 ns; clk_core insertion 1.145 ns (limit 3.0), skew 0.130 ns (limit 0.6) over 544 sinks, 0 of them SRAM pins; 677 drivers without loads set aside
+    flat_timing PASS: shift fast: setup WNS 9.258 TNS 0.000, hold WNS 0.081 TNS 0.000 ns; clk_core insertion 1.242 ns (limit 3.0), skew 0.227 ns (limit 0.6) over 5494 sinks, 32 of them SRAM pins; 677 drivers without loads set aside
+
+so the ``flat_timing`` row was removed and ``signoff/pending`` is empty.

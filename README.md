@@ -11,22 +11,23 @@ stream stages, sequencer and clamps on VDD_AON.
 
 ![gumweed_me after routing](runs/gumweed_me_final.png)
 
-The picture shows the routed top with `me_core` in place (runs 41 and 42 in
+The picture shows the routed top with `me_core` in place (runs 48 and 49 in
 `runs/runs.csv`, Metal2 to Metal4): the AON strip along the north edge, the
 row-above SRAM below it, rows R3 and R2 back to back in the middle, the ten
 reference banks facing channel A, and R1 on the south edge.
 `runs/me_core_final.png` shows the partition alone.
 
-**The design is not signed off.** The die was moved to 3,816.96 x 2,385.18
-um, which brings flat utilization to 52.54% against 53%, and on the first
-clean-checkout `make signoff` of that outline (runs 41 and 42,
-`runs/14_outline_move.rst`) the partition missed setup by 0.096 ns and hold
-by 0.039 ns at the slow corner, and one clock buffer drove 32 loads against
-a fanout limit of 8. The top passed every check but `levels`, which waits
-for the partition. On the old outline both levels gave SIGNOFF PASS (runs 39
-and 40), and utilization was the only miss. The clock stage and the ECO
-have been changed since run 41 and not yet rebuilt end to end. Every miss
-stands in `signoff/pending` with its figure. The RTL is frozen (see RTL
+**The partition is signed off; the top's verdict is not recorded yet.** On
+a clean-checkout `make signoff` of the committed flow
+(`runs/15_committed_flow_signoff.rst`), `me_core` gives SIGNOFF PASS with
+28 checks (run 48). Every own check passes: flat timing in every mode at
+both corners (setup +0.336 ns at slow, hold +0.060 ns at fast; insertion
+2.791 ns, skew 0.419 ns), flat utilization 52.59% on the 3,816.96 x
+2,385.18 um die, four-state reset, isolation with the 128 x 64 pair bit for
+bit, the scan flush and the pass time. The top's signoff run on the same
+build (run 49) had passed every check but `drc`, `levels` and `record` when
+this was written; one deck of the kit's extra DRC rules was still running
+after 55 minutes. `signoff/pending` is empty. The RTL is frozen (see RTL
 freeze).
 
 ## Tools
@@ -74,9 +75,10 @@ on `signoff/gumweed_me.toml` in every mode, and our own checks
 the signoff runs, and flat timing runs last, since it reads the parasitics of
 both signoff runs. `scripts/make_signoff.sh` prints each step's verdict, and
 only SIGNOFF PASS at both levels with every own check passing is signed off.
-On this machine the build takes about an hour, the partition's signoff run
-35 minutes and the top's about two hours, most of it in the kit's extra DRC
-rules, so it runs outside CI.
+In runs 47 to 49 the partition built in 103 minutes, nearly an hour of it
+in the ECO, and the top in 5; the partition's signoff run took 42 minutes
+and the top's over 55 minutes, most of it in the kit's extra DRC rules. So it
+runs outside CI.
 
 `make signoff RECORD=1` also writes each level's main figures to
 `runs/signoff.csv`, which the signoff command's `record` check compares
@@ -116,41 +118,41 @@ The frozen design measured 837,866 um2 of standard cells (fill aside) and
 54.66% over the first 3,740.16 x 2,339.82 um die (run 35, `make
 check-utilization`). The outline was then moved to 3,816.96 x 2,385.18 um
 (7,952 sites by 631 rows, 1.60:1), which holds that area at 52.5% and leaves
-room for the buffers of a larger die. On it the design measures 838,391 um2
-of cells, 52.54% flat (run 41). The derivation is in
+room for the buffers of a larger die. On it the design measures 842,156 um2
+of cells, 52.59% flat (run 48). The derivation is in
 `runs/14_outline_move.rst`.
 
 ## Targets
 
-Figures come from the runs named in `runs/runs.csv`. Runs 41 (`me_core`)
-and 42 (the top) are the clean-checkout `make signoff` on the present
-outline, at `9d71908`. Timing is the
-signoff command's, extracted, at the slow corner for setup and both corners
-for hold, unless flat timing is named.
+Figures come from the runs named in `runs/runs.csv`. Runs 48 (`me_core`)
+and 49 (the top) are the clean-checkout `make signoff` of the committed flow
+(`runs/15_committed_flow_signoff.rst`). Timing is the signoff command's,
+extracted, at the slow corner for setup and the fast one for hold, unless
+flat timing is named.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| `me_core` sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical failed, 26 checks passed (SIGNOFF PASS on the old outline, run 39) | run 41 |
-| `gumweed_me` sign-off | SIGNOFF PASS | SIGNOFF FAIL on `levels` alone, 29 checks passed (SIGNOFF PASS on the old outline, run 40) | run 42 |
-| Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS -0.096 ns, func at slow, one endpoint (miss) | run 41, signoff `slack` |
-| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | WNS +0.375 ns, met in every mode and corner | run 42, signoff `slack` |
-| Hold, both corners | 50 ps uncertainty | `me_core` -0.039 ns at slow, two SRAM data pins (miss); flat +0.056 ns at fast, -0.040 ns at slow | runs 41 and 42, `make check-flat-timing` |
-| Scan shift | 25 MHz | setup +8.55 ns flat at slow; hold +0.081 ns at fast and -0.040 ns at slow (the SRAM pins above); every chain flushed | run 41, `make check-flat-timing`, `make check-scan-flush` |
-| Insertion delay | at most 3.0 ns | 2.851 ns flat at slow, 1.356 ns at fast | runs 41 and 42, `make check-flat-timing` |
-| Skew over every clk_core sink | 0.6 ns | 0.342 ns flat at slow, 0.283 ns at fast | runs 41 and 42, `make check-flat-timing` |
-| Outline | near 1.6:1 | 3,816.96 x 2,385.18 um (1.60:1) | run 41 |
-| Utilization, flat | 53% | 52.54% | run 41, `make check-utilization` |
-| Cells, `me_core` | about 27,000 (ceiling 54,000) | 28,537 logic cells at synthesis | run 39 synthesis |
+| `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 48 |
+| `gumweed_me` sign-off | SIGNOFF PASS | not finished when recorded: every check but `drc`, `levels` and `record` passed | run 49 |
+| Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS +0.336 ns, func at slow | run 48, signoff `slack` |
+| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | met in every mode and corner (signoff `slack` 63 of 63); +0.569 ns in the final stage's report | run 49, signoff `slack` |
+| Hold, both corners | 50 ps uncertainty | `me_core` +0.098 ns at fast; flat +0.081 ns at fast and +0.195 ns at slow (func and shift), +0.060 ns at fast in `me_off` | runs 48 and 49, signoff `slack`, `make check-flat-timing` |
+| Scan shift | 25 MHz | setup +8.534 ns flat at slow; hold +0.081 ns flat at fast; every chain flushed | runs 48 and 49, `make check-flat-timing`, `make check-scan-flush` |
+| Insertion delay | at most 3.0 ns | 2.791 ns flat at slow, 1.242 ns at fast | runs 48 and 49, `make check-flat-timing` |
+| Skew over every clk_core sink | 0.6 ns | 0.419 ns flat at slow, 0.227 ns at fast, over 5,494 sinks | runs 48 and 49, `make check-flat-timing` |
+| Outline | near 1.6:1 | 3,816.96 x 2,385.18 um (1.60:1) | runs 48 and 49 |
+| Utilization, flat | 53% | 52.59% | run 48, `make check-utilization` |
+| Cells, `me_core` | about 27,000 (ceiling 54,000) | 28,537 logic cells at synthesis | run 48 synthesis |
 | Cells, `gumweed_me` | about 3,000 (ceiling 6,000) | 3,184 logic cells | run 40 synthesis |
 | Block time | at most 64 cycles | 32 cycles (`FIGURE block_cycles`) | bench `test=workload` |
 | Full-size pass time | 572,222 cycles | 263,616 cycles (46.1%) | `make check-pass-time` |
-| Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | met on every net of both levels at 97.6 mW | runs 41 and 42, signoff `ir` |
-| Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the final netlists of both levels (384 of 384 vectors) | run 41, `make check-iso CHECK_VIEW=6_final` |
-| Acceptance 2 | IR on both supplies, LVS | IR met on every net; LVS passes at both levels (12 of 12, 10 of 10) | runs 41 and 42, signoff `ir`, `lvs` |
-| DRC | no violation | passes at both levels, the top with the kit's extra rules | runs 41 and 42, signoff `drc` |
+| Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | met on every net of both levels; `me_core` 0.38% at 97.8 mW | runs 48 and 49, signoff `ir` |
+| Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the final netlists of both levels (384 of 384 vectors) | run 48, `make check-iso CHECK_VIEW=6_final` |
+| Acceptance 2 | IR on both supplies, LVS | IR met on every net; LVS passes at both levels (12 of 12, 10 of 10) | runs 48 and 49, signoff `ir`, `lvs` |
+| DRC | no violation | passes at `me_core` (no marker); the top's run with the kit's extra rules had not finished | runs 48 and 49, signoff `drc` |
 | Four-state reset | no control output unknown | passes on the final netlists | `make check-xcheck CHECK_VIEW=6_final` |
-| Mutants | 85% and 70% | pass at both levels; survivors listed below | signoff `mutants`, runs 41 and 42 |
-| Coverage | 90% of lines and of branches | 99.6% of lines and 99.2% of branches | signoff `coverage` |
+| Mutants | 85% and 70% | pass at both levels (`me_core` 96.7% and 90%); survivors listed below | signoff `mutants`, runs 48 and 49 |
+| Coverage | 90% of lines and of branches | 99.5% of lines and 99.5% of branches (`me_core`'s run) | signoff `coverage`, run 48 |
 
 ## Open items
 
@@ -161,19 +163,24 @@ figure. Beyond those:
   routes again. Its repair cannot see the parasitics of the nets that it
   creates, and several drive-1 gates drive long wires across the throat, so
   one reroute moved such paths by 0.13 to 0.8 ns (`runs/14_outline_move.rst`).
-  The clock stage's fanout split and the ECO's weak-driver buffers, further
-  rounds and SRAM hold margin were added after run 41. On run 41's route
-  the changed ECO gave +0.351 ns of setup and +0.085 ns of hold in the
-  flow's own report (runs 44 and 45), and the signoff command's slack check
-  passed on that database (+0.351 ns and +0.089 ns, run 46). The flow as
-  committed has not been run end to end, nor through a clean-checkout
-  `make signoff`.
-- The first two clean checkouts were fast-forwarded during their builds by
-  commits that no build stage reads (`runs/13_clean_checkout_signoff.rst`
-  names them). Runs 41 and 42 ran on an unchanged clone.
-- Runs do not repeat exactly at a fixed thread count on this machine: the
-  working build of the same flow gave the partition +0.091 ns where the
-  clean checkout gave +0.204 ns (flow reports).
+  In runs 47 and 48, round 1's route took setup from -0.496 to -0.861 ns
+  and round 2 brought it to +0.122 ns, all in the ECO's own report; a third
+  round is allowed but was not needed. The final stage then read +0.336 ns
+  on the same wires, as the signoff command did. The ECO's extraction of a
+  round reads less than the final stage's, which we have not explained.
+- The ECO now takes about an hour of the partition's build (58 minutes in
+  run 48, two rounds).
+- The clean checkout of runs 47 to 49 was fast-forwarded twice in its
+  folder (`runs/15_committed_flow_signoff.rst`): to 6286449, which changed
+  the ECO, after which `make signoff` redid every stage from the ECO on, and
+  to 5a8285d, which changed only `signoff/pending`, before the top's signoff
+  run and flat timing, which were run by hand with the commands of
+  `scripts/make_signoff.sh`. Synthesis to the first route of both levels
+  come from 7286c8d, whose stage inputs 6286449 did not change.
+- Run 48's ECO repeated run 47's figure for figure, at eight threads in the
+  same folder. An earlier working build and a clean checkout of the same
+  flow in different folders did not repeat (+0.091 ns against +0.204 ns,
+  runs 37 and 39), and the cause was not found.
 - The top's own run reports no current on VDD_ME (0 W), so the top's share
   of the VDD_ME drop is not really judged there.
 - Mutant survivors. At the top: bit 3 of the aligner's bank entry on its wrap

@@ -24,15 +24,15 @@ me_core,bench_pair_end_ns,127151
 me_core,bench_pair_start_ns,1100
 me_core,bench_pass_start_cycles,32
 me_core,bench_row_turn_cycles,0
-me_core,cell_area_um2,752891
+me_core,cell_area_um2,756619
 me_core,core_area_um2,8.65875e+06
 me_core,die_area_um2,8.6851e+06
 me_core,excepted_endpoints,0
 me_core,exceptions,4
-me_core,hold_slack_ns,-0.039201
+me_core,hold_slack_ns,0.098119
 me_core,period_ns,9.708
-me_core,power_mw,97.6035
-me_core,setup_slack_ns,-0.095682
+me_core,power_mw,97.7565
+me_core,setup_slack_ns,0.33626
 me_core,synth_cells,37564
 me_core,timed_endpoints,23144
-me_core,wire_length_um,3.48912e+06
+me_core,wire_length_um,3.48983e+06

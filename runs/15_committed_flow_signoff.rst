@@ -91,10 +91,16 @@ removed (5a8285d), and the top's signoff run and flat timing were then run
 by hand in the clone with the commands that ``scripts/make_signoff.sh``
 uses (run 49).
 
-The top's signoff run (run 49) passed lock, size, design, structure, equiv,
+The top's signoff run (run 49) took 65 minutes and gave::
+
+    SIGNOFF PASS gumweed_me: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.545 ns, hold +0.060 ns, no DRC marker with the kit's extra
+rules (the deck took 3,918 s), IR drop 0.26% at 104.1 mW and clock skew
+0.227 ns. It passed lock, size, design, structure, equiv,
 placement, antenna, rtl, routing, crossings, parasitics, electrical, slack
 (63 of 63), corners, coverage, grid, bench, lvs (10 of 10), macros, power,
-clocks, constrained, sdc, exceptions, ir, gatesim (24 of 24) and mutants.
+clocks, constrained, sdc, exceptions, ir, gatesim (24 of 24), mutants, drc, levels and goals.
 Flat timing, run by hand in the clone while the top's DRC decks ran (it
 reads only the two signoff runs' netlists and parasitics), gave::
 

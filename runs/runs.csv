@@ -49,4 +49,4 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 46,me_core,signoff --only slack and electrical on run 45's database (slack passes; run 41's clock tree keeps the fanout miss),0.351,0.000,0.089,,,756679,14_outline_move.rst
 47,me_core,final (clean-checkout make signoff of the committed flow at 7286c8d: SIGNOFF FAIL on routing and drc from patches that the ECO's last extraction dropped and on three stale pending rows),0.336,0.000,0.098,0,6,756619,15_committed_flow_signoff.rst
 48,me_core,final (the same clone rebuilt from the ECO at 6286449: SIGNOFF PASS),0.336,0.000,0.098,0,0,756619,15_committed_flow_signoff.rst
-49,gumweed_me,final (rebuilt from the ECO at 6286449; signoff at 5a8285d had passed every check but drc and levels and record when recorded),0.569,0.000,0.076,0,,85536,15_committed_flow_signoff.rst
+49,gumweed_me,final (rebuilt from the ECO at 6286449; signoff at 5a8285d: SIGNOFF PASS),0.545,0.000,0.060,0,0,85536,15_committed_flow_signoff.rst

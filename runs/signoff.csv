@@ -5,19 +5,19 @@ gumweed_me,bench_pair_end_ns,127151
 gumweed_me,bench_pair_start_ns,1100
 gumweed_me,bench_pass_start_cycles,32
 gumweed_me,bench_row_turn_cycles,0
-gumweed_me,cell_area_um2,85500
+gumweed_me,cell_area_um2,85536.3
 gumweed_me,core_area_um2,9.10414e+06
 gumweed_me,die_area_um2,9.10414e+06
 gumweed_me,excepted_endpoints,550
 gumweed_me,exceptions,29
-gumweed_me,hold_slack_ns,0.056122
+gumweed_me,hold_slack_ns,0.059928
 gumweed_me,max_delays_ns,9.708
 gumweed_me,period_ns,9.708
-gumweed_me,power_mw,103.944
-gumweed_me,setup_slack_ns,0.374725
+gumweed_me,power_mw,104.085
+gumweed_me,setup_slack_ns,0.545385
 gumweed_me,synth_cells,3417
 gumweed_me,timed_endpoints,7262
-gumweed_me,wire_length_um,358371
+gumweed_me,wire_length_um,357971
 me_core,bench_block_cycles,32
 me_core,bench_cycles,12984
 me_core,bench_pair_end_ns,127151

@@ -17,17 +17,16 @@ row-above SRAM below it, rows R3 and R2 back to back in the middle, the ten
 reference banks facing channel A, and R1 on the south edge.
 `runs/me_core_final.png` shows the partition alone.
 
-**The partition is signed off; the top's verdict is not recorded yet.** On
-a clean-checkout `make signoff` of the committed flow
-(`runs/15_committed_flow_signoff.rst`), `me_core` gives SIGNOFF PASS with
-28 checks (run 48). Every own check passes: flat timing in every mode at
+**Both levels give SIGNOFF PASS** on a clean-checkout `make signoff` of the
+committed flow (runs 48 and 49, `runs/15_committed_flow_signoff.rst`):
+`me_core` with 28 checks and `gumweed_me` with 30, the top's DRC with the
+kit's extra rules. Every own check passes: flat timing in every mode at
 both corners (setup +0.336 ns at slow, hold +0.060 ns at fast; insertion
 2.791 ns, skew 0.419 ns), flat utilization 52.59% on the 3,816.96 x
 2,385.18 um die, four-state reset, isolation with the 128 x 64 pair bit for
-bit, the scan flush and the pass time. The top's signoff run on the same
-build (run 49) had passed every check but `drc`, `levels` and `record` when
-this was written; one deck of the kit's extra DRC rules was still running
-after 55 minutes. `signoff/pending` is empty. The RTL is frozen (see RTL
+bit, the scan flush and the pass time. `signoff/pending` is empty. The
+clone was fast-forwarded during the run, and the top's signoff run and flat
+timing were started by hand (see Open items). The RTL is frozen (see RTL
 freeze).
 
 ## Tools
@@ -77,7 +76,7 @@ both signoff runs. `scripts/make_signoff.sh` prints each step's verdict, and
 only SIGNOFF PASS at both levels with every own check passing is signed off.
 In runs 47 to 49 the partition built in 103 minutes, nearly an hour of it
 in the ECO, and the top in 5; the partition's signoff run took 42 minutes
-and the top's over 55 minutes, most of it in the kit's extra DRC rules. So it
+and the top's 65 minutes, most of it in the kit's extra DRC rules. So it
 runs outside CI.
 
 `make signoff RECORD=1` also writes each level's main figures to
@@ -133,10 +132,10 @@ flat timing is named.
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
 | `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 48 |
-| `gumweed_me` sign-off | SIGNOFF PASS | not finished when recorded: every check but `drc`, `levels` and `record` passed | run 49 |
+| `gumweed_me` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 49 |
 | Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS +0.336 ns, func at slow | run 48, signoff `slack` |
-| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | met in every mode and corner (signoff `slack` 63 of 63); +0.569 ns in the final stage's report | run 49, signoff `slack` |
-| Hold, both corners | 50 ps uncertainty | `me_core` +0.098 ns at fast; flat +0.081 ns at fast and +0.195 ns at slow (func and shift), +0.060 ns at fast in `me_off` | runs 48 and 49, signoff `slack`, `make check-flat-timing` |
+| Core and fabric clocks, `gumweed_me` setup | 103 MHz, 50 MHz | WNS +0.545 ns, met in every mode and corner (63 of 63 items) | run 49, signoff `slack` |
+| Hold, both corners | 50 ps uncertainty | `me_core` +0.098 ns and the top +0.060 ns at fast; flat +0.081 ns at fast and +0.195 ns at slow (func and shift), +0.060 ns at fast in `me_off` | runs 48 and 49, signoff `slack`, `make check-flat-timing` |
 | Scan shift | 25 MHz | setup +8.534 ns flat at slow; hold +0.081 ns flat at fast; every chain flushed | runs 48 and 49, `make check-flat-timing`, `make check-scan-flush` |
 | Insertion delay | at most 3.0 ns | 2.791 ns flat at slow, 1.242 ns at fast | runs 48 and 49, `make check-flat-timing` |
 | Skew over every clk_core sink | 0.6 ns | 0.419 ns flat at slow, 0.227 ns at fast, over 5,494 sinks | runs 48 and 49, `make check-flat-timing` |
@@ -149,7 +148,7 @@ flat timing is named.
 | Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | met on every net of both levels; `me_core` 0.38% at 97.8 mW | runs 48 and 49, signoff `ir` |
 | Acceptance 1 | isolation and 128 x 64 pair bit for bit | passes on the final netlists of both levels (384 of 384 vectors) | run 48, `make check-iso CHECK_VIEW=6_final` |
 | Acceptance 2 | IR on both supplies, LVS | IR met on every net; LVS passes at both levels (12 of 12, 10 of 10) | runs 48 and 49, signoff `ir`, `lvs` |
-| DRC | no violation | passes at `me_core` (no marker); the top's run with the kit's extra rules had not finished | runs 48 and 49, signoff `drc` |
+| DRC | no violation | passes at both levels, the top with the kit's extra rules | runs 48 and 49, signoff `drc` |
 | Four-state reset | no control output unknown | passes on the final netlists | `make check-xcheck CHECK_VIEW=6_final` |
 | Mutants | 85% and 70% | pass at both levels (`me_core` 96.7% and 90%); survivors listed below | signoff `mutants`, runs 48 and 49 |
 | Coverage | 90% of lines and of branches | 99.5% of lines and 99.5% of branches (`me_core`'s run) | signoff `coverage`, run 48 |

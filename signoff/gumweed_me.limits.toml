@@ -73,3 +73,11 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 64
+
+# Outline at RTL freeze: 53% flat utilization, to the nearest half point, of
+# the frozen design's 4,787,415 um2 of standard cells and SRAM after routing
+# (842,156 + 3,945,259 um2). 53.5% gives 8,948,439 um2, 52.5% 9,118,886 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 8948000
+max = 9119000

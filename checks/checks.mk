@@ -13,9 +13,9 @@ CHECK_STA := sta -exit -no_init -threads 4
 # between transfers, and is used only with write_q.
 CHECK_UNRESET := 'u_cfg.held_q*' 'u_regs.index_q*'
 
-.PHONY: check-all check-xcheck check-iso check-pass-time check-scan-flush check-flat-timing check-utilization
+.PHONY: check-all check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization
 
-check-all: check-xcheck check-iso check-pass-time check-scan-flush check-flat-timing check-utilization
+check-all: check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization
 
 check-xcheck:
 	$(CHECK_SIM) xcheck --bench checks/xcheck.sv --top xcheck_tb --view $(CHECK_VIEW) --timeout 600 \
@@ -30,6 +30,9 @@ check-iso:
 CHECK_WORKLOAD_LOG ?=
 check-pass-time:
 	$(CHECK_PYTHON) checks/pass_time.py $(CHECK_WORKLOAD_LOG)
+
+check-meander-loop:
+	$(CHECK_PYTHON) checks/meander_loop.py
 
 # Netlist checks read the flow's databases of this stage
 CHECK_STAGE ?= 6_final

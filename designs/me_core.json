@@ -51,6 +51,7 @@
       "tb/tb_ahb_master.sv",
       "tb/tb_stream_source.sv",
       "tb/tb_vector_sink.sv",
+      "tb/tb_meander.sv",
       "tb/gumweed_me_tb.sv"
     ],
     "inc": [],

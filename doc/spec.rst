@@ -253,11 +253,46 @@ block (16 words) is copied from the current store, one word per cycle, into a
 double-buffered block register beside the SAD array.
 
 S1 and U1 depend on the block just decided, so they are tried last. The
-decision of block ``N`` is registered about 12 cycles after its last issue,
-while block ``N + 1`` first needs it 24 cycles after its own start. The loop
-from the compare-select register through stages C, A and R to the SRAM read of
-the dependent candidate takes at most 9 cycles, stalls aside. The RTL asserts
-this bound.
+aligner takes at most one candidate every four cycles, and nothing after it
+ever stalls, so the decision of block ``N`` is registered exactly 16 cycles
+after the aligner takes its U1 (12 cycles after U1's last issue). Block
+``N + 1`` cannot reach S1 sooner. Its first six candidates occupy the aligner
+for the next 24 cycles, and S1 can be formed at the earliest in the cycle in
+which the aligner takes U2, because the candidate register holds one
+candidate. The sequencer's count of blocks in flight (``outstanding``) is back
+at 1 in the cycle after the decision, so the decision is in at least 7 cycles
+before S1 could use it, and ``s1_wait`` is never asserted. Stream stalls, a
+late block copy and ``vec_ready`` back-pressure only delay the candidates of
+block ``N + 1``, never the decision of a block whose U1 has been taken, so no
+legal input makes S1 wait.
+
+The loop from the compare-select register through stages C, A and R to the
+SRAM read of the dependent candidate must take at most 9 cycles, stalls aside.
+S1 normally waits for its own turn rather than for the decision, so the gap
+from the decision to the read (15 cycles in a steady row) is not the loop. We
+count instead, for every block, from the later of two cycles to the first
+read of S1 (``rd_issue`` with index 6, one cycle after the SRAM's read edge,
+as the RTL's loop monitor counts). The two are the decision of the block
+before and the last cycle in which that decision could have come without
+holding S1 back. The count is the time that a decision arriving just in time
+takes to reach the read. The sign-off bench never reaches inside the design,
+so our loop check (``checks/meander_loop.py``) builds the RTL bench with
+probes bound into ``me_block_seq``, ``me_win_align`` and ``me_cmp_sel`` and
+runs all twelve bench entries. Each prints its worst block as
+``FIGURE meander_loop_cycles`` and fails above 9, or if S1 of block ``N + 1``
+is read in or before the cycle of block ``N``'s decision. Every entry gives 8 cycles. S1 is formed in the
+cycle after the decision, the aligner takes it four cycles later (two of them
+for its first-issue arithmetic, one while U2's issues finish), and its first
+read follows three cycles after that. Without the probes, as in sign-off and
+on netlists, the bench says that the loop is not measured.
+
+The RTL's loop monitor in ``me_core`` arms only while S1 waits, so in normal
+running it is never armed. The check therefore adds one run of the workload
+in which a probe delays every decision and its vector by 8 cycles
+(``+meander_late_decision=8``). S1 then waits on every block, the monitor
+arms, the vectors still match the model, and the loop takes 7 cycles, one
+less than above because the aligner is idle when S1 arrives. That run fails
+if S1 never waits.
 
 Inside ``me_core``
 ~~~~~~~~~~~~~~~~~~

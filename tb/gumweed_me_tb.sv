@@ -970,6 +970,23 @@ module gumweed_me_tb;
     end
   endtask
 
+  // meander loop
+  task automatic report_meander_loop();
+    if (!tb_meander::bound) begin
+      $display("meander loop not measured: no loop probe in this build (checks/meander_loop.py binds it to the RTL)");
+    end else if (tb_meander::formed == 0) begin
+      $display("meander loop not measured: no block in this run formed S1 from its predecessor");
+    end else begin
+      $display("meander loop: %0d S1 reads, %0d waited for the decision, least margin %0d cycles, longest decision to read %0d cycles",
+               tb_meander::reads, tb_meander::waits, tb_meander::least_margin, tb_meander::worst_gap);
+      if (tb_meander::reads == 0)
+        fail($sformatf("meander loop: %0d S1 candidates formed and none read", tb_meander::formed));
+      $display("FIGURE meander_loop_cycles %0d", tb_meander::worst);
+      if (tb_meander::worst > 9)
+        fail($sformatf("meander loop took %0d cycles, 9 at most", tb_meander::worst));
+    end
+  endtask
+
   // tests
   task automatic test_workload();
     int row_turn;
@@ -1831,6 +1848,7 @@ module gumweed_me_tb;
       "ahb": test_ahb();
       default: fail({"unknown test ", test_name});
     endcase
+    report_meander_loop();
     hclk_cycles(4);
     $display("BENCH PASS");
     $finish;

@@ -178,9 +178,15 @@ runs/%_final.png: $(BUILD)/%/6_final.gds flow/gds_picture.py
 	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd png=$@ -rd width=900 -rd height=560
 
+# Placement of both levels in one picture: AON cells orange, the window
+# path green, the rest of me_core blue, clock buffers red, SRAMs grey
+runs/gumweed_me_placement.png: $(BUILD)/gumweed_me/6_final.odb $(BUILD)/me_core/6_final.odb flow/placement_picture.py
+	klayout -zz -r flow/placement_picture.py -rd top_def=$(BUILD)/gumweed_me/6_final.def -rd core_def=$(BUILD)/me_core/6_final.def \
+	  -rd lefs="$(KIT_LEFS)" -rd png=$@ -rd width=900 -rd height=580
+
 .PHONY: views-me_core ci-flow picture-me_core pictures
 picture-me_core: runs/me_core_placed.png
-pictures: runs/me_core_final.png runs/gumweed_me_final.png
+pictures: runs/me_core_final.png runs/gumweed_me_final.png runs/gumweed_me_placement.png
 views-me_core: $(ME_CORE_VIEW_DIR)/me_core.lef
 
 # CI: the partition from RTL through global placement, held to its constraints

@@ -36,12 +36,16 @@ step() {
 # jobs the machine's 48 GB ran out and the kernel killed the run.
 # RECORD=1 writes each level's main figures to runs/signoff.csv, whose
 # record check later runs compare against; commit the file after such a run.
+# RELEASE=1 adds the release bars, under which nothing may be open.
 signoff_level() {
-  local record=()
+  local options=()
   if [ "${RECORD:-0}" = 1 ]; then
-    record=(--record)
+    options+=(--record)
   fi
-  signoff run signoff/$1.toml -j 3 "${record[@]}" --out build/signoff/$1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS '
+  if [ "${RELEASE:-0}" = 1 ]; then
+    options+=(--release)
+  fi
+  signoff run signoff/$1.toml -j 3 "${options[@]}" --out build/signoff/$1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS '
 }
 
 if step build_me_core make gds-me_core views-me_core; then
@@ -50,7 +54,7 @@ if step build_me_core make gds-me_core views-me_core; then
   # These own checks read only the built databases, so they run beside the
   # signoff runs, which take hours.
   (
-    for check in xcheck iso pass-time scan-flush utilization; do
+    for check in xcheck iso pass-time meander-loop scan-flush utilization; do
       step check_$check make check-$check CHECK_VIEW=6_final CHECK_STAGE=6_final
     done
   ) &
@@ -66,7 +70,7 @@ if step build_me_core make gds-me_core views-me_core; then
   step check_flat-timing make check-flat-timing
 else
   record "FAIL build_gumweed_me, signoff_me_core, signoff_gumweed_me: me_core was not built"
-  for check in xcheck iso pass-time scan-flush flat-timing utilization; do
+  for check in xcheck iso pass-time meander-loop scan-flush flat-timing utilization; do
     step check_$check make check-$check CHECK_VIEW=6_final CHECK_STAGE=6_final
   done
 fi

@@ -13,7 +13,7 @@ CHECK_STA := sta -exit -no_init -threads 4
 # between transfers, and is used only with write_q.
 CHECK_UNRESET := 'u_cfg.held_q*' 'u_regs.index_q*'
 
-.PHONY: check-all check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization
+.PHONY: check-all check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization check-handoff
 
 check-all: check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization
 
@@ -85,3 +85,37 @@ check-utilization:
 	status=$$?; \
 	grep -h '^utilization ' build/checks/utilization.log || echo "utilization FAIL: no verdict, see build/checks/utilization.log"; \
 	[ $$status -eq 0 ] && grep -q '^utilization PASS' build/checks/utilization.log
+
+# The hand-off views read back: pins of the LEF and Liberty against the
+# netlist in one session, then the netlist timed with its SPEF and each
+# mode's SDC against the top's signoff figures, one mode and corner a session
+CHECK_HANDOFF_DIR ?= build/handoff
+CHECK_HANDOFF_REPORT ?= build/signoff/gumweed_me/report.json
+CHECK_HANDOFF_MODES ?= func me_off shift
+CHECK_HANDOFF_ASYNC := rst_core_n pwr_me_good pwr_me_iso
+
+check-handoff:
+	@mkdir -p build/checks/handoff
+	@failed=0; results=""; \
+	run() { \
+	  log=build/checks/handoff/$$1.log; shift; \
+	  env CHECK_HANDOFF_DIR=$(CHECK_HANDOFF_DIR) CHECK_CORE_VIEWS=build/me_core/views "$$@" \
+	    $(CHECK_OPENROAD) checks/handoff.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  line=$$(grep -h '^handoff ' $$log | tail -n 1); \
+	  echo "  $${line:-no verdict, see $$log}"; \
+	  if [ $$status -ne 0 ] || ! echo "$$line" | grep -q '^handoff \(views\|timing\):'; then failed=$$((failed + 1)); fi; \
+	}; \
+	run views CHECK_PART=views CHECK_ASYNC_INPUTS="$(CHECK_HANDOFF_ASYNC)"; \
+	for mode in $(CHECK_HANDOFF_MODES); do \
+	  for corner in slow fast; do \
+	    run $${mode}_$$corner CHECK_PART=timing CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SIGNOFF_REPORT=$(CHECK_HANDOFF_REPORT); \
+	  done; \
+	done; \
+	sessions=$$((1 + 2 * $(words $(CHECK_HANDOFF_MODES)))); \
+	if [ $$failed -eq 0 ]; then \
+	  echo "handoff PASS: $$sessions of $$sessions sessions, views of $(CHECK_HANDOFF_DIR) match the netlist and the signoff figures within 10 ps"; \
+	else \
+	  echo "handoff FAIL: $$failed of $$sessions sessions failed, logs in build/checks/handoff"; \
+	  exit 1; \
+	fi

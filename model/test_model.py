@@ -141,8 +141,9 @@ with tempfile.TemporaryDirectory() as scratch:
         except Exception as error:
             check("generating " + name, repr(error), None)
     generated = sorted(os.listdir(scratch))
+    # Picture-pair cases hold cfg.hex; other folders hold other checks' inputs
     committed = sorted(entry for entry in os.listdir(CASES)
-                       if os.path.isdir(os.path.join(CASES, entry)))
+                       if os.path.isfile(os.path.join(CASES, entry, "cfg.hex")))
     check("case folders", committed, generated)
     for name in generated:
         files = sorted(os.listdir(os.path.join(scratch, name)))

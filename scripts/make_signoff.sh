@@ -68,8 +68,14 @@ if step build_me_core make gds-me_core views-me_core; then
 
   # Flat timing reads the netlists and parasitics of both signoff runs
   step check_flat-timing make check-flat-timing
+
+  # Views for the chip, read back against the top's signoff figures; the
+  # views are made again at the end only to take every own check's verdict
+  step handoff make handoff
+  step check_handoff make check-handoff
+  step handoff_verdicts make handoff
 else
-  record "FAIL build_gumweed_me, signoff_me_core, signoff_gumweed_me: me_core was not built"
+  record "FAIL build_gumweed_me, signoff_me_core, signoff_gumweed_me, handoff, check_handoff: me_core was not built"
   for check in xcheck iso pass-time meander-loop scan-flush flat-timing utilization; do
     step check_$check make check-$check CHECK_VIEW=6_final CHECK_STAGE=6_final
   done

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Bad copies of the hand-off views for check-handoff, each in a folder of its
+# own under build/checks: tests/cases/handoff/bad_views.sh lef|spef [OLD_FAST_SPEF]
+set -eu -o pipefail
+cd "$(dirname "$0")/../../.."
+source=build/handoff
+case=$1
+target=build/checks/handoff_bad_$case
+rm -rf "$target"
+mkdir -p "$target"
+cp -rs "$PWD/$source/." "$target/"
+
+case $case in
+  lef)
+    # vec_valid turned into an input, and irq left out
+    rm "$target/gumweed_me.lef"
+    awk '
+      /^  PIN irq$/ { skip = 1 }
+      skip { if ($0 == "  END irq") skip = 0; next }
+      /^  PIN vec_valid$/ { flip = 1 }
+      flip && /DIRECTION OUTPUT/ { sub(/OUTPUT/, "INPUT"); flip = 0 }
+      { print }
+    ' "$source/gumweed_me.lef" > "$target/gumweed_me.lef"
+    ;;
+  spef)
+    # The top's fast corner from an extraction before the ratio check, at
+    # 0.7857 times nominal, given as the second argument
+    rm "$target/spef/gumweed_me_fast.spef"
+    cp "$2" "$target/spef/gumweed_me_fast.spef"
+    ;;
+  *)
+    echo "bad_views.sh: no case $case" >&2
+    exit 2
+    ;;
+esac
+echo "$target"

@@ -244,8 +244,8 @@ Resets
     of a new pair. A request whose acknowledge has not yet reached the
     ``hclk`` domain is taken again after the reset. One whose acknowledge has
     arrived counts as taken, and its pair is abandoned like any other. ME's
-    reset ends 18 ``clk_core`` edges after ``rst_core_n`` is released (two
-    synchronizer stages and 16 cycles), if ME is powered and not isolated.
+    reset ends 16 ``clk_core`` edges after ``rst_core_n`` is released (two
+    synchronizer stages and 14 cycles), if ME is powered and not isolated.
     The ``hclk`` registers keep their values. ``STATUS`` may show one mixed
     sample of ``PASS`` in the ``hclk`` cycle in which the reset is asserted.
 

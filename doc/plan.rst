@@ -151,6 +151,45 @@ Sign-off computes drop at the workload's own power, so the limits hold
 2% / 1.25 = 1.6%, split as 1.2% in ``me_core`` and 0.4% at the top, since the
 drops add.
 
+Peak power is the workload's power over its busiest block row. A row of the
+128 x 64 pair is 16 blocks in 512 cycles, counted from the last vector of the
+row before it to its own last vector. The average over the whole pair is
+lower, because it includes the 7 us in which the stores fill before the
+first block is matched, and because the rows differ with the picture. We
+ranked the 24 rows of ``random3`` by signal toggles in an RTL run, and the
+power check gave 97.4 mW on the quietest and 102.6 to 106.9 mW on the 14
+busiest. Row 5 and the first row of each pass draw the most, and row 5 of
+the first pass is the busiest (row 5 of the second pass is within 0.02 mW).
+The testbench prints that row's ends as ``peak_row_start_ns`` and
+``peak_row_end_ns`` (32,711 and 37,682 ns), and the power window of both
+levels names them.
+
+Static drop scales with current. The table scales the drops of runs 48 and
+49, taken over the whole pair, to the peak row's power (1.093 times the
+pair's in ``me_core`` and 1.089 times at the top) and to 1.25 times that.
+The peak row's power and drop were also measured by the power and IR checks
+over that row on the databases of runs 48 and 49.
+
+=====================  ========  ============  ============  =====  ============
+Figure                 Pair      Peak row,     Peak row,     Limit  1.25 x peak
+                                 scaled        measured             row, scaled
+=====================  ========  ============  ============  =====  ============
+``me_core`` power      97.8 mW                 106.9 mW
+whole block power      104.1 mW                113.3 mW
+VSS in ``me_core``     0.38%     0.42%         0.41%         1.2%   0.52%
+VDD_ME in ``me_core``  0.35%     0.38%         0.38%         1.2%   0.48%
+VSS at the top         0.26%     0.29%         0.28%         0.4%   0.36%
+VDD_AON at the top     0.25%     0.27%         0.25%         0.4%   0.34%
+VDD_ME at the top      0.03%     0.03%         0.03%         0.4%   0.04%
+=====================  ========  ============  ============  =====  ============
+
+Each level holds its limit at peak power, and still does at 1.25 times it.
+Added over the two levels at 1.25 times peak power, the drop is 0.88% on
+VSS, 0.52% on VDD_ME and 0.34% on VDD_AON, against the 2% of the
+requirement. The measured drops are at or below the scaled ones because the
+worst points sit at clock buffers, whose current does not rise with
+activity.
+
 Floorplan
 ---------
 

@@ -104,8 +104,9 @@ reason = "ME_READY and ISOLATED status levels"
 [power]
 mode = "func"
 workload = "test=workload,case=random3"
-from_ns = "pair_start_ns"
-to_ns = "pair_end_ns"
+# Peak power is drawn over the busiest block row, which the testbench names
+from_ns = "peak_row_start_ns"
+to_ns = "peak_row_end_ns"
 sources.VDD_AON = [
   ["TopMetal1", 516.88, 2383.18], ["TopMetal1", 1471.12, 2383.18], ["TopMetal1", 2425.36, 2383.18], ["TopMetal1", 3379.60, 2383.18],
 ]

@@ -74,8 +74,9 @@ reason = "scan flip-flops are swapped in at the floorplan and the chains are sti
 [power]
 mode = "func"
 workload = "test=workload,case=random3"
-from_ns = "pair_start_ns"
-to_ns = "pair_end_ns"
+# Peak power is drawn over the busiest block row, which the testbench names
+from_ns = "peak_row_start_ns"
+to_ns = "peak_row_end_ns"
 sources.VDD_ME = [
   ["TopMetal1", 606.68, 2284.90], ["TopMetal1", 1879.00, 2284.90], ["TopMetal1", 3151.32, 2284.90],
   ["TopMetal1", 606.68, 2.00], ["TopMetal1", 1879.00, 2.00], ["TopMetal1", 3151.32, 2.00],

@@ -1003,6 +1003,12 @@ module gumweed_me_tb;
     $display("FIGURE pair_start_ns %0d", pair_start_ns);
     $display("FIGURE pair_end_ns %0d", vector_sink.last_time);
 
+    // Power is signed off over the busiest block row, row 5 of the first
+    // pass, as the power check found it on random3. A row runs from the last
+    // vector of the row before it to its own last vector.
+    $display("FIGURE peak_row_start_ns %0d", vector_sink.vector_ns[5 * case_wb - 1]);
+    $display("FIGURE peak_row_end_ns %0d", vector_sink.vector_ns[6 * case_wb - 1]);
+
     // With the streams keeping up, block N + 1 starts before block N is
     // decided, so a row runs at the planned 36 cycles a block or better.
     if (vector_sink.block_cycles > 36)

@@ -32,6 +32,7 @@ module tb_vector_sink #(
   int block_cycles;
   int row_change_cycles;
   int pass_start_cycles;
+  longint unsigned vector_ns [DEPTH];
 
   // previous edge, for the hold rules
   logic        seen_valid;
@@ -170,6 +171,7 @@ module tb_vector_sink #(
         block_cycles = int'(cycle - previous_cycle);
     end
     previous_cycle = cycle;
+    vector_ns[received] = $time;
     if (last_expected && pass_number == 3) begin
       last_time = $time;
       last_cycle = cycle;

@@ -18,12 +18,33 @@ set_dont_use {sg13g2_IOPad* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2
 # against the pin's 0.595 ns
 set_dont_use sg13g2_buf_1
 
+# Rounds are judged on the final stage's model: the SDC as read, with scan
+# and test mode off, and no repair margin. Hold is also judged with scan_en
+# and test_mode free, since the shift paths' hold is period-independent and
+# the final stage does not time them. A round must leave 0.15 ns of setup,
+# more than the 0.11 ns by which two builds of one flow in different folders
+# differed (runs 37 and 39).
+proc judge_round { name } {
+  restore_case_analysis
+  report_stage_timing $name none
+  set setup [sta::worst_slack -max]
+  set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} { sta::worst_slack -min -corner $corner }]]
+  foreach port {scan_en test_mode} {
+    if { [llength [get_ports -quiet $port]] > 0 } {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+  set scan_hold [tcl::mathfunc::min {*}[lmap corner {slow fast} { sta::worst_slack -min -corner $corner }]]
+  puts [format "ECO %s: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" $name $setup $hold $scan_hold]
+  return [expr {$setup >= 0.15 && $hold >= 0.03 && $scan_hold >= 0.03}]
+}
+
 # Wires as routed, with the signoff command's max RC at the slow corner and
 # min RC at the fast one
 source $::env(FLOW_DIR)/extract.tcl
 extract_corners $build/5_3_eco_before
 read_corner_parasitics $build/5_3_eco_before
-report_stage_timing 5_3_eco_before none
+judge_round 5_3_eco_before
 report_clock_tree_summary 5_3_eco_before
 
 # A round: fill out, an incremental route opened, the edits, then the new
@@ -111,6 +132,9 @@ proc repair_extracted { } {
     set_clock_uncertainty -hold 0.15 $sram_clocks
   }
   repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
+  if { [llength $sram_clocks] > 0 } {
+    unset_clock_uncertainty -hold $sram_clocks
+  }
 }
 
 # Round 1, with the level's edits, such as clock pins that the extracted
@@ -139,9 +163,7 @@ for { set round 2 } { $round <= 3 } { incr round } {
   set previous $build/5_3_eco_round[expr {$round - 1}]
   extract_corners $previous
   read_corner_parasitics $previous
-  report_stage_timing [file tail $previous] none
-  set corner_hold [lmap corner {slow fast} { sta::worst_slack -min -corner $corner }]
-  if { [sta::worst_slack -max] >= 0.05 && [tcl::mathfunc::min {*}$corner_hold] >= 0.03 } {
+  if { [judge_round [file tail $previous]] } {
     break
   }
   open_round

@@ -41,25 +41,68 @@ proc judge_round { name } {
 
 # Wires as routed, with the signoff command's max RC at the slow corner and
 # min RC at the fast one
+#
+# Each extraction runs in an OpenROAD of its own on the written database.
+# In this session it would rewrite every wire as chained paths and drop the
+# patches, and the router reads a chained path that turns as one diagonal
+# segment from its first point to its last. That stopped an incremental
+# route at the SRAM pins' access jogs (DRT-1010, 107 nets on run 48).
 source $::env(FLOW_DIR)/extract.tcl
-extract_corners $build/5_3_eco_before
+proc extract_database { odb prefix } {
+  set ::env(EXTRACT_DB) $odb
+  set ::env(EXTRACT_PREFIX) $prefix
+  exec openroad -exit -no_init -threads 1 $::env(FLOW_DIR)/extract_db.tcl >@ stdout 2>@ stderr
+}
+extract_database $build/5_2_route.odb $build/5_3_eco_before
 read_corner_parasitics $build/5_3_eco_before
 judge_round 5_3_eco_before
 report_clock_tree_summary 5_3_eco_before
 
 # A round: fill out, an incremental route opened, the edits, then the new
-# and resized cells legalized around the others and every signal net routed
-# again. Removing only the touched nets' wires failed: the router cannot
-# read back its own pin access jogs on ports (DRT-1010), and an antenna
-# diode's net then failed its connectivity check (DRT-0206).
+# and resized cells legalized around the others. Only the nets that the
+# round touched lose their wires: those of new, resized and moved cells and
+# the new nets that buffering made. The router keeps every other wire.
 proc open_round { } {
   global existing
   remove_fillers
   set existing [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set existing [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    dict set existing [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
   }
   global_route -start_incremental
+}
+
+# Signal nets of the given cells that still have a wire, and signal nets
+# with two or more pins and no wire at all
+proc touched_nets { insts } {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc remove_wires { nets } {
+  set removed 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  return $removed
 }
 
 proc close_round { round } {
@@ -79,18 +122,18 @@ proc close_round { round } {
     }
   }
 
-  set destroyed 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire != "NULL" && $wire != "" } {
-      odb::dbWire_destroy $wire
-      incr destroyed
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $existing $name] || [dict get $existing $name] !=
+         [list [$inst getMaster] [$inst getLocation] [$inst getOrient]] } {
+      lappend changed $inst
     }
   }
-  puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added, wires of $destroyed nets removed"
+  set touched [touched_nets $changed]
+  set removed [remove_wires $touched]
+  puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added,\
+    [llength $changed] cells new or changed, [llength $touched] nets touched, wires of $removed nets removed"
 
   global_route -end_incremental
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
@@ -98,11 +141,18 @@ proc close_round { round } {
   set route_args [list -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc [report_file 5_3_eco_drc.rpt]]
   detailed_route {*}$route_args
 
-  # Antennas, as after the first route
+  # Antennas, as after the first route. A new diode's net is routed again.
   set antenna_round 0
   while { [check_antennas -report_file [report_file 5_3_eco_antenna.txt]] > 0 && $antenna_round < 2 } {
     remove_fillers
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    set diodes [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
+    set diode_nets [touched_nets $diodes]
+    puts "ECO round $round antennas: [llength $diodes] diodes, wires of [remove_wires $diode_nets] nets removed"
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route {*}$route_args
@@ -147,12 +197,8 @@ if { [file exists $level_eco] } {
 repair_extracted
 close_round 1
 
-# Each round's database is written as soon as it is routed. The extraction
-# that judges it next drops every wire's patches from the session (the
-# signoff command's routing check found 16,286 Metal2 minimum-area faults,
-# and its DRC six Metal2 width and space markers, in a database written
-# after it, run 47). A further round routes every signal net again, so its
-# wires get new patches.
+# Each round's database is written as soon as it is routed, and the next
+# round's extraction reads it
 write_db $build/5_3_eco.odb
 
 # Up to two further rounds on the wires of the last, while they miss. New
@@ -161,7 +207,7 @@ write_db $build/5_3_eco.odb
 # -0.039 ns hold at the slow corner after its route in run 41).
 for { set round 2 } { $round <= 3 } { incr round } {
   set previous $build/5_3_eco_round[expr {$round - 1}]
-  extract_corners $previous
+  extract_database $build/5_3_eco.odb $previous
   read_corner_parasitics $previous
   if { [judge_round [file tail $previous]] } {
     break

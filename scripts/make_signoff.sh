@@ -4,6 +4,13 @@
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
+
+# A release run compares its figures with the committed record, so the
+# record is written by a run of its own (signoff refuses both at once)
+if [ "${RECORD:-0}" = 1 ] && [ "${RELEASE:-0}" = 1 ]; then
+  echo "RECORD=1 and RELEASE=1 go in separate runs: record, commit runs/signoff.csv, then release"
+  exit 2
+fi
 logs=build/make_signoff
 mkdir -p "$logs"
 summary=$logs/summary.txt

@@ -198,7 +198,11 @@ macros over the core, flat. The SRAMs take 3.945 mm2 and the cells about
 0.6 mm2, which first gave about 3,740 x 2,340 um. At RTL freeze the cells
 measured 0.84 mm2 after routing, and the die became 3,816.96 x 2,385.18 um
 (7,952 sites by 631 rows), 52.5% flat with room for the buffers that a
-larger die brings.
+larger die brings. The specification's die-area goal, added at RTL freeze,
+allows 8,948,000 to 9,119,000 um2, which is 53% flat of the frozen design's
+4,787,415 um2 of cells and SRAM to the nearest half point. The die's
+9,104,137 um2 lies inside it, and the signoff command's ``goals`` check of
+the top holds it there (run 57).
 
 From north to south:
 
@@ -224,6 +228,12 @@ the gaps between the R2 and R3 macros, which line up, and by the ends. The
 central throat, between the second and third macros of R2 and R3, is wider
 than the other gaps. About 250 signals cross it, all registered on both
 sides.
+
+The placer does not yet keep to this plan. It puts the SAD array, the
+compare-select and the interpolator's vertical stage north of R3, in channel
+B, so about 170 interpolator sums cross the gaps from channel A through
+drive-1 gates. Timing closes all the same, and a region that holds the window
+path in channel A failed at global route (``runs/16_closure_and_release.rst``).
 
 Pins
 ~~~~
@@ -253,6 +263,18 @@ one pair every 37.8 um (ten rows), since Metal5 also carries signals. Each
 Metal5 strap is centred on a Metal1 rail of its own net, because the rails'
 via stacks up to TopMetal1 pass through Metal5, and a stack inside the other
 net's strap shorts the two. The flow stops if any stack does.
+
+The second acceptance item has two parts. IR drop is judged by the signoff
+command's ``ir`` check on every supply net of both levels: VDD_ME and VSS in
+``me_core``'s run, and VDD_AON, VDD_ME and VSS in the top's, where the
+partition's power from its own run is fed through the top's VDD_ME taps to
+its supply pins. The separation of the rails is judged by the ``lvs`` check.
+Its ``shorts`` item traces every wire of the layout and reports any two
+nets that touch (it found a short of VDD_ME, VSS and a signal in run 28),
+and its ``top/gumweed_me`` item compares the layout with the netlist over
+259 ports, the 256 signal pins with VDD_AON, VDD_ME and VSS, so both rails
+are separate pins of the top. Both items pass at both levels in runs 56 and
+57.
 
 Test
 ----

@@ -50,3 +50,9 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 47,me_core,final (clean-checkout make signoff of the committed flow at 7286c8d: SIGNOFF FAIL on routing and drc from patches that the ECO's last extraction dropped and on three stale pending rows),0.336,0.000,0.098,0,6,756619,15_committed_flow_signoff.rst
 48,me_core,final (the same clone rebuilt from the ECO at 6286449: SIGNOFF PASS),0.336,0.000,0.098,0,0,756619,15_committed_flow_signoff.rst
 49,gumweed_me,final (rebuilt from the ECO at 6286449; signoff at 5a8285d: SIGNOFF PASS),0.545,0.000,0.060,0,0,85536,15_committed_flow_signoff.rst
+50,me_core,eco and final on run 48's routed database with the extraction fixed (full reroute; two rounds; the final stage read the ECO's own +0.197 ns),0.197,0.000,0.086,,,756050,16_closure_and_release.rst
+51,me_core,eco on run 48's routed database rerouting only touched nets (four threads; 658 and 68 nets; router to 0 violations),0.254,0.000,0.072,,0,756187,16_closure_and_release.rst
+52,gumweed_me,eco on run 49's routed database rerouting only touched nets (21 nets; one round),0.574,0.000,0.082,,0,85504,16_closure_and_release.rst
+53,me_core,place trial on run 48's floorplan with the window path held to channel A (global route failed with 2291 overflow),-0.211,-1.038,-0.528,2291,,690733,16_closure_and_release.rst
+54,me_core,place trial on run 48's global placement without buf_1 and with a second repair after legalization,0.416,0.000,-0.506,,,725352,16_closure_and_release.rst
+55,me_core,global route (clean-checkout make signoff at a793d85 stopped after global route; its clock stage differs from run 48's in optimize_mirroring),0.040,0.000,0.051,0,,750205,16_closure_and_release.rst

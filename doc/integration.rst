@@ -164,22 +164,24 @@ implementation plan (IR drop) turns it into 1.6% at the workload's power,
 split as 1.2% inside ``me_core`` and 0.4% at the top level, measured from
 the taps. The chip's drop up to the taps adds to these figures. Power and
 drop were computed at the typical corner on the bench's three-pass
-random-motion run (a 128 x 64 picture pair at 103 MHz).
+random-motion run (a 128 x 64 picture pair at 103 MHz), over its busiest
+block row (row 5 of the first pass).
 
 ===================================  ==========  =======  ===
 Figure                               Value       Limit    Run
 ===================================  ==========  =======  ===
-VDD_ME drop inside ``me_core``       0.35%       1.2%     48
-VSS drop inside ``me_core``          0.38%       1.2%     48
-VDD_AON drop at the top              0.25%       0.4%     49
-VSS drop at the top                  0.26%       0.4%     49
-VDD_ME drop at the top               0.03%       0.4%     49
-``me_core`` power (VDD_ME)           97.8 mW              48
-whole block                          104.1 mW             49
+VDD_ME drop inside ``me_core``       0.38%       1.2%     56
+VSS drop inside ``me_core``          0.41%       1.2%     56
+VDD_AON drop at the top              0.25%       0.4%     57
+VSS drop at the top                  0.28%       0.4%     57
+VDD_ME drop at the top               0.03%       0.4%     57
+``me_core`` power (VDD_ME)           106.8 mW             56
+whole block                          113.3 mW             57
 ===================================  ==========  =======  ===
 
-The top's run places little or no current on VDD_ME, so its VDD_ME figure
-does not really judge the top's share of that rail.
+The top's run feeds the partition's power from its own run through the
+VDD_ME taps, which reach the partition's supply pins on TopMetal1 alone, so
+the top's share of that rail is small.
 
 Clocks
 ------
@@ -214,19 +216,19 @@ pin with the block's insertion. The Liberty models carry it as
 The measured figures come from our flat timing check (``make
 check-flat-timing``), which links both levels' final netlists with their
 extracted parasitics and takes each sink at the midpoint of its early and
-late arrival. They will be replaced by the release run's figures.
+late arrival.
 
 ============================================  ========  ========  ========  =======
 Figure                                        Slow      Fast      Limit     Run
 ============================================  ========  ========  ========  =======
-insertion, func and shift (latest sink)       2.791 ns  1.242 ns  3.0 ns    48, 49
-insertion, me_off (always-on sinks only)      2.599 ns  1.145 ns  3.0 ns    48, 49
-skew over every clk_core sink                 0.419 ns  0.227 ns  0.6 ns    48, 49
+insertion, func and shift (latest sink)       2.796 ns  1.247 ns  3.0 ns    56, 57
+insertion, me_off (always-on sinks only)      2.616 ns  1.155 ns  3.0 ns    56, 57
+skew over every clk_core sink                 0.427 ns  0.237 ns  0.6 ns    56, 57
 ============================================  ========  ========  ========  =======
 
 The skew is taken over 5,494 sinks in func and shift, 32 of them SRAM clock
 pins. At the slow corner the block's sinks are thus clocked between 2.37 and
-2.79 ns after the edge at the ``clk_core`` pin.
+2.80 ns after the edge at the ``clk_core`` pin.
 
 Resets
 ------
@@ -463,30 +465,31 @@ step.
 Verification status
 -------------------
 
-Runs 48 (``me_core``) and 49 (the top) are a clean-checkout ``make
-signoff`` of the committed flow. Both levels gave SIGNOFF PASS, with 28 and
-30 checks, and all of our own checks passed. The main figures are
-below, and the full reports go with the views.
+Runs 56 (``me_core``) and 57 (the top) are one clean-checkout ``make
+signoff RECORD=1``. Both levels gave SIGNOFF PASS, with 28 and 30 checks,
+and all of our own checks passed, the read-back of these views included.
+The main figures are below, and the full reports go with the views.
 
 =====================================  =====================================  =======
 Item                                   Result                                 Run
 =====================================  =====================================  =======
-setup, ``me_core``, slow               +0.336 ns                              48
-hold, ``me_core``, fast                +0.098 ns                              48
-setup, top, slow                       +0.545 ns (estimate)                   49
-hold, top, fast                        +0.060 ns (estimate)                   49
-flat setup, func, slow                 +0.336 ns                              48, 49
-flat hold, func and shift, fast        +0.081 ns                              48, 49
-LVS                                    12 of 12, 10 of 10                     48, 49
-DRC                                    no marker, the top with the kit's      48, 49
+setup, ``me_core``, slow               +0.254 ns                              56
+hold, ``me_core``, fast                +0.095 ns                              56
+setup, top, slow                       +0.529 ns (estimate)                   57
+hold, top, fast                        +0.061 ns (estimate)                   57
+flat setup, func, slow                 +0.254 ns                              56, 57
+flat hold, func and shift, fast        +0.078 ns                              56, 57
+flat hold, me_off, fast                +0.061 ns                              56, 57
+LVS                                    12 of 12, 10 of 10                     56, 57
+DRC                                    no marker, the top with the kit's      56, 57
                                        extra rules
-isolation and 128 x 64 pair            384 of 384 vectors match               48
+peak power (busiest block row)         106.8 mW ``me_core``, 113.3 mW block   56, 57
+isolation and 128 x 64 pair            384 of 384 vectors match               56
 =====================================  =====================================  =======
 
 The top's timing run reads ``me_core`` through its abstract and timing
 model, so its slacks are estimates. The flat figures, on both levels' real
-netlists and parasitics, are the ones that count. The release run's figures
-will replace all of these.
+netlists and parasitics, are the ones that count.
 
 The following was not checked, or was checked only in part:
 
@@ -501,12 +504,6 @@ The following was not checked, or was checked only in part:
   intent).
 - Scan was checked by shifting only. No test patterns were generated and
   no fault coverage was measured.
-- Runs 48 and 49 were not release runs of the sign-off command (the
-  ``release`` field of both reports is false).
-
-Release run
-~~~~~~~~~~~
-
-This part is completed from the release run's record. It names the run and
-its commit, gives each level's verdict with the release bars, and says
-which checks it ran and which it did not.
+- Runs 56 and 57 were not release runs of the sign-off command (the
+  ``release`` field of both reports is false). The release run follows the
+  committed record and has not been run yet.

@@ -160,25 +160,34 @@ if { $part eq "views" } {
   # output launched from one
   set clocks {clk_core hclk}
 
-  # An input that drives nothing (htrans[0]) has no arc to check
+  # An input that drives nothing (htrans[0]) has no arc to check. The
+  # Liberty relates every port to VDD_AON, so no port may reach u_core
+  # without an AON cell between.
   set unread {}
+  set direct {}
   dict for {name direction} $netlist_ports {
-    if { $direction ne "input" } {
-      continue
-    }
     set port_pin [sta::find_pin $name]
     set loads 0
     set iterator [$port_pin connected_pin_iterator]
     while { [$iterator has_next] } {
       set pin [$iterator next]
-      if { $pin ne $port_pin && [$pin is_load] } {
+      if { $pin eq $port_pin } {
+        continue
+      }
+      if { [$pin is_load] } {
         incr loads
+      }
+      if { [get_full_name [$pin instance]] eq "u_core" } {
+        lappend direct $name
       }
     }
     $iterator finish
-    if { $loads == 0 } {
+    if { $direction eq "input" && $loads == 0 } {
       lappend unread $name
     }
+  }
+  if { [llength $direct] > 0 } {
+    fail "gumweed_me.v: ports [join [lsort -unique $direct] {, }] connect to u_core directly"
   }
   set async [need CHECK_ASYNC_INPUTS]
   foreach lib_corner {slow typ fast} {
@@ -196,6 +205,28 @@ if { $part eq "views" } {
       dict set lib_ports [get_name $lib_pin] [get_property $lib_pin direction]
     }
     compare_ports $lib.lib $lib_ports
+
+    # Supplies: the three rails as pg_pin groups, and every pin and bus on
+    # VDD_AON and VSS
+    set handle [open $handoff/$lib.lib]
+    set text [read $handle]
+    close $handle
+    foreach {rail type} {VDD_AON primary_power VDD_ME primary_power VSS primary_ground} {
+      if { ![regexp "pg_pin\\(\"$rail\"\\) .\\s*pg_type : $type;" $text] } {
+        fail "$lib.lib has no $type pg_pin $rail"
+      }
+    }
+    set groups [regexp -all {\n\s*(pin|bus)\("[^"]+"\) \{} $text]
+    foreach attribute {{related_power_pin : VDD_AON;} {related_ground_pin : VSS;}} {
+      set count [regexp -all -- "\n\\s*$attribute" $text]
+      if { $count != $groups } {
+        fail "$lib.lib: $count of $groups pins and buses have $attribute"
+      }
+    }
+    set related_total [regexp -all {related_(power|ground)_pin} $text]
+    if { $related_total != 2 * $groups } {
+      fail "$lib.lib: [expr {$related_total - 2 * $groups}] related supply pins other than VDD_AON and VSS"
+    }
 
     set roles [dict create]
     foreach arc_set [$cell timing_arc_sets] {
@@ -248,7 +279,7 @@ if { $part eq "views" } {
       }
     }
   }
-  puts "handoff views: [dict size $netlist_ports] ports match gumweed_me.lef ($size um) and the slow, typ and fast Liberty; taps VDD_AON 4, VDD_ME 6, VSS 6 on TopMetal1; unread inputs without arcs: [join $unread {, }]; SPEF corners [join $ratios {, }] times nominal"
+  puts "handoff views: [dict size $netlist_ports] ports match gumweed_me.lef ($size um) and the slow, typ and fast Liberty, every pin related to VDD_AON and VSS; taps VDD_AON 4, VDD_ME 6, VSS 6 on TopMetal1; unread inputs without arcs: [join $unread {, }]; SPEF corners [join $ratios {, }] times nominal"
   exit 0
 }
 

@@ -447,6 +447,11 @@ View                                          Contents and use
                                               our own checks
 ============================================  ==========================================================
 
+The timing models declare VDD_AON, VDD_ME and VSS as ``pg_pin`` groups
+and relate every pin to VDD_AON and VSS, because an always-on cell receives
+or drives every port. No pin is related to VDD_ME, so a power-aware tool
+needs no level shifter or isolation at the block's boundary.
+
 The netlists instantiate kit cells and SRAMs, so simulation and STA take
 their models from the PDK. The slow SPEF files are extracted at the maximum RC and go with the slow
 libraries, the fast ones at the minimum RC with the fast libraries, and the

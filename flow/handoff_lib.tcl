@@ -47,6 +47,14 @@ foreach {net type} {VDD_AON primary_power VDD_ME primary_power VSS primary_groun
   append voltage_map "  voltage_map ($net, [expr {$net == "VSS" ? 0.0 : $voltage}]);\n"
 }
 regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1$voltage_map" text
+
+# Supplies of the ports
+# No port reaches me_core without an AON cell between, so every pin and bus
+# is received or driven on VDD_AON.
+set related "\\1\n\\2related_power_pin : VDD_AON;\n\\2related_ground_pin : VSS;"
+if { [regsub -all {(\n(\s*)direction : (input|output|inout);)} $text $related text] == 0 } {
+  error "$lib has no pin directions"
+}
 set handle [open $lib w]
 puts -nonewline $handle $text
 close $handle

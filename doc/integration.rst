@@ -447,9 +447,9 @@ View                                          Contents and use
                                               our own checks
 ============================================  ==========================================================
 
-The timing models declare VDD_AON, VDD_ME and VSS as ``pg_pin`` groups
-and relate every pin to VDD_AON and VSS, because an always-on cell receives
-or drives every port. No pin is related to VDD_ME, so a power-aware tool
+The timing models declare VDD_AON, VDD_ME and VSS as ``pg_pin`` groups.
+From a6997ba on (after release 1.0) they also relate every pin to VDD_AON
+and VSS, because an always-on cell receives or drives every port. No pin is related to VDD_ME, so a power-aware tool
 needs no level shifter or isolation at the block's boundary.
 
 The netlists instantiate kit cells and SRAMs, so simulation and STA take
@@ -470,26 +470,29 @@ step.
 Verification status
 -------------------
 
-Runs 56 (``me_core``) and 57 (the top) are one clean-checkout ``make
-signoff RECORD=1``. Both levels gave SIGNOFF PASS, with 28 and 30 checks,
-and all of our own checks passed, the read-back of these views included.
-The main figures are below, and the full reports go with the views.
+Release 1.0 (tag ``v1.0``) was judged by runs 58 (``me_core``) and 59 (the
+top), one ``make signoff RELEASE=1`` under the signoff command's release
+bars. It reused the build of runs 56 and 57, a clean-checkout ``make signoff
+RECORD=1``, so both pairs judged the same layouts. Both levels gave SIGNOFF
+PASS, with 29 and 31 checks, every figure within 2% of the record, and all
+of our own checks passed, the read-back of these views included. The main
+figures are below, and the full reports go with the views.
 
 =====================================  =====================================  =======
 Item                                   Result                                 Run
 =====================================  =====================================  =======
-setup, ``me_core``, slow               +0.254 ns                              56
-hold, ``me_core``, fast                +0.095 ns                              56
-setup, top, slow                       +0.529 ns (estimate)                   57
-hold, top, fast                        +0.061 ns (estimate)                   57
-flat setup, func, slow                 +0.254 ns                              56, 57
-flat hold, func and shift, fast        +0.078 ns                              56, 57
-flat hold, me_off, fast                +0.061 ns                              56, 57
-LVS                                    12 of 12, 10 of 10                     56, 57
-DRC                                    no marker, the top with the kit's      56, 57
+setup, ``me_core``, slow               +0.254 ns                              56, 58
+hold, ``me_core``, fast                +0.095 ns                              56, 58
+setup, top, slow                       +0.529 ns (estimate)                   57, 59
+hold, top, fast                        +0.061 ns (estimate)                   57, 59
+flat setup, func, slow                 +0.254 ns                              56 to 59
+flat hold, func and shift, fast        +0.078 ns                              56 to 59
+flat hold, me_off, fast                +0.061 ns                              56 to 59
+LVS                                    12 of 12, 10 of 10                     56 to 59
+DRC                                    no marker, the top with the kit's      56 to 59
                                        extra rules
-peak power (busiest block row)         106.8 mW ``me_core``, 113.3 mW block   56, 57
-isolation and 128 x 64 pair            384 of 384 vectors match               56
+peak power (busiest block row)         106.8 mW ``me_core``, 113.3 mW block   56 to 59
+isolation and 128 x 64 pair            384 of 384 vectors match               56, 58
 =====================================  =====================================  =======
 
 The top's timing run reads ``me_core`` through its abstract and timing
@@ -509,6 +512,5 @@ The following was not checked, or was checked only in part:
   intent).
 - Scan was checked by shifting only. No test patterns were generated and
   no fault coverage was measured.
-- Runs 56 and 57 were not release runs of the sign-off command (the
-  ``release`` field of both reports is false). The release run follows the
-  committed record and has not been run yet.
+- The release run did not rebuild the layouts. It judged the build of
+  runs 56 and 57 in the same folder.

@@ -4,8 +4,9 @@ Closure of the open causes, and release 1.0
 Four causes were open after runs 48 and 49, and the first sign-off leaned on
 a clone that had been fast-forwarded, with the top's signoff run started by
 hand. This record gives each cause with the tool's own lines, its fix, and
-the unassisted clean-checkout run that followed (runs 56 and 57), which is
-also release 1.0. Runs 50 to 54 were trials on the databases of runs 48 and
+the unassisted clean-checkout run that followed (runs 56 and 57), whose
+build the release run of runs 58 and 59 then judged
+(``runs/17_release_1_0.rst``). Runs 50 to 54 were trials on the databases of runs 48 and
 49, and run 55 a clean build stopped after global route.
 
 The ECO's extraction against the final stage's
@@ -390,9 +391,9 @@ The hand-off read-back::
 What was not done or not checked
 --------------------------------
 
-- Release 1.0 was not made. The release run under ``--release`` must follow
-  the committed record, and at about two hours it has not been run. No
-  ``v1.0`` tag exists.
+- Release 1.0 was not made in this run. The release run under
+  ``--release`` must follow the committed record, and it was run afterwards
+  as runs 58 and 59.
 - The clone of the clean run was fast-forwarded once, to c302d5c, which
   changed only ``scripts/make_signoff.sh``, and ``make signoff`` was run
   again in the same folder. A copy of the build to a fresh clone would have

@@ -58,3 +58,5 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 55,me_core,global route (clean-checkout make signoff at a793d85 stopped after global route; its clock stage differs from run 48's in optimize_mirroring),0.040,0.000,0.051,0,,750205,16_closure_and_release.rst
 56,me_core,final (clean-checkout make signoff RECORD=1: stages built at 2a540a0; signoff at c302d5c after the release flag failed at once: SIGNOFF PASS with 28 checks),0.254,0.000,0.095,0,0,756041,16_closure_and_release.rst
 57,gumweed_me,final (the same run: SIGNOFF PASS with 30 checks; the die-area goal met; hand-off views read back),0.529,0.000,0.061,0,0,85514,16_closure_and_release.rst
+58,me_core,final (release run of 572a051: make signoff RELEASE=1 in the folder of run 56 with its build reused; SIGNOFF PASS with 29 checks; record within 2%),0.254,0.000,0.095,0,0,756041,17_release_1_0.rst
+59,gumweed_me,final (the same release run: SIGNOFF PASS with 31 checks; record within 2%; hand-off views read back),0.529,0.000,0.061,0,0,85514,17_release_1_0.rst

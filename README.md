@@ -20,28 +20,32 @@ window path's named cells (its registers) are green, the other cells blue
 and the clock buffers red. `runs/gumweed_me_final.png` shows the routed
 top.
 
-**Both levels give SIGNOFF PASS** on one clean-checkout `make signoff
-RECORD=1` (runs 56 and 57, `runs/16_closure_and_release.rst`): `me_core`
-with 28 checks and `gumweed_me` with 30, the top's DRC with the kit's extra
-rules and its die-area goal. Every own check passes, and `make handoff`
-builds the views for the chip, which `make check-handoff` reads back.
-`signoff/pending` is empty. Release 1.0 is not made yet: its run under the
-signoff command's release bars must follow the committed record (see Open
-items).
+**Release 1.0 is commit 572a051, tagged `v1.0`.** Its release run (runs 58
+and 59, `runs/17_release_1_0.rst`) is one `make signoff RELEASE=1` under the
+signoff command's release bars, and gives SIGNOFF PASS at both levels:
+`me_core` with 29 checks and `gumweed_me` with 31, each with the record
+check, which holds every main figure within 2% of the committed record. The top's
+DRC ran with the kit's extra rules, and its die-area goal is met. Every own
+check passes, and `make handoff` builds the views for the chip, which `make
+check-handoff` reads back. `signoff/pending` is empty. The release run
+reused the build of the clean-checkout `make signoff RECORD=1` of runs 56
+and 57 in the same folder, since no stage input changed between them.
 
 ## Targets
 
 Every figure comes from the clean-checkout `make signoff RECORD=1` of runs
-56 and 57 (`runs/runs.csv`, record `runs/16_closure_and_release.rst`). The
-stages were built from a fresh clone of 2a540a0, and the signoff runs and own
-checks ran at c302d5c, which changed only `scripts/make_signoff.sh`.
+56 and 57 (`runs/runs.csv`, record `runs/16_closure_and_release.rst`), and
+the release run of 572a051 (runs 58 and 59) repeated each of them on the
+same build. The stages were built from a fresh clone of 2a540a0, and the
+signoff runs and own checks of the record ran at c302d5c, which changed only
+`scripts/make_signoff.sh`.
 Timing is the signoff command's, on its own extraction, at the slow corner for setup and the fast one for hold,
 unless flat timing is named.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 56 |
-| `gumweed_me` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 57 |
+| `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release: 29 with the record | runs 56, 58 |
+| `gumweed_me` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release: 31 with the record | runs 57, 59 |
 | Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS +0.254 ns, func at slow | run 56, signoff `slack` |
 | Core and fabric clocks, top setup | 103 MHz, 50 MHz | WNS +0.529 ns in every mode and corner | run 57, signoff `slack` |
 | Hold, both corners | 50 ps uncertainty | `me_core` +0.095 ns and the top +0.061 ns at fast; flat +0.078 (func and shift) and +0.061 (`me_off`) ns | runs 56 and 57, signoff `slack`, `make check-flat-timing` |
@@ -127,10 +131,13 @@ empty. Beyond it:
   netlist, so their port delays refer to register clock pins inside the
   block (the mean clock arrival). They suit timing with the netlist. There
   is no SDC for timing the block from its Liberty model alone.
-- **Power-aware views.** The kit's cell Liberty and the block's timing
-  models have no `pg_pin` groups, and the UPF does not name the 49 clamp
-  gates as isolation cells, so a power-aware tool sees them as ordinary
-  logic.
+- **Power-aware views.** The kit's cell Liberty has no `pg_pin` groups
+  and marks no cell as an isolation cell, and the UPF names the clamps'
+  kit cell but not the 49 clamp instances, so a power-aware tool sees them
+  as ordinary logic. The block's timing models declare VDD_AON, VDD_ME and
+  VSS as `pg_pin` groups. In release 1.0 their pins carry no related
+  supplies. Since a6997ba every pin is related to VDD_AON and VSS, which
+  `make check-handoff` checks.
 - **Mutants** run without assertions. The survivors that were argued
   equivalent are listed in `runs/history.rst`.
 - **Workload bound.** The bench's workload run fails above 36 cycles a block,
@@ -141,11 +148,6 @@ empty. Beyond it:
 - **Flat check.** It stitches the two levels' SPEF with its own reader,
   which takes only the flow's flat netlists and tells corners apart by the
   SPEF capacitance unit that the signoff command writes.
-- **Release 1.0 is not made.** The signoff command compares a release
-  run's figures with the committed record, and will not write the record in
-  the same run, so the release needs `make signoff RELEASE=1` after the
-  record of runs 56 and 57 is committed. That run (about two hours, reusing
-  the build) has not been run, and no `v1.0` tag exists.
 - **Make's stamps hold absolute paths.** Each stage's stamp hashes its
   inputs together with their file names, which include the folder, so a
   build copied to another folder is rebuilt from synthesis, though its

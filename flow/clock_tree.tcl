@@ -91,7 +91,7 @@ repair_design -max_wire_length 400
 repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 write_db $build/4_cts.odb

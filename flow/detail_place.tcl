@@ -20,7 +20,7 @@ repair_design -max_wire_length 400
 repair_timing -setup -repair_tns 50 -max_passes 50 -skip_last_gasp
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 write_db $build/3_place.odb

@@ -48,6 +48,80 @@ proc env_list { name } {
   return {}
 }
 
+# Mirroring in a fixed order
+#
+# optimize_mirroring of this OpenROAD sorts the nets by HPWL alone, starting
+# from a hash map keyed by the nets' addresses, so nets of equal HPWL come
+# in an order that changes from run to run, and its greedy pass then keeps
+# a few different flips (the stacked clock trunk buffers, run 48 against a
+# rebuild). This is the same pass with those ties taken in net id order.
+proc mirror_cells { } {
+  set block [ord::get_db_block]
+  set boxes {}
+  set order {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100 } {
+      continue
+    }
+    set rect [$net getTermBBox]
+    dict set boxes $net [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    lappend order [list $net [expr {[$rect dx] + [$rect dy]}]]
+  }
+
+  # Candidates: cells with a pin on the edge of a net's box, longest nets first
+  set candidates {}
+  foreach entry [lsort -integer -decreasing -index 1 $order] {
+    set net [lindex $entry 0]
+    lassign [dict get $boxes $net] x0 y0 x1 y1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$inst isCore] || [$inst isFixed] || [dict exists $candidates $inst] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if { $found && ($x == $x0 || $x == $x1 || $y == $y0 || $y == $y1) } {
+        dict set candidates $inst 1
+      }
+    }
+  }
+
+  # A flip is kept unless it lengthens the cell's nets
+  set flipped {R0 MY MY R0 MX R180 R180 MX R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270}
+  set mirrored 0
+  foreach inst [dict keys $candidates] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [dict exists $boxes $net] } {
+        lappend nets $net
+      }
+    }
+    set before 0
+    foreach net $nets {
+      lassign [dict get $boxes $net] x0 y0 x1 y1
+      incr before [expr {$x1 - $x0 + $y1 - $y0}]
+    }
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get $flipped $orient]
+    set after 0
+    set new_boxes {}
+    foreach net $nets {
+      set rect [$net getTermBBox]
+      dict set new_boxes $net [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      incr after [expr {[$rect dx] + [$rect dy]}]
+    }
+    if { $after > $before } {
+      $inst setLocationOrient $orient
+      continue
+    }
+    dict for {net box} $new_boxes {
+      dict set boxes $net $box
+    }
+    incr mirrored
+  }
+  puts "mirrored cells: $mirrored"
+}
+
 proc make_cell_tracks { } {
   # Cell-grid tracks: the kit's tracks miss the 0.48 um site grid and the
   # 0.42 um row pitch, which slows the router badly.

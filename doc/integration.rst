@@ -221,14 +221,14 @@ late arrival.
 ============================================  ========  ========  ========  =======
 Figure                                        Slow      Fast      Limit     Run
 ============================================  ========  ========  ========  =======
-insertion, func and shift (latest sink)       2.796 ns  1.247 ns  3.0 ns    56, 57
-insertion, me_off (always-on sinks only)      2.616 ns  1.155 ns  3.0 ns    56, 57
-skew over every clk_core sink                 0.427 ns  0.237 ns  0.6 ns    56, 57
+insertion, func and shift (latest sink)       2.845 ns  1.273 ns  3.0 ns    60, 61
+insertion, me_off (always-on sinks only)      2.732 ns  1.200 ns  3.0 ns    60, 61
+skew over every clk_core sink                 0.337 ns  0.200 ns  0.6 ns    60, 61
 ============================================  ========  ========  ========  =======
 
 The skew is taken over 5,494 sinks in func and shift, 32 of them SRAM clock
-pins. At the slow corner the block's sinks are thus clocked between 2.37 and
-2.80 ns after the edge at the ``clk_core`` pin.
+pins. At the slow corner the block's sinks are thus clocked between 2.51 and
+2.85 ns after the edge at the ``clk_core`` pin.
 
 Resets
 ------
@@ -448,8 +448,8 @@ View                                          Contents and use
 ============================================  ==========================================================
 
 The timing models declare VDD_AON, VDD_ME and VSS as ``pg_pin`` groups.
-From a6997ba on (after release 1.0) they also relate every pin to VDD_AON
-and VSS, because an always-on cell receives or drives every port. No pin is related to VDD_ME, so a power-aware tool
+They also relate every pin to VDD_AON and VSS (not yet in release 1.0's
+views), because an always-on cell receives or drives every port. No pin is related to VDD_ME, so a power-aware tool
 needs no level shifter or isolation at the block's boundary.
 
 The netlists instantiate kit cells and SRAMs, so simulation and STA take
@@ -470,29 +470,31 @@ step.
 Verification status
 -------------------
 
-Release 1.0 (tag ``v1.0``) was judged by runs 58 (``me_core``) and 59 (the
-top), one ``make signoff RELEASE=1`` under the signoff command's release
-bars. It reused the build of runs 56 and 57, a clean-checkout ``make signoff
-RECORD=1``, so both pairs judged the same layouts. Both levels gave SIGNOFF
-PASS, with 29 and 31 checks, every figure within 2% of the record, and all
-of our own checks passed, the read-back of these views included. The main
-figures are below, and the full reports go with the views.
+Runs 60 (``me_core``) and 61 (the top) are one clean-checkout ``make
+signoff RECORD=1`` of the current flow. Both levels gave SIGNOFF PASS, with
+28 and 30 checks, and all of our own checks passed, the read-back of these
+views included. A second clean build in another folder gave byte-identical
+databases at both levels (runs 62 and 63), so a rebuild from the same commit
+gives these layouts. The main figures are below, and the full reports go
+with the views. Release 1.0 (tag ``v1.0``), an earlier build without the
+related supplies in the Liberty models, was judged by runs 58 and 59 under
+the signoff command's release bars (``runs/17_release_1_0.rst``).
 
 =====================================  =====================================  =======
 Item                                   Result                                 Run
 =====================================  =====================================  =======
-setup, ``me_core``, slow               +0.254 ns                              56, 58
-hold, ``me_core``, fast                +0.095 ns                              56, 58
-setup, top, slow                       +0.529 ns (estimate)                   57, 59
-hold, top, fast                        +0.061 ns (estimate)                   57, 59
-flat setup, func, slow                 +0.254 ns                              56 to 59
-flat hold, func and shift, fast        +0.078 ns                              56 to 59
-flat hold, me_off, fast                +0.061 ns                              56 to 59
-LVS                                    12 of 12, 10 of 10                     56 to 59
-DRC                                    no marker, the top with the kit's      56 to 59
+setup, ``me_core``, slow               +0.191 ns                              60
+hold, ``me_core``, fast                +0.082 ns                              60
+setup, top, slow                       +0.557 ns (estimate)                   61
+hold, top, fast                        +0.055 ns (estimate)                   61
+flat setup, func, slow                 +0.191 ns                              60, 61
+flat hold, func and shift, fast        +0.081 ns                              60, 61
+flat hold, me_off, fast                +0.055 ns                              60, 61
+LVS                                    12 of 12, 10 of 10                     60, 61
+DRC                                    no marker, the top with the kit's      60, 61
                                        extra rules
-peak power (busiest block row)         106.8 mW ``me_core``, 113.3 mW block   56 to 59
-isolation and 128 x 64 pair            384 of 384 vectors match               56, 58
+peak power (busiest block row)         106.8 mW ``me_core``, 113.3 mW block   60, 61
+isolation and 128 x 64 pair            384 of 384 vectors match               60
 =====================================  =====================================  =======
 
 The top's timing run reads ``me_core`` through its abstract and timing
@@ -512,5 +514,4 @@ The following was not checked, or was checked only in part:
   intent).
 - Scan was checked by shifting only. No test patterns were generated and
   no fault coverage was measured.
-- The release run did not rebuild the layouts. It judged the build of
-  runs 56 and 57 in the same folder.
+- Runs 60 and 61 were not a release run of the signoff command.

@@ -273,8 +273,8 @@ Its ``shorts`` item traces every wire of the layout and reports any two
 nets that touch (it found a short of VDD_ME, VSS and a signal in run 28),
 and its ``top/gumweed_me`` item compares the layout with the netlist over
 259 ports, the 256 signal pins with VDD_AON, VDD_ME and VSS, so both rails
-are separate pins of the top. Both items pass at both levels in runs 56 and
-57.
+are separate pins of the top. Both items pass at both levels in runs 56 to
+61.
 
 Test
 ----

@@ -7,19 +7,19 @@ gumweed_me,bench_pass_start_cycles,32
 gumweed_me,bench_peak_row_end_ns,37682
 gumweed_me,bench_peak_row_start_ns,32711
 gumweed_me,bench_row_turn_cycles,0
-gumweed_me,cell_area_um2,85514.5
+gumweed_me,cell_area_um2,85500
 gumweed_me,core_area_um2,9.10414e+06
 gumweed_me,die_area_um2,9.10414e+06
 gumweed_me,excepted_endpoints,550
 gumweed_me,exceptions,29
-gumweed_me,hold_slack_ns,0.060962
+gumweed_me,hold_slack_ns,0.054764
 gumweed_me,max_delays_ns,9.708
 gumweed_me,period_ns,9.708
-gumweed_me,power_mw,113.3
-gumweed_me,setup_slack_ns,0.52896
+gumweed_me,power_mw,113.282
+gumweed_me,setup_slack_ns,0.556955
 gumweed_me,synth_cells,3417
 gumweed_me,timed_endpoints,7262
-gumweed_me,wire_length_um,357892
+gumweed_me,wire_length_um,358313
 me_core,bench_block_cycles,32
 me_core,bench_cycles,12984
 me_core,bench_pair_end_ns,127151
@@ -28,15 +28,15 @@ me_core,bench_pass_start_cycles,32
 me_core,bench_peak_row_end_ns,37682
 me_core,bench_peak_row_start_ns,32711
 me_core,bench_row_turn_cycles,0
-me_core,cell_area_um2,756041
+me_core,cell_area_um2,755591
 me_core,core_area_um2,8.65875e+06
 me_core,die_area_um2,8.6851e+06
 me_core,excepted_endpoints,0
 me_core,exceptions,4
-me_core,hold_slack_ns,0.095139
+me_core,hold_slack_ns,0.082471
 me_core,period_ns,9.708
-me_core,power_mw,106.841
-me_core,setup_slack_ns,0.253997
+me_core,power_mw,106.818
+me_core,setup_slack_ns,0.191407
 me_core,synth_cells,37564
 me_core,timed_endpoints,23144
-me_core,wire_length_um,3.49009e+06
+me_core,wire_length_um,3.4909e+06

@@ -20,54 +20,58 @@ window path's named cells (its registers) are green, the other cells blue
 and the clock buffers red. `runs/gumweed_me_final.png` shows the routed
 top.
 
+**Both levels give SIGNOFF PASS** on one clean-checkout `make signoff
+RECORD=1` of the current flow (runs 60 and 61,
+`runs/18_repeatable_build.rst`): `me_core` with 28 checks and `gumweed_me`
+with 30, the top's DRC with the kit's extra rules and its die-area goal.
+Every own check passes, and `make handoff` builds the views for the chip,
+which `make check-handoff` reads back. `signoff/pending` is empty. Since
+release 1.0 the flow mirrors cells in a fixed order, and a second clean
+build in another folder gave byte-identical databases at every stage of both
+levels (runs 62 and 63).
+
 **Release 1.0 is commit 572a051, tagged `v1.0`.** Its release run (runs 58
 and 59, `runs/17_release_1_0.rst`) is one `make signoff RELEASE=1` under the
-signoff command's release bars, and gives SIGNOFF PASS at both levels:
-`me_core` with 29 checks and `gumweed_me` with 31, each with the record
-check, which holds every main figure within 2% of the committed record. The top's
-DRC ran with the kit's extra rules, and its die-area goal is met. Every own
-check passes, and `make handoff` builds the views for the chip, which `make
-check-handoff` reads back. `signoff/pending` is empty. The release run
-reused the build of the clean-checkout `make signoff RECORD=1` of runs 56
-and 57 in the same folder, since no stage input changed between them.
+signoff command's release bars on the build of runs 56 and 57, and gives
+SIGNOFF PASS at both levels with the record check, which holds every main
+figure within 2% of the record.
 
 ## Targets
 
 Every figure comes from the clean-checkout `make signoff RECORD=1` of runs
-56 and 57 (`runs/runs.csv`, record `runs/16_closure_and_release.rst`), and
-the release run of 572a051 (runs 58 and 59) repeated each of them on the
-same build. The stages were built from a fresh clone of 2a540a0, and the
-signoff runs and own checks of the record ran at c302d5c, which changed only
-`scripts/make_signoff.sh`.
-Timing is the signoff command's, on its own extraction, at the slow corner for setup and the fast one for hold,
-unless flat timing is named.
+60 and 61 at 3a33b1e (`runs/runs.csv`, record
+`runs/18_repeatable_build.rst`). Release 1.0's figures are in
+`runs/17_release_1_0.rst`. Timing is the signoff command's, on its own
+extraction, at the slow corner for setup and the fast one for hold, unless
+flat timing is named.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release: 29 with the record | runs 56, 58 |
-| `gumweed_me` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release: 31 with the record | runs 57, 59 |
-| Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS +0.254 ns, func at slow | run 56, signoff `slack` |
-| Core and fabric clocks, top setup | 103 MHz, 50 MHz | WNS +0.529 ns in every mode and corner | run 57, signoff `slack` |
-| Hold, both corners | 50 ps uncertainty | `me_core` +0.095 ns and the top +0.061 ns at fast; flat +0.078 (func and shift) and +0.061 (`me_off`) ns | runs 56 and 57, signoff `slack`, `make check-flat-timing` |
-| Flat setup | 103 MHz | +0.254 ns at slow | runs 56 and 57, `make check-flat-timing` |
-| Insertion delay | at most 3.0 ns | 2.796 ns flat at slow, 1.247 ns at fast | runs 56 and 57, `make check-flat-timing` |
-| Skew over every clk_core sink | 0.6 ns | 0.427 ns flat at slow, 0.237 ns at fast, over 5,494 sinks | runs 56 and 57, `make check-flat-timing` |
-| Outline | near 1.6:1, die area 8,948,000 to 9,119,000 um2 | 3,816.96 x 2,385.18 um (1.60:1), 9,104,137 um2 | run 57, signoff `goals` |
-| Utilization, flat | 53% | 52.58% | run 56, `make check-utilization` |
-| Cells | about 27,000 and 3,000 (ceilings 54,000 and 6,000) | 28,537 and 3,184 logic cells | runs 56 and 57, signoff `size` |
-| Block time | at most 64 cycles | 32 cycles (`FIGURE block_cycles`) | runs 56 and 57, signoff `bench` |
-| Meander loop | 9 cycles | 8 cycles in every bench run | run 56, `make check-meander-loop` |
-| Full-size pass time | 572,222 cycles | 263,616 cycles (46.1%) | run 56, `make check-pass-time` |
-| Peak power | busiest block row | `me_core` 106.8 mW, whole block 113.3 mW (row 5 of pass 1) | runs 56 and 57, signoff `power` |
-| Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | `me_core` 0.41%, top 0.28% at peak power, so the sum holds 2% at 1.25 times it (implementation plan, IR drop) | runs 56 and 57, signoff `ir` |
-| Acceptance 1 | isolation and 128 x 64 pair bit for bit | 384 of 384 vectors on the final netlists | run 56, `make check-iso` |
-| Acceptance 2 | IR on both supplies, separate rails | IR met on every net of both levels; LVS `shorts` and `top` pass, the top compared over 259 ports with VDD_AON, VDD_ME and VSS | runs 56 and 57, signoff `ir`, `lvs` |
-| DRC | no violation | no marker at either level, the top with the kit's extra rules | runs 56 and 57, signoff `drc` |
-| Four-state reset | no control output unknown | passes on the final netlists | run 56, `make check-xcheck` |
-| Scan | 25 MHz, no chain across the domain boundary | 10 chains, 5,662 flip-flops flushed | run 56, `make check-scan-flush` |
-| Mutants | 85% and 70% | `me_core` 96.7% and 90%, the top 93.3% and 95%; survivors in `runs/history.rst` | runs 56 and 57, signoff `mutants` |
-| Coverage | 90% of lines and of branches | `me_core` 99.5% and 99.5%, the top 99.6% and 99.2%; the unreached lines are mostly the meander-loop monitor | runs 56 and 57, signoff `coverage` |
-| Hand-off views | read back | 256 ports match the LEF and three Liberty files; timing within 7.7 ps of the signoff figures in every mode | run 57, `make check-handoff` |
+| `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 60 |
+| `gumweed_me` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 61 |
+| Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS +0.191 ns, func at slow | run 60, signoff `slack` |
+| Core and fabric clocks, top setup | 103 MHz, 50 MHz | WNS +0.557 ns in every mode and corner | run 61, signoff `slack` |
+| Hold, both corners | 50 ps uncertainty | `me_core` +0.082 ns and the top +0.055 ns at fast; flat +0.081 (func and shift) and +0.055 (`me_off`) ns | runs 60 and 61, signoff `slack`, `make check-flat-timing` |
+| Flat setup | 103 MHz | +0.191 ns at slow | runs 60 and 61, `make check-flat-timing` |
+| Insertion delay | at most 3.0 ns | 2.845 ns flat at slow, 1.273 ns at fast | runs 60 and 61, `make check-flat-timing` |
+| Skew over every clk_core sink | 0.6 ns | 0.337 ns flat at slow, 0.200 ns at fast, over 5,494 sinks | runs 60 and 61, `make check-flat-timing` |
+| Outline | near 1.6:1, die area 8,948,000 to 9,119,000 um2 | 3,816.96 x 2,385.18 um (1.60:1), 9,104,137 um2 | run 61, signoff `goals` |
+| Utilization, flat | 53% | 52.57% | run 60, `make check-utilization` |
+| Cells | about 27,000 and 3,000 (ceilings 54,000 and 6,000) | 28,537 and 3,184 logic cells | runs 60 and 61, signoff `size` |
+| Block time | at most 64 cycles | 32 cycles (`FIGURE block_cycles`) | runs 60 and 61, signoff `bench` |
+| Meander loop | 9 cycles | 8 cycles in every bench run | run 60, `make check-meander-loop` |
+| Full-size pass time | 572,222 cycles | 263,616 cycles (46.1%) | run 60, `make check-pass-time` |
+| Peak power | busiest block row | `me_core` 106.8 mW, whole block 113.3 mW (row 5 of pass 1) | runs 60 and 61, signoff `power` |
+| Static IR drop | 2% at 1.25 x peak (1.2% `me_core`, 0.4% top) | `me_core` 0.41%, top 0.28% at peak power, so the sum holds 2% at 1.25 times it (implementation plan, IR drop) | runs 60 and 61, signoff `ir` |
+| Acceptance 1 | isolation and 128 x 64 pair bit for bit | 384 of 384 vectors on the final netlists | run 60, `make check-iso` |
+| Acceptance 2 | IR on both supplies, separate rails | IR met on every net of both levels; LVS `shorts` and `top` pass, the top compared over 259 ports with VDD_AON, VDD_ME and VSS | runs 60 and 61, signoff `ir`, `lvs` |
+| DRC | no violation | no marker at either level, the top with the kit's extra rules | runs 60 and 61, signoff `drc` |
+| Four-state reset | no control output unknown | passes on the final netlists | run 60, `make check-xcheck` |
+| Scan | 25 MHz, no chain across the domain boundary | 10 chains, 5,662 flip-flops flushed | run 60, `make check-scan-flush` |
+| Mutants | 85% and 70% | `me_core` 96.7% and 90%, the top 93.3% and 95%; survivors in `runs/history.rst` | runs 60 and 61, signoff `mutants` |
+| Coverage | 90% of lines and of branches | `me_core` 99.5% and 99.5%, the top 99.6% and 99.2%; the unreached lines are mostly the meander-loop monitor | runs 60 and 61, signoff `coverage` |
+| Hand-off views | read back | 256 ports match the LEF and three Liberty files, every pin related to VDD_AON and VSS; timing within 5.7 ps of the signoff figures in every mode | run 61, `make check-handoff` |
+| Repeatable build | the same layout from the same commit | every database of both levels byte-identical in a second clean build in another folder; SPEF and GDS differ only in their dates | runs 60 to 63 |
 
 ## Build, test and sign-off
 
@@ -109,14 +113,6 @@ for what.
 Every miss of the signoff command stands in `signoff/pending`, which is
 empty. Beyond it:
 
-- **The clock stage does not repeat exactly.** `optimize_mirroring` takes
-  nets of equal HPWL in an order set by the heap layout, so two runs of the
-  same flow can differ in two to four cell orientations and a picosecond of
-  slack after the clock stage (runs 48, 55 and 56). A Tcl replacement with
-  ties in net id order repeated in every trial at the clock stage and
-  global route, but it changes every database from the clock stage on, so
-  it waits for a full build and sign-off. Given the same routed database,
-  the ECO repeats in another folder.
 - **The window path is partly in channel B.** The placer puts the SAD
   array, the compare-select and the interpolator's vertical stage north of
   R3, and about 170 interpolator sums cross the gaps through drive-1 gates.
@@ -135,9 +131,8 @@ empty. Beyond it:
   and marks no cell as an isolation cell, and the UPF names the clamps'
   kit cell but not the 49 clamp instances, so a power-aware tool sees them
   as ordinary logic. The block's timing models declare VDD_AON, VDD_ME and
-  VSS as `pg_pin` groups. In release 1.0 their pins carry no related
-  supplies. Since a6997ba every pin is related to VDD_AON and VSS, which
-  `make check-handoff` checks.
+  VSS as `pg_pin` groups, and every pin is related to VDD_AON and VSS,
+  which `make check-handoff` checks (not yet in release 1.0's views).
 - **Mutants** run without assertions. The survivors that were argued
   equivalent are listed in `runs/history.rst`.
 - **Workload bound.** The bench's workload run fails above 36 cycles a block,

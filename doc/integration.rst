@@ -448,9 +448,10 @@ View                                          Contents and use
 ============================================  ==========================================================
 
 The timing models declare VDD_AON, VDD_ME and VSS as ``pg_pin`` groups.
-They also relate every pin to VDD_AON and VSS (not yet in release 1.0's
-views), because an always-on cell receives or drives every port. No pin is related to VDD_ME, so a power-aware tool
-needs no level shifter or isolation at the block's boundary.
+From release 1.1 on they also relate every pin to VDD_AON and VSS, because
+an always-on cell receives or drives every port. No pin is related to
+VDD_ME, so a power-aware tool needs no level shifter or isolation at the
+block's boundary.
 
 The netlists instantiate kit cells and SRAMs, so simulation and STA take
 their models from the PDK. The slow SPEF files are extracted at the maximum RC and go with the slow
@@ -470,31 +471,34 @@ step.
 Verification status
 -------------------
 
-Runs 60 (``me_core``) and 61 (the top) are one clean-checkout ``make
-signoff RECORD=1`` of the current flow. Both levels gave SIGNOFF PASS, with
-28 and 30 checks, and all of our own checks passed, the read-back of these
-views included. A second clean build in another folder gave byte-identical
-databases at both levels (runs 62 and 63), so a rebuild from the same commit
-gives these layouts. The main figures are below, and the full reports go
-with the views. Release 1.0 (tag ``v1.0``), an earlier build without the
-related supplies in the Liberty models, was judged by runs 58 and 59 under
-the signoff command's release bars (``runs/17_release_1_0.rst``).
+Release 1.1 (tag ``v1.1``) was judged by runs 64 (``me_core``) and 65 (the
+top), one ``make signoff RELEASE=1`` under the signoff command's release
+bars. It reused the build of runs 60 and 61, a clean-checkout ``make
+signoff RECORD=1``, so both pairs judged the same layouts. Both levels gave
+SIGNOFF PASS, with 29 and 31 checks, every figure within 2% of the record,
+and all of our own checks passed, the read-back of these views included. A
+second clean build in another folder gave byte-identical databases at both
+levels (runs 62 and 63), so a rebuild from the release gives these layouts.
+The main figures are below, and the full reports go with the views.
+Release 1.0 (tag ``v1.0``), an earlier build without the related supplies
+in the Liberty models, was judged by runs 58 and 59
+(``runs/17_release_1_0.rst``).
 
 =====================================  =====================================  =======
 Item                                   Result                                 Run
 =====================================  =====================================  =======
-setup, ``me_core``, slow               +0.191 ns                              60
-hold, ``me_core``, fast                +0.082 ns                              60
-setup, top, slow                       +0.557 ns (estimate)                   61
-hold, top, fast                        +0.055 ns (estimate)                   61
-flat setup, func, slow                 +0.191 ns                              60, 61
-flat hold, func and shift, fast        +0.081 ns                              60, 61
-flat hold, me_off, fast                +0.055 ns                              60, 61
-LVS                                    12 of 12, 10 of 10                     60, 61
-DRC                                    no marker, the top with the kit's      60, 61
+setup, ``me_core``, slow               +0.191 ns                              60, 64
+hold, ``me_core``, fast                +0.082 ns                              60, 64
+setup, top, slow                       +0.557 ns (estimate)                   61, 65
+hold, top, fast                        +0.055 ns (estimate)                   61, 65
+flat setup, func, slow                 +0.191 ns                              60, 61, 64, 65
+flat hold, func and shift, fast        +0.081 ns                              60, 61, 64, 65
+flat hold, me_off, fast                +0.055 ns                              60, 61, 64, 65
+LVS                                    12 of 12, 10 of 10                     60, 61, 64, 65
+DRC                                    no marker, the top with the kit's      60, 61, 64, 65
                                        extra rules
-peak power (busiest block row)         106.8 mW ``me_core``, 113.3 mW block   60, 61
-isolation and 128 x 64 pair            384 of 384 vectors match               60
+peak power (busiest block row)         106.8 mW ``me_core``, 113.3 mW block   60, 61, 64, 65
+isolation and 128 x 64 pair            384 of 384 vectors match               60, 64
 =====================================  =====================================  =======
 
 The top's timing run reads ``me_core`` through its abstract and timing
@@ -514,4 +518,5 @@ The following was not checked, or was checked only in part:
   intent).
 - Scan was checked by shifting only. No test patterns were generated and
   no fault coverage was measured.
-- Runs 60 and 61 were not a release run of the signoff command.
+- The release run did not rebuild the layouts. It judged the build of
+  runs 60 and 61 in the same folder.

@@ -27,8 +27,9 @@ cells as the old step (the partition's clock stage)::
 Runs
 ----
 
-Two fresh clones of 3a33b1e's flow were built at the same time in folders
-whose paths differ in length, each with an empty HOME. The first ran ``make
+Two fresh clones of a branch that carried the flow change of 3a33b1e
+before it was put on main (its flow files equal 3a33b1e's) were built at the same time in folders whose
+paths differ in length, each with an empty HOME. The first ran ``make
 signoff RECORD=1`` (runs 60 and 61, 148 minutes) and wrote
 ``runs/signoff.csv``. The second ran only the stages of both levels (runs 62
 and 63, 66 minutes). Every database of both levels is byte-identical

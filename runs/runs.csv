@@ -60,7 +60,9 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 57,gumweed_me,final (the same run: SIGNOFF PASS with 30 checks; the die-area goal met; hand-off views read back),0.529,0.000,0.061,0,0,85514,16_closure_and_release.rst
 58,me_core,final (release run of 572a051: make signoff RELEASE=1 in the folder of run 56 with its build reused; SIGNOFF PASS with 29 checks; record within 2%),0.254,0.000,0.095,0,0,756041,17_release_1_0.rst
 59,gumweed_me,final (the same release run: SIGNOFF PASS with 31 checks; record within 2%; hand-off views read back),0.529,0.000,0.061,0,0,85514,17_release_1_0.rst
-60,me_core,final (clean-checkout make signoff RECORD=1 of 3a33b1e with cells mirrored in a fixed order: SIGNOFF PASS with 28 checks; one ECO round),0.191,0.000,0.082,0,0,755591,18_repeatable_build.rst
+60,me_core,final (clean-checkout make signoff RECORD=1 of the flow of 3a33b1e with cells mirrored in a fixed order: SIGNOFF PASS with 28 checks; one ECO round),0.191,0.000,0.082,0,0,755591,18_repeatable_build.rst
 61,gumweed_me,final (the same run: SIGNOFF PASS with 30 checks; the die-area goal met; hand-off views with related supplies read back),0.557,0.000,0.055,0,0,85500,18_repeatable_build.rst
-62,me_core,final (second clean build of 3a33b1e in another folder at the same time; stages only; every database byte-identical to run 60),,,,,,755591,18_repeatable_build.rst
+62,me_core,final (second clean build of the same flow in another folder at the same time; stages only; every database byte-identical to run 60),,,,,,755591,18_repeatable_build.rst
 63,gumweed_me,final (the same build; every database byte-identical to run 61),,,,,,85500,18_repeatable_build.rst
+64,me_core,final (release run of 3c342f6: make signoff RELEASE=1 in the folder of run 60 with its build reused; SIGNOFF PASS with 29 checks; record within 2%),0.191,0.000,0.082,0,0,755591,19_release_1_1.rst
+65,gumweed_me,final (the same release run: SIGNOFF PASS with 31 checks; record within 2%; hand-off views read back),0.557,0.000,0.055,0,0,85500,19_release_1_1.rst

@@ -12,7 +12,7 @@ stream stages, sequencer and clamps on VDD_AON.
 ![Placement of gumweed_me with me_core inside](runs/gumweed_me_placement.png)
 
 The picture shows the placed cells of both levels on the 3,816.96 x
-2,385.18 um die (runs 56 and 57): the AON strip along the north edge
+2,385.18 um die (runs 60 and 61): the AON strip along the north edge
 (orange), the row-above SRAM below it, rows R3 and R2 back to back across
 the middle with the wider central throat between their second and third
 macros, and the reference row R1 on the south edge. In `me_core` the
@@ -20,35 +20,41 @@ window path's named cells (its registers) are green, the other cells blue
 and the clock buffers red. `runs/gumweed_me_final.png` shows the routed
 top.
 
-**Both levels give SIGNOFF PASS** on one clean-checkout `make signoff
-RECORD=1` of the current flow (runs 60 and 61,
-`runs/18_repeatable_build.rst`): `me_core` with 28 checks and `gumweed_me`
-with 30, the top's DRC with the kit's extra rules and its die-area goal.
+**Release 1.1 is commit 3c342f6, tagged `v1.1`.** Its release run (runs 64
+and 65, `runs/19_release_1_1.rst`) is one `make signoff RELEASE=1` under the
+signoff command's release bars, and gives SIGNOFF PASS at both levels:
+`me_core` with 29 checks and `gumweed_me` with 31, each with the record
+check, which holds every main figure within 2% of the committed record. The
+top's DRC ran with the kit's extra rules, and its die-area goal is met.
 Every own check passes, and `make handoff` builds the views for the chip,
-which `make check-handoff` reads back. `signoff/pending` is empty. Since
-release 1.0 the flow mirrors cells in a fixed order, and a second clean
-build in another folder gave byte-identical databases at every stage of both
-levels (runs 62 and 63).
+which `make check-handoff` reads back. `signoff/pending` is empty.
 
-**Release 1.0 is commit 572a051, tagged `v1.0`.** Its release run (runs 58
-and 59, `runs/17_release_1_0.rst`) is one `make signoff RELEASE=1` under the
-signoff command's release bars on the build of runs 56 and 57, and gives
-SIGNOFF PASS at both levels with the record check, which holds every main
-figure within 2% of the record.
+The release run reused the build of the clean-checkout `make signoff
+RECORD=1` of runs 60 and 61 (`runs/18_repeatable_build.rst`) in the same
+folder, since no stage input changed between them. The flow mirrors cells
+in a fixed order, and a second clean build in another folder gave
+byte-identical databases at every stage of both levels (runs 62 and 63), so
+a rebuild of the release gives the same layouts.
+
+Release 1.0 (commit 572a051, tag `v1.0`, runs 58 and 59,
+`runs/17_release_1_0.rst`) signed off an earlier build of the same RTL,
+whose flow did not repeat exactly and whose hand-off Liberty had no related
+supplies.
 
 ## Targets
 
 Every figure comes from the clean-checkout `make signoff RECORD=1` of runs
-60 and 61 at 3a33b1e (`runs/runs.csv`, record
-`runs/18_repeatable_build.rst`). Release 1.0's figures are in
+60 and 61 (`runs/runs.csv`, record `runs/18_repeatable_build.rst`), whose
+flow is that of 3a33b1e, and the release run of 3c342f6 (runs 64 and 65)
+repeated each of them on the same build. Release 1.0's figures are in
 `runs/17_release_1_0.rst`. Timing is the signoff command's, on its own
 extraction, at the slow corner for setup and the fast one for hold, unless
 flat timing is named.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 60 |
-| `gumweed_me` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 61 |
+| `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release: 29 with the record | runs 60, 64 |
+| `gumweed_me` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release: 31 with the record | runs 61, 65 |
 | Core clock, `me_core` setup | 103 MHz (9.708 ns) | WNS +0.191 ns, func at slow | run 60, signoff `slack` |
 | Core and fabric clocks, top setup | 103 MHz, 50 MHz | WNS +0.557 ns in every mode and corner | run 61, signoff `slack` |
 | Hold, both corners | 50 ps uncertainty | `me_core` +0.082 ns and the top +0.055 ns at fast; flat +0.081 (func and shift) and +0.055 (`me_off`) ns | runs 60 and 61, signoff `slack`, `make check-flat-timing` |
@@ -94,8 +100,9 @@ failed.
 command on `me_core` and then on `gumweed_me`, our own checks
 (`checks/README.rst`), and builds and reads back the hand-off views.
 `scripts/make_signoff.sh` prints each step's verdict, and only SIGNOFF PASS
-at both levels with every own check passing is signed off. It takes about
-three and a half hours on 15 cores, so it runs outside CI. `RECORD=1` writes each
+at both levels with every own check passing is signed off. A clean run takes
+about two and a half hours on 15 cores (148 minutes for runs 60 and 61), so
+it runs outside CI. `RECORD=1` writes each
 level's main figures to `runs/signoff.csv`, and `RELEASE=1` adds the signoff
 command's release bars. The flow stages of each level are `synth`,
 `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` and `gds` (for
@@ -132,7 +139,8 @@ empty. Beyond it:
   kit cell but not the 49 clamp instances, so a power-aware tool sees them
   as ordinary logic. The block's timing models declare VDD_AON, VDD_ME and
   VSS as `pg_pin` groups, and every pin is related to VDD_AON and VSS,
-  which `make check-handoff` checks (not yet in release 1.0's views).
+  which `make check-handoff` checks (release 1.1 on; release 1.0's views
+  have no related supplies).
 - **Mutants** run without assertions. The survivors that were argued
   equivalent are listed in `runs/history.rst`.
 - **Workload bound.** The bench's workload run fails above 36 cycles a block,
@@ -143,6 +151,9 @@ empty. Beyond it:
 - **Flat check.** It stitches the two levels' SPEF with its own reader,
   which takes only the flow's flat netlists and tells corners apart by the
   SPEF capacitance unit that the signoff command writes.
+- **Repeatability** was shown by two clean builds on this machine at the
+  flow's fixed eight threads (runs 60 to 63). Another thread count or
+  another OpenROAD build was not tried.
 - **Make's stamps hold absolute paths.** Each stage's stamp hashes its
   inputs together with their file names, which include the folder, so a
   build copied to another folder is rebuilt from synthesis, though its

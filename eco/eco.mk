@@ -7,14 +7,21 @@ ECO_FROZEN_SOURCES := $(shell find rtl tb model -type f | sort)
 
 # Patched copy of the RTL, bench and model
 $(ECO_DIR)/.src.stamp: private STAMP_SETTINGS = $(ECO_PATCHES)
-$(ECO_DIR)/.src.stamp: $(ECO_PATCHES) $(ECO_FROZEN_SOURCES) design.json eco/design_json.py FORCE
+$(ECO_DIR)/.src.stamp: $(ECO_PATCHES) $(ECO_FROZEN_SOURCES) design.json designs/me_core.json \
+    eco/design_json.py eco/core_unchanged.py FORCE
 	$(update_stamp)
 
+# The patched copy, the top's and me_core's design.json over it, and a proof
+# that the patches leave me_core's logic as release 1.1 built it (they may
+# change an assertion there, which synthesis drops), since the ECO reuses
+# me_core's database, GDS and views
 $(ECO_DIR)/design.json: $(ECO_DIR)/.src.stamp
-	rm -rf $(ECO_SRC)
+	rm -rf $(ECO_SRC) $@ $(ECO_DIR)/me_core.json
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 eco/core_unchanged.py designs/me_core.json $(ECO_SRC) $(ECO_DIR)/core_unchanged.txt
+	python3 eco/design_json.py designs/me_core.json build/eco/src $(ECO_DIR)/me_core.json
 	python3 eco/design_json.py design.json build/eco/src $@
 
 .PHONY: eco-src

@@ -68,6 +68,9 @@ step() {
 # RELEASE=1 adds the release bars, under which nothing may be open.
 signoff_level() {
   local options=()
+  if [ $1 = me_core ] && [ $top = eco ]; then
+    options+=(-D design_json=build/eco/me_core.json)
+  fi
   if [ "${RECORD:-0}" = 1 ]; then
     options+=(--record)
   fi
@@ -95,11 +98,23 @@ upf_check() {
 
 database_checks="xcheck iso pass-time meander-loop scan-flush utilization"
 
+# Release 1.2 judges release 1.1's me_core layout against the patched copy,
+# which is simulated at the top, so the copy comes first
+if [ $top = eco ] && ! step eco_source make eco-src; then
+  record "FAIL signoff_me_core: no patched source"
+  core_ready=0
+else
+  core_ready=1
+fi
+
 if step build_me_core make gds-me_core views-me_core; then
   # The partition's run needs only its own build, so it goes beside the
   # top's builds
-  step signoff_me_core signoff_level me_core &
-  core_signoff=$!
+  core_signoff=
+  if [ $core_ready = 1 ]; then
+    step signoff_me_core signoff_level me_core &
+    core_signoff=$!
+  fi
 
   # The ECO starts from release 1.1's routed top
   if step build_gumweed_me make gds-gumweed_me && [ $top = eco ]; then
@@ -115,7 +130,9 @@ if step build_me_core make gds-me_core views-me_core; then
 
   # The top's lvs and drc take the partition's GDS as clean only once the
   # partition's own run has passed both, so the levels go in turn.
-  wait $core_signoff
+  if [ -n "$core_signoff" ]; then
+    wait $core_signoff
+  fi
   step signoff_$top_config signoff_level $top_config
   wait $checks
   step check_upf upf_check

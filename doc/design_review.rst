@@ -121,3 +121,25 @@ E13    No constraint was named for the new crossings, and    low       The SDC b
        CI ran no early check of the ECO's top.                         by clock, and CI runs ``signoff run --early``   configuration; CI
                                                                        on the ECO's synthesized top.
 =====  ====================================================  ========  ==============================================  ==================================
+
+Two more faults were found by the signoff command in the ECO's record run
+(runs 66 and 67), after the reviews:
+
+=====  ====================================================  ========  ==============================================  ==================================
+#      Failing case                                          Severity  Fix                                             Covered by
+=====  ====================================================  ========  ==============================================  ==================================
+E14    From a random start, ``me_win_align``'s assertion on  medium    The patch gates the assertion by ``rst_n``.     ``gatesim`` on the ECO
+       the candidate order fires at the first ME clock                 While ``rst_n`` is low, ``cand_ready`` is       configuration; ``eco/core_unchanged.py``
+       edge. ``me_rst_n`` can start low, so that the                   cleared and nothing is accepted, so the         in ``make eco-src``, and its four
+       simulator sees no falling edge and applies the                  assertion loses no case that the logic can      spoiled copies in CI
+       clear only at that edge, while the assertion reads              reach. Synthesis drops the assertion, and
+       the random values from before it. Signoff's second              Yosys proves each module of the changed file
+       random start on the synthesized ECO top hit it;                 equal to release 1.1's, assertions aside, so
+       release 1.1's synthesized top hits it at 1 of 40                ``me_core``'s database, GDS and views stay
+       starts tried by hand.                                           release 1.1's. ``make signoff`` judges them
+                                                                       against the patched copy. Release 1.1 keeps
+                                                                       the ungated assertion.
+E15    Swept gates leave two-site gaps in their rows, and    low       The ECO stage fills every empty site of the     ``drc`` on the ECO configuration;
+       the Nwell between the cells on either side breaks               rows that it touched and fails on a gap left.   the ECO stage's gap count
+       ``NW.b`` (2 markers).
+=====  ====================================================  ========  ==============================================  ==================================

@@ -6,7 +6,9 @@ converter's firmware can hand a finished vector field to the next stage
 without polling ``STATUS.PASS``. Release 1.1 was already handed to the chip,
 so the change is made as an ECO on release 1.1's routed top. Release 1.1's
 RTL, testbench and flow scripts stay as they are, ``make`` still rebuilds
-its databases, and ``me_core`` is not touched at all. What software sees is
+its databases, and ``me_core``'s database, GDS and views are release 1.1's.
+The patch changes one assertion in ``me_core``'s RTL (below), and no logic
+there. What software sees is
 in the interface specification (Registers, Pass ends, Resets and Where
 requests meet). This page is the plan of the change.
 
@@ -65,7 +67,9 @@ The change is kept as patches, and everything else is generated from them:
 =============================  ==============================================================
 File                           Holds
 =============================  ==============================================================
-``eco/rtl.patch``              the RTL change above
+``eco/rtl.patch``              the RTL change above, and ``me_win_align``'s assertion gated by
+                               ``rst_n``
+``eco/core_unchanged.py``      the proof that ``me_core``'s logic is unchanged
 ``eco/tb.patch``               the bench's new checks, inside its existing twelve runs
 ``eco/model.patch``            the reference model's ``IRQ_STATUS`` bit 4
 ``eco/eco.mk``                 make rules of the ECO, included by the Makefile
@@ -99,6 +103,20 @@ ECO's top is then built in ``build/eco/gumweed_me`` in these stages:
 
 ``me_core`` keeps release 1.1's database, GDS and views. The top's
 floorplan, pins, grid and clock tree are not rebuilt.
+
+The one change in ``me_core``'s RTL came from the ECO's record run (design
+review, E14): ``me_win_align``'s assertion on the candidate order is checked
+only while ``rst_n`` is high. Started from random values with ``me_rst_n``
+low, the simulator applies the aligner's clear only at the first ME clock
+edge, and the ungated assertion read the values from before it. In the
+logic, ``cand_ready`` is cleared while ``rst_n`` is low, so nothing is
+accepted then and the gate removes no reachable case. ``make eco-src``
+proves each module of a changed ``me_core`` file equal to the repository's,
+assertions aside (``eco/core_unchanged.py``: Yosys ``equiv_make``,
+``equiv_simple`` and ``equiv_induct`` on both elaborations, registers paired
+by name), and stops otherwise. The signoff command then judges release 1.1's
+``me_core`` layout against the patched copy, which is what the top
+simulates, while ``make signoff-base`` keeps release 1.1's sources.
 
 Scan
 ----

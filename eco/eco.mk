@@ -113,3 +113,12 @@ eco-final: $(ECO_TOP_DIR)/6_final.odb
 eco-gds: $(ECO_TOP_DIR)/6_final.gds
 eco-views: $(ECO_VIEWS)
 eco-top: eco-gds eco-views
+
+# The ECO's changes to the top's placement, for the run records: added cells
+# magenta, removed ones outlined, around the cells that the ECO touched
+.PHONY: picture-eco
+picture-eco:
+	test -f $(ECO_TOP_DIR)/6_final.def && test -f $(BUILD)/gumweed_me/6_final.def
+	klayout -zz -r flow/eco_picture.py -rd base_def=$(BUILD)/gumweed_me/6_final.def \
+	  -rd eco_def=$(ECO_TOP_DIR)/6_final.def -rd lefs="$(KIT_LEFS) $(ME_CORE_VIEW_DIR)/me_core.lef" \
+	  -rd png=runs/gumweed_me_eco.png -rd width=1000 -rd height=160

@@ -42,12 +42,12 @@ gumweed_me_eco,synth_cells,3456
 gumweed_me_eco,timed_endpoints,7331
 gumweed_me_eco,wire_length_um,365833
 me_core,bench_block_cycles,32
-me_core,bench_cycles,12984
-me_core,bench_pair_end_ns,127151
-me_core,bench_pair_start_ns,1100
+me_core,bench_cycles,12985
+me_core,bench_pair_end_ns,127218
+me_core,bench_pair_start_ns,1160
 me_core,bench_pass_start_cycles,32
-me_core,bench_peak_row_end_ns,37682
-me_core,bench_peak_row_start_ns,32711
+me_core,bench_peak_row_end_ns,37750
+me_core,bench_peak_row_start_ns,32779
 me_core,bench_row_turn_cycles,0
 me_core,cell_area_um2,755591
 me_core,core_area_um2,8.65875e+06

@@ -165,7 +165,15 @@ in `eco/eco.mk` synthesize the patched top, and `flow/gumweed_me/eco_pass_done.t
 takes the cones of the changed registers into release 1.1's routed top
 (`build/gumweed_me/6_final.odb`) with every start cell locked, routes only
 the nets it touched and writes `build/eco/gumweed_me`. `make eco-top` runs
-these stages. `me_core` is not touched.
+these stages, and `make picture-eco` draws the cells that the ECO added and
+removed (`runs/gumweed_me_eco.png`). `me_core`'s database, GDS and views are
+release 1.1's. The RTL patch gates one assertion of `me_core`'s RTL by its
+reset (`me_win_align`, the candidate order; design review, E14), and `make
+eco-src` proves with Yosys that the patched `me_core` modules keep release
+1.1's logic, assertions aside (`eco/core_unchanged.py`, seen failing on four
+spoiled copies in `tests/cases/eco_core`, which CI runs). `make signoff`
+then judges release 1.1's `me_core` layout against the patched copy, which
+is what the top simulates; `make signoff-base` keeps release 1.1's sources.
 
 `make handoff` builds the views for the chip into `build/handoff/`: the GDS,
 the routed netlist with and without supply pins, the LEF abstract, Liberty at
@@ -219,6 +227,12 @@ release 1.2's two misses above. Beyond them:
   `hclk`, one on the AON `clk_core` tree) take new flip-flops where a leaf
   net was at the fanout limit of 8. The `[frozen]` table does not keep the
   clock tree, and the signoff command's `clocks` check judges the result.
+- **Release 1.1 keeps the ungated assertion.** From a random start with
+  `me_rst_n` low, `me_win_align`'s candidate-order assertion can fire at
+  the first ME clock edge, before the simulator applies the reset. The
+  signoff command's three random starts passed on release 1.1, but its
+  synthesized top fails at 1 of 40 starts tried by hand (start 4). Release
+  1.1's sources are frozen, so only release 1.2's copy has the fix.
 - **Mutants** run without assertions. The survivors that were argued
   equivalent are listed in `runs/history.rst`.
 - **Workload bound.** The bench's workload run fails above 36 cycles a block,

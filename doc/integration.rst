@@ -497,6 +497,20 @@ step.
 Verification status
 -------------------
 
+Release 1.2 (commit 5c7e620) was judged by runs 70 (``me_core``) and 71
+(the ECO's top), one ``make signoff RELEASE=1`` under the signoff command's
+release bars, on the build of the record run before it (runs 68 and 69) in
+the same folder (``runs/21_release_1_2.rst``). Both levels gave
+SIGNOFF PASS, with 29 and 32 checks, every figure within 2% of the record,
+and all of our own checks passed, the read-back of these views included.
+``me_core``'s layout, database and views are release 1.1's; it was judged
+against the patched sources, whose only change there is one assertion gated
+by the reset, proved not to change its logic. The ECO's top has release
+1.1's timing figures within 5 ps (setup +0.552 ns, hold +0.052 ns; flat
+setup +0.191 ns, hold +0.052 ns, insertion 2.847 ns, skew 0.331 ns), no DRC
+marker, and 115 cells added and 18 removed, none moved. The views in this
+hand-off are release 1.2's.
+
 Release 1.1 (commit 3c342f6) was judged by runs 64 (``me_core``) and 65 (the
 top), one ``make signoff RELEASE=1`` under the signoff command's release
 bars. It reused the build of runs 60 and 61, a clean-checkout ``make

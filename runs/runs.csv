@@ -68,3 +68,7 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 65,gumweed_me,final (the same release run: SIGNOFF PASS with 31 checks; record within 2%; hand-off views read back),0.557,0.000,0.055,0,0,85500,19_release_1_1.rst
 66,me_core,final (record run of cf9b82f for release 1.2: make signoff RECORD=1 in a clean clone whose build of release 1.1's commit was reused; SIGNOFF PASS with 28 checks),0.191,0.000,0.082,0,0,755591,20_release_1_2_record.rst
 67,gumweed_me_eco,final (the same run on the ECO's top: SIGNOFF FAIL on gatesim from one random start and 2 NW.b markers in holes of swept gates; every own check passes),0.552,0.000,0.052,0,2,86786,20_release_1_2_record.rst
+68,me_core,final (record run of b781e5c for release 1.2: make signoff RECORD=1 in the clean clone of runs 66 and 67; release 1.1's layout judged against the patched copy; SIGNOFF PASS with 28 checks),0.191,0.000,0.082,0,0,755591,21_release_1_2.rst
+69,gumweed_me_eco,final (the same run on the ECO's top with the gated assertion and the gap fill: SIGNOFF PASS with 31 checks; every own check passes),0.552,0.000,0.052,0,0,86786,21_release_1_2.rst
+70,me_core,final (release run of 5c7e620 for release 1.2: make signoff RELEASE=1 on the build of runs 68 and 69; SIGNOFF PASS with 29 checks; record within 2%),0.191,0.000,0.082,0,0,755591,21_release_1_2.rst
+71,gumweed_me_eco,final (the same release run on the ECO's top: SIGNOFF PASS with 32 checks; record within 2%; every own check passes; hand-off views read back),0.552,0.000,0.052,0,0,86786,21_release_1_2.rst

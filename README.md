@@ -20,30 +20,29 @@ window path's named cells (its registers) are green, the other cells blue
 and the clock buffers red. `runs/gumweed_me_final.png` shows the routed
 top.
 
-**Release 1.2 is not signed off.** It adds the end-of-pass interrupt
+**Release 1.2 is commit 5c7e620.** It adds the end-of-pass interrupt
 `PASS_DONE` to release 1.1's top as an ECO (`doc/eco_pass_done.rst`) and
-keeps release 1.1's `me_core`. Its record run, one `make signoff RECORD=1`
-of commit cf9b82f (runs 66 and 67, `runs/20_release_1_2_record.rst`), gives
-SIGNOFF PASS for `me_core` and SIGNOFF FAIL for the ECO's top, 29 checks
-passing and two failing, and every own check passes. The two misses stand
-in `signoff/pending`:
+keeps release 1.1's `me_core` layout. Its release run (runs 70 and 71,
+`runs/21_release_1_2.rst`) is one `make signoff RELEASE=1` under the
+signoff command's release bars, and gives SIGNOFF PASS at both levels:
+`me_core` with 29 checks and the ECO's top with 32, each with the record
+check, which holds every main figure within 2% of the committed record.
+Every own check passes, and `make handoff`
+builds the ECO top's views, which `make check-handoff` reads back.
+`signoff/pending` is empty.
 
-- `gatesim` on the synthesized netlist from the second random start: an
-  assertion in `me_core`'s RTL (`me_win_align`, the candidate order) is not
-  gated by the reset and fires at the first ME clock edge, before the reset
-  has acted. The final netlists pass. Release 1.1's synthesized top has the
-  same weakness at another random seed (1 of 40 tried by hand, 2 of 40 for
-  the ECO's), and the fix is in `me_core`'s RTL, which this ECO may not
-  change.
-- `drc`, 2 `NW.b` (Nwell notch) markers in two-site row gaps that swept
-  gates left. The ECO stage now fills every empty site and fails on a gap
-  left, and the rebuilt top passes the signoff command's placement,
-  routing, frozen, equivalence and timing checks with the same figures, but
-  its DRC has not been run again.
+The release run reused the build of the record run before it (runs 68 and
+69, `make signoff RECORD=1` of b781e5c) in the same clean clone. That record
+run fixed the two misses of the first one (runs 66 and 67,
+`runs/20_release_1_2_record.rst`): `me_win_align`'s candidate-order
+assertion is now gated by the reset in the ECO's patch (design review,
+E14), with a Yosys proof that `me_core`'s logic is unchanged, and the ECO
+stage fills the row gaps of the gates that it sweeps (E15). The ECO's
+`[frozen]` figures are 115 cells added, 18 removed, none resized or moved
+and 301 nets rerouted, against goals set from the patch's size before the
+first run (9 to 250, 120, 0, 0 and 400).
 
-No release run followed. The ECO's `[frozen]` figures are 115 cells added,
-18 removed, none resized or moved and 301 nets rerouted, against goals set
-from the patch's size before the first run (9 to 250, 120, 0, 0 and 400).
+![Cells added (magenta) and removed (outlined) by the ECO in the AON strip](runs/gumweed_me_eco.png)
 
 **Release 1.1 is commit 3c342f6.** Its release run (runs 64
 and 65, `runs/19_release_1_1.rst`) is one `make signoff RELEASE=1` under the
@@ -72,7 +71,7 @@ The figures are release 1.1's, from the clean-checkout `make signoff
 RECORD=1` of runs 60 and 61 (`runs/runs.csv`, record
 `runs/18_repeatable_build.rst`), whose flow is that of 3a33b1e, and the
 release run of 3c342f6 (runs 64 and 65) repeated each of them on the same
-build. Release 1.2's record run (runs 66 and 67) gave `me_core` the same
+build. Release 1.2's runs (68 to 71) gave `me_core` the same layout
 figures, and its ECO top the figures in the table below this one. Release 1.0's figures are in
 `runs/17_release_1_0.rst`. Timing is the signoff command's, on its own
 extraction, at the slow corner for setup and the fast one for hold, unless
@@ -106,21 +105,23 @@ flat timing is named.
 | Hand-off views | read back | 256 ports match the LEF and three Liberty files, every pin related to VDD_AON and VSS; timing within 5.7 ps of the signoff figures in every mode | run 61, `make check-handoff` |
 | Repeatable build | the same layout from the same commit | every database of both levels byte-identical in a second clean build in another folder; SPEF and GDS differ only in their dates | runs 60 to 63 |
 
-Release 1.2's top, from the record run of runs 66 and 67
-(`runs/20_release_1_2_record.rst`):
+Release 1.2's top, from the record run of runs 68 and 69 and the release
+run of runs 70 and 71 (`runs/21_release_1_2.rst`):
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| `gumweed_me_eco` sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; `gatesim` (one random start) and `drc` (2 `NW.b`) fail | run 67 |
-| Top setup and hold | 103 MHz, 50 MHz, 50 ps | +0.552 ns at slow, +0.052 ns at fast | run 67, signoff `slack` |
-| Flat timing | 103 MHz, 3.0 ns, 0.6 ns | setup +0.191 ns, hold +0.052 ns, insertion 2.847 ns, skew 0.331 ns over 5,498 sinks | runs 66 and 67, `make check-flat-timing` |
-| Frozen figures | goals from the patch's size | 115 added, 18 removed, 0 resized, 0 moved, 301 nets rerouted | run 67, signoff `frozen`, `goals` |
-| Scan | chains by clock | 10 chains, 5,667 flip-flops flushed (chains 8 and 9: 528 and 221) | run 66, `make check-scan-flush` |
-| Acceptance 1, four-state reset | as release 1.1 | iso 384 of 384 vectors with `IRQ_STATUS` 0x11 after the pair; xcheck passes | run 66, `make check-iso`, `make check-xcheck` |
-| Full-size pass time, utilization | 572,222 cycles, 53% | 263,616 cycles, 52.59% | run 66 |
-| UPF | named clamps | 49 clamps take all 49 loaded `me_core` outputs | run 66, `make check-upf` |
-| Mutants, coverage | 85% and 70%, 90% | 93.3% and 95%, 99.6% of lines and 99.2% of branches | run 67 |
-| Hand-off views | read back | 256 ports, every pin related, timing within 10 ps | run 66, `make check-handoff` |
+| `me_core` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release: 29 with the record | runs 68, 70 |
+| `gumweed_me_eco` sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release: 32 with the record | runs 69, 71 |
+| Top setup and hold | 103 MHz, 50 MHz, 50 ps | +0.552 ns at slow, +0.052 ns at fast | run 69, signoff `slack` |
+| Flat timing | 103 MHz, 3.0 ns, 0.6 ns | setup +0.191 ns, hold +0.052 ns, insertion 2.847 ns, skew 0.331 ns over 5,498 sinks | runs 68 and 69, `make check-flat-timing` |
+| DRC | no violation | no marker | run 69, signoff `drc` |
+| Frozen figures | goals from the patch's size | 115 added, 18 removed, 0 resized, 0 moved, 301 nets rerouted | run 69, signoff `frozen`, `goals` |
+| Scan | chains by clock | 10 chains, 5,667 flip-flops flushed (chains 8 and 9: 528 and 221) | run 68, `make check-scan-flush` |
+| Acceptance 1, four-state reset | as release 1.1 | iso 384 of 384 vectors with `IRQ_STATUS` 0x11 after the pair; xcheck passes | run 68, `make check-iso`, `make check-xcheck` |
+| Full-size pass time, utilization | 572,222 cycles, 53% | 263,616 cycles, 52.59% | run 68 |
+| UPF | named clamps | 49 clamps take all 49 loaded `me_core` outputs | run 68, `make check-upf` |
+| Mutants, coverage | 85% and 70%, 90% | 93.3% and 95%, 99.6% of lines and 99.2% of branches | run 69 |
+| Hand-off views | read back | 256 ports, every pin related, timing within 10 ps | run 68, `make check-handoff` |
 
 ## Build, test and sign-off
 
@@ -183,8 +184,8 @@ for what.
 
 ## Open items
 
-Every miss of the signoff command stands in `signoff/pending`, which holds
-release 1.2's two misses above. Beyond them:
+`signoff/pending`, where every miss of the signoff command would stand, is
+empty. What follows is open beyond the signoff command's checks:
 
 - **The window path is partly in channel B.** The placer puts the SAD
   array, the compare-select and the interpolator's vertical stage north of
@@ -227,6 +228,10 @@ release 1.2's two misses above. Beyond them:
   `hclk`, one on the AON `clk_core` tree) take new flip-flops where a leaf
   net was at the fanout limit of 8. The `[frozen]` table does not keep the
   clock tree, and the signoff command's `clocks` check judges the result.
+- **`runs/signoff.csv` holds release 1.2's record.** `me_core`'s bench
+  figures come from the patched bench, which starts the pair 60 ns later,
+  so `make signoff-base RELEASE=1` on main would fail the record check on
+  them. Release 1.1's release run belongs on its own commit, 3c342f6.
 - **Release 1.1 keeps the ungated assertion.** From a random start with
   `me_rst_n` low, `me_win_align`'s candidate-order assertion can fire at
   the first ME clock edge, before the simulator applies the reset. The

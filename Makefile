@@ -166,24 +166,13 @@ $(ME_CORE_VIEW_DIR)/me_core.lef: $(BUILD)/me_core/.views.stamp
 
 $(ME_CORE_VIEW_DIR)/me_core_slow.lib $(ME_CORE_VIEW_DIR)/me_core_typ.lib $(ME_CORE_VIEW_DIR)/me_core_fast.lib: $(ME_CORE_VIEW_DIR)/me_core.lef
 
-# Hand-off views of the top for the chip, from the signed-off databases:
-# release 1.2's ECO top by default, or release 1.1's with HANDOFF_TOP=base,
-# each in a folder of its own. The LEF, each corner's Liberty and each mode's
-# SDC are written in OpenROAD sessions of their own, and the rest are copies.
-HANDOFF_TOP ?= eco
-ifeq ($(HANDOFF_TOP),eco)
-HANDOFF_BUILD := $(BUILD)/eco/gumweed_me
-HANDOFF_CONFIG := gumweed_me_eco
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_SUMMARY := $(BUILD)/make_signoff/summary.txt
-else ifeq ($(HANDOFF_TOP),base)
+# Hand-off views of the top for the chip, from the signed-off databases.
+# The LEF, each corner's Liberty and each mode's SDC are written in OpenROAD
+# sessions of their own, and the rest are copies.
 HANDOFF_BUILD := $(BUILD)/gumweed_me
 HANDOFF_CONFIG := gumweed_me
-HANDOFF_DIR := $(BUILD)/handoff_base
-HANDOFF_SUMMARY := $(BUILD)/make_signoff_base/summary.txt
-else
-$(error HANDOFF_TOP is $(HANDOFF_TOP), not eco or base)
-endif
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_SUMMARY := $(BUILD)/make_signoff/summary.txt
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func me_off shift
 HANDOFF_SPEF_LEVELS := me_core gumweed_me
@@ -247,7 +236,7 @@ handoff: $(HANDOFF_VIEWS)
 	for view in $(HANDOFF_VIEWS); do \
 	  if [ ! -s $$view ]; then echo "handoff: $$view is missing or empty"; missing=1; fi; \
 	done; \
-	[ $$missing -eq 0 ] && echo "handoff: $(words $(HANDOFF_VIEWS)) views of the $(HANDOFF_TOP) top in $(HANDOFF_DIR)"
+	[ $$missing -eq 0 ] && echo "handoff: $(words $(HANDOFF_VIEWS)) views of the top in $(HANDOFF_DIR)"
 
 # Picture of the placed partition for the run records
 
@@ -280,14 +269,9 @@ ci-flow: $(BUILD)/me_core/3_1_gpl.odb
 
 # Our own checks beside the sign-off command
 include checks/checks.mk
-include eco/eco.mk
 
 # Both levels to GDS, the signoff command on each and our own checks; takes
-# hours. make signoff signs off release 1.2's ECO top, and make signoff-base
-# release 1.1's top as it was released.
-.PHONY: signoff signoff-base
+# hours
+.PHONY: signoff
 signoff:
-	SIGNOFF_TOP=eco scripts/make_signoff.sh
-
-signoff-base:
-	SIGNOFF_TOP=base scripts/make_signoff.sh
+	scripts/make_signoff.sh

@@ -1,29 +1,15 @@
 # Our own checks, beside the signoff command's
 
-# The top under check: release 1.2's ECO top by default, release 1.1's with
-# CHECK_TOP=base. Each folder can also be given on its own.
-CHECK_TOP ?= eco
-ifeq ($(CHECK_TOP),eco)
-CHECK_TOP_BUILD ?= build/eco/gumweed_me
-CHECK_SOURCE ?= build/eco/src
-CHECK_DESIGN ?= build/eco/design.json
-CHECK_TOP_CONFIG ?= gumweed_me_eco
-CHECK_HANDOFF_DIR ?= build/handoff
-CHECK_ISO_PLUSARGS ?= +pass_done
-else ifeq ($(CHECK_TOP),base)
+# The top under check. Each folder can also be given on its own.
 CHECK_TOP_BUILD ?= build/gumweed_me
 CHECK_SOURCE ?= .
 CHECK_DESIGN ?= design.json
 CHECK_TOP_CONFIG ?= gumweed_me
-CHECK_HANDOFF_DIR ?= build/handoff_base
-CHECK_ISO_PLUSARGS ?=
-else
-$(error CHECK_TOP is $(CHECK_TOP), not eco or base)
-endif
+CHECK_HANDOFF_DIR ?= build/handoff
 CHECK_CORE_BUILD ?= build/me_core
 CHECK_TOP_SIGNOFF ?= build/signoff/$(CHECK_TOP_CONFIG)
 CHECK_CORE_SIGNOFF ?= build/signoff/me_core
-CHECK_WORK ?= build/checks/$(CHECK_TOP)
+CHECK_WORK ?= build/checks/top
 CHECK_FOLDERS := --top-build $(CHECK_TOP_BUILD) --core-build $(CHECK_CORE_BUILD) --checks $(CHECK_WORK)
 
 # rtl, mixed (the always-on RTL with me_core synthesized), synth, or a flow
@@ -50,7 +36,7 @@ check-xcheck:
 # The isolation run takes about ten minutes on the placed netlists.
 check-iso:
 	$(CHECK_SIM) iso --bench checks/iso.sv --top iso_tb --view $(CHECK_VIEW) --timeout 36000 \
-	  --registers --exclude $(CHECK_UNRESET) +case=random3 $(CHECK_ISO_PLUSARGS)
+	  --registers --exclude $(CHECK_UNRESET) +case=random3
 
 # Without CHECK_WORKLOAD_LOG the workload run is built and run here
 CHECK_WORKLOAD_LOG ?=

@@ -246,20 +246,16 @@ module iso_tb;
       last_move <= ref_index + cur_index + pvec_index + received;
   end
 
-  // Release 1.2's top (+pass_done) also sets IRQ_STATUS.PASS_DONE at each
-  // pass end, whether enabled or not, so a completed pair leaves both bits.
-  bit          pass_done = 0;
-  logic [31:0] irq_bits;
-  logic [31:0] irq_after_pair;
+  // IRQ_STATUS.PASS_DONE is set at each pass end, whether enabled or not,
+  // so a completed pair leaves both it and DONE.
+  localparam logic [31:0] irq_bits = 32'h1F;
+  localparam logic [31:0] irq_after_pair = 32'h11;
 
   task automatic run_pair(output longint unsigned cycles);
     logic [31:0] status;
     longint unsigned started;
     longint unsigned idle_since;
     longint unsigned seen;
-    pass_done = $test$plusargs("pass_done");
-    irq_bits = pass_done ? 32'h1F : 32'hF;
-    irq_after_pair = pass_done ? 32'h11 : 32'h1;
     ahb_write(ADDR_IRQ_STATUS, irq_bits);
     ahb_write(ADDR_IRQ_ENABLE, irq_bits);
     ahb_write(ADDR_SIZE, cfg[0]);

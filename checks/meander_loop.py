@@ -93,8 +93,8 @@ def run(work, number, entry, period, extra):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", default="build/eco/design.json", help="the top's design JSON")
-    parser.add_argument("--source", default="build/eco/src", help="the folder that holds the top's tb/")
+    parser.add_argument("--design", default="design.json", help="the top's design JSON")
+    parser.add_argument("--source", default=".", help="the folder that holds the top's tb/")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "eco" / "meander_loop"))
     parser.add_argument("--extra", action="append", default=[], help="plusarg added to every run")
     args = parser.parse_args()

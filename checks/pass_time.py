@@ -164,7 +164,7 @@ def read_figures(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log", nargs="?", help="output of the workload run; without it the bench is built and run")
-    parser.add_argument("--design", default="build/eco/design.json", help="the top's design JSON")
+    parser.add_argument("--design", default="design.json", help="the top's design JSON")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "eco" / "pass_time"))
     args = parser.parse_args()
     try:

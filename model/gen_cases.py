@@ -418,6 +418,50 @@ CASES = (
 )
 
 
+# PASS_DONE cases, in a folder of their own beside the picture-pair cases above
+PASS_DONE_FOLDER = "pass_done"
+
+# The pass end handshake is idle again at most 6 hclk and 6 clk_core cycles after it
+# starts, 19 clk_core cycles at 103 and 50 MHz. Three cycles is the least for which pass
+# ends in three consecutive cycles set PASS_DONE twice, as Pass ends says they do.
+HANDSHAKE_IDLE_CYCLES = range(3, 20)
+LARGEST_GAP = 31
+
+
+def case_one_block():
+    config = model.Config(1, 8, DEFAULT_PEN, DEFAULT_SEED)
+    rng = Random(4)
+    previous = smooth_texture(rng, 8, 8)
+    current = moved_picture(rng, previous, (3, 2), [], 1)
+    field = [model.pack_vector((rng.between(-20, 20), rng.between(-12, 12)))]
+    case = build_case("one_block", config, previous, current, field)
+    require(len({case.vectors(p)[0] for p in (1, 2, 3)}) == 3, "passes agree, so a stale field would pass")
+    return case
+
+
+PASS_DONE_CASES = (
+    ("one_block", case_one_block),
+)
+
+
+def settings_range(first_gap, second_gap):
+    """Fewest and most settings of PASS_DONE for three pass ends with the given gaps."""
+    counts = {len(model.pass_done_settings([0, first_gap, first_gap + second_gap], idle))
+              for idle in HANDSHAKE_IDLE_CYCLES}
+    return min(counts), max(counts)
+
+
+def irq_words(case):
+    """IRQ_STATUS after the pair, then the fewest and most settings of PASS_DONE for its
+    three pass ends, by the gaps between them (1 to LARGEST_GAP cycles each)."""
+    words = [model.irq_status(case.result)]
+    for first_gap in range(1, LARGEST_GAP + 1):
+        for second_gap in range(1, LARGEST_GAP + 1):
+            fewest, most = settings_range(first_gap, second_gap)
+            words.append(fewest | most << 8)
+    return words
+
+
 # files
 def stream_lines(stream):
     return ["%09x" % (int(last) << 32 | data) for data, last in stream]
@@ -447,19 +491,28 @@ def write_case(case, root):
     return counts
 
 
+def write_pass_done_case(case, root):
+    counts = write_case(case, os.path.join(root, PASS_DONE_FOLDER))
+    folder = os.path.join(root, PASS_DONE_FOLDER, case.name)
+    write_hex(os.path.join(folder, "irq.hex"), ["%08x" % word for word in irq_words(case)])
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       os.pardir, "tests", "cases"))
     arguments = parser.parse_args()
 
-    for name, make in CASES:
+    writers = [(make, write_case) for _, make in CASES]
+    writers += [(make, write_pass_done_case) for _, make in PASS_DONE_CASES]
+    for make, write in writers:
         case = make()
-        counts = write_case(case, arguments.out)
+        counts = write(case, arguments.out)
         errors = " ".join("".join(flag for flag, seen in zip("rcp", e) if seen) or "-"
                           for e in case.result.errors)
         print("%-9s WB %3d HL %3d  ref %5d cur %5d pvec1 %4d expect %4d  errors %s"
-              % (name, case.config.wb, case.config.hl, *counts, errors))
+              % (case.name, case.config.wb, case.config.hl, *counts, errors))
 
 
 if __name__ == "__main__":

@@ -24,6 +24,13 @@ CANDIDATES = (
 
 ZERO = (0, 0)
 
+# IRQ_STATUS bits
+DONE = 0x01
+REF_ERR = 0x02
+CUR_ERR = 0x04
+PVEC_ERR = 0x08
+PASS_DONE = 0x10
+
 Candidate = namedtuple("Candidate", "pass_number bx by index source vector sad cost")
 PairResult = namedtuple("PairResult", "fields errors")
 
@@ -273,3 +280,42 @@ def estimate_pair(config, ref_stream, cur_stream, pvec1_stream, trace=None):
     if ref_position != len(ref_stream) or cur_position != len(cur_stream):
         raise ValueError("luma stream continues after the third *_last")
     return PairResult(fields, errors)
+
+
+# interrupts
+def irq_status(result):
+    """IRQ_STATUS after a completed pair, with nothing cleared since its START."""
+    status = DONE | PASS_DONE
+    for ref_error, cur_error, pvec_error in result.errors:
+        if ref_error:
+            status |= REF_ERR
+        if cur_error:
+            status |= CUR_ERR
+        if pvec_error:
+            status |= PVEC_ERR
+    return status
+
+
+def pass_done_settings(end_cycles, idle_cycles):
+    """Settings of PASS_DONE for pass ends at the given clk_core cycles.
+
+    A pass end that finds the handshake idle is sent at once and keeps it busy for
+    idle_cycles. Pass ends that come meanwhile wait and are sent together as soon as it is
+    idle again. Returns the pass numbers, from 1, that each setting carries.
+    """
+    settings = []
+    waiting = []
+    idle_at = None
+    for number, cycle in enumerate(end_cycles, 1):
+        if waiting and idle_at <= cycle:
+            settings.append(waiting)
+            waiting = []
+            idle_at += idle_cycles
+        if idle_at is None or idle_at <= cycle:
+            settings.append([number])
+            idle_at = cycle + idle_cycles
+        else:
+            waiting.append(number)
+    if waiting:
+        settings.append(waiting)
+    return settings

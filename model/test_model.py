@@ -11,7 +11,9 @@ sys.path.insert(0, HERE)
 import gumweed_model as model  # noqa: E402
 import gen_cases  # noqa: E402
 
-CASES = os.path.join(HERE, os.pardir, "tests", "cases")
+# The committed cases, or those of the folder named on the command line (for a patched copy of
+# the model outside the repository)
+CASES = sys.argv[1] if len(sys.argv) > 1 else os.path.join(HERE, os.pardir, "tests", "cases")
 passed = 0
 failed = 0
 
@@ -133,6 +135,34 @@ for c in case.trace:
         lfsr = model.lfsr_step(lfsr)
 check("updates across passes", updates, expected)
 
+# IRQ_STATUS of a completed pair
+check("IRQ_STATUS of random3", model.irq_status(gen_cases.case_random3().result), 0x11)
+check("IRQ_STATUS of framing", model.irq_status(gen_cases.case_framing().result), 0x1F)
+check("IRQ_STATUS of framing2", model.irq_status(case.result), 0x1F)
+check("IRQ_STATUS of framing3", model.irq_status(gen_cases.case_framing3().result), 0x17)
+
+# PASS_DONE settings: pass ends that wait behind a busy handshake are sent as one
+check("pass ends in consecutive cycles", model.pass_done_settings([100, 101, 102], 19), [[1], [2, 3]])
+check("pass ends 20 cycles apart", model.pass_done_settings([0, 20, 40], 19), [[1], [2], [3]])
+check("pass end as the handshake turns idle", model.pass_done_settings([0, 18, 19], 19), [[1], [2], [3]])
+check("pass ends of two pairs", model.pass_done_settings([0, 1, 2, 40, 41, 42], 19),
+      [[1], [2, 3], [4], [5, 6]])
+check("a waiting group keeps the handshake busy", model.pass_done_settings([0, 1, 30, 31], 19),
+      [[1], [2], [3, 4]])
+check("waiting pass ends sent when idle", model.pass_done_settings([0, 5, 10, 15, 20, 25], 8),
+      [[1], [2], [3, 4], [5], [6]])
+
+# one-block picture: the passes differ, so each pass must read the field of the pass before
+one_block = gen_cases.case_one_block()
+check("one-block vectors", one_block.result.fields, [[(0, 1)], [(1, 0)], [(3, 0)]])
+words = gen_cases.irq_words(one_block)
+check("one-block IRQ_STATUS", words[0], 0x11)
+check("one-block words", len(words), 1 + gen_cases.LARGEST_GAP ** 2)
+check("settings for consecutive pass ends", gen_cases.settings_range(1, 1), (2, 2))
+check("settings for gaps of 7 and 1 cycles", gen_cases.settings_range(7, 1), (2, 3))
+check("settings for gaps of 20 cycles", gen_cases.settings_range(20, 20), (3, 3))
+check("settings table at gaps of 7 and 1", words[1 + 6 * gen_cases.LARGEST_GAP + 0], 0x0302)
+
 # committed cases
 with tempfile.TemporaryDirectory() as scratch:
     for name, make in gen_cases.CASES:
@@ -152,6 +182,28 @@ with tempfile.TemporaryDirectory() as scratch:
         for file in files:
             same = os.path.isfile(os.path.join(CASES, name, file)) and filecmp.cmp(
                 os.path.join(scratch, name, file), os.path.join(CASES, name, file), shallow=False)
+            check("%s/%s unchanged" % (name, file), same, True)
+
+    # PASS_DONE cases, in a folder of their own
+    for name, make in gen_cases.PASS_DONE_CASES:
+        try:
+            gen_cases.write_pass_done_case(make(), scratch)
+        except Exception as error:
+            check("generating " + name, repr(error), None)
+    scratch_folder = os.path.join(scratch, gen_cases.PASS_DONE_FOLDER)
+    committed_folder = os.path.join(CASES, gen_cases.PASS_DONE_FOLDER)
+    generated = sorted(os.listdir(scratch_folder))
+    check("PASS_DONE case folders", sorted(entry for entry in os.listdir(committed_folder)
+                                           if os.path.isdir(os.path.join(committed_folder, entry)))
+          if os.path.isdir(committed_folder) else None, generated)
+    for name in generated:
+        files = sorted(os.listdir(os.path.join(scratch_folder, name)))
+        check("files of " + name, sorted(os.listdir(os.path.join(committed_folder, name)))
+              if os.path.isdir(os.path.join(committed_folder, name)) else None, files)
+        for file in files:
+            same = os.path.isfile(os.path.join(committed_folder, name, file)) and filecmp.cmp(
+                os.path.join(scratch_folder, name, file), os.path.join(committed_folder, name, file),
+                shallow=False)
             check("%s/%s unchanged" % (name, file), same, True)
 
 print("%d passed, %d failed" % (passed, failed))

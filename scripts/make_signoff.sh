@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
-# Both levels from RTL to GDS, the ECO, the signoff command on each level, and
-# our own checks. Every step runs, and the summary at the end gives each verdict.
-# SIGNOFF_TOP=eco (make signoff) signs off release 1.2's ECO top, and
-# SIGNOFF_TOP=base (make signoff-base) release 1.1's top.
+# Both levels from RTL to GDS, the signoff command on each level, and our own
+# checks. Every step runs, and the summary at the end gives each verdict.
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -14,23 +12,9 @@ if [ "${RECORD:-0}" = 1 ] && [ "${RELEASE:-0}" = 1 ]; then
   exit 2
 fi
 
-top=${SIGNOFF_TOP:-eco}
-case $top in
-  eco)
-    top_config=gumweed_me_eco
-    top_build=build/eco/gumweed_me
-    logs=build/make_signoff
-    ;;
-  base)
-    top_config=gumweed_me
-    top_build=build/gumweed_me
-    logs=build/make_signoff_base
-    ;;
-  *)
-    echo "SIGNOFF_TOP is $top, not eco or base"
-    exit 2
-    ;;
-esac
+top_config=gumweed_me
+top_build=build/gumweed_me
+logs=build/make_signoff
 
 # An earlier run's logs go first, so that no old verdict is reported
 mkdir -p "$logs"
@@ -68,9 +52,6 @@ step() {
 # RELEASE=1 adds the release bars, under which nothing may be open.
 signoff_level() {
   local options=()
-  if [ $1 = me_core ] && [ $top = eco ]; then
-    options+=(-D design_json=build/eco/me_core.json)
-  fi
   if [ "${RECORD:-0}" = 1 ]; then
     options+=(--record)
   fi
@@ -80,9 +61,9 @@ signoff_level() {
   signoff run signoff/$1.toml -j 3 "${options[@]}" --out build/signoff/$1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS '
 }
 
-# Own checks on the top under sign-off, with release 1.1's me_core
+# Own checks on the final databases of both levels
 own_check() {
-  make check-$1 CHECK_TOP=$top CHECK_VIEW=6_final CHECK_STAGE=6_final
+  make check-$1 CHECK_VIEW=6_final CHECK_STAGE=6_final
 }
 
 own_checks() {
@@ -98,30 +79,13 @@ upf_check() {
 
 database_checks="xcheck iso pass-time meander-loop scan-flush utilization"
 
-# Release 1.2 judges release 1.1's me_core layout against the patched copy,
-# which is simulated at the top, so the copy comes first
-if [ $top = eco ] && ! step eco_source make eco-src; then
-  record "FAIL signoff_me_core: no patched source"
-  core_ready=0
-else
-  core_ready=1
-fi
-
 if step build_me_core make gds-me_core views-me_core; then
   # The partition's run needs only its own build, so it goes beside the
   # top's builds
-  core_signoff=
-  if [ $core_ready = 1 ]; then
-    step signoff_me_core signoff_level me_core &
-    core_signoff=$!
-  fi
+  step signoff_me_core signoff_level me_core &
+  core_signoff=$!
 
-  # The ECO starts from release 1.1's routed top
-  if step build_gumweed_me make gds-gumweed_me && [ $top = eco ]; then
-    step build_eco make eco-top
-  elif [ $top = eco ]; then
-    record "FAIL build_eco: release 1.1's top was not built"
-  fi
+  step build_gumweed_me make gds-gumweed_me
 
   # These own checks read only the built databases, so they run beside the
   # signoff runs, which take hours.
@@ -130,9 +94,7 @@ if step build_me_core make gds-me_core views-me_core; then
 
   # The top's lvs and drc take the partition's GDS as clean only once the
   # partition's own run has passed both, so the levels go in turn.
-  if [ -n "$core_signoff" ]; then
-    wait $core_signoff
-  fi
+  wait $core_signoff
   step signoff_$top_config signoff_level $top_config
   wait $checks
   step check_upf upf_check
@@ -142,14 +104,11 @@ if step build_me_core make gds-me_core views-me_core; then
 
   # Views for the chip, read back against the top's signoff figures; the
   # views are made again at the end only to take every own check's verdict
-  step handoff make handoff HANDOFF_TOP=$top
+  step handoff make handoff
   step check_handoff own_check handoff
-  step handoff_verdicts make handoff HANDOFF_TOP=$top
+  step handoff_verdicts make handoff
 else
   record "FAIL build_gumweed_me, signoff_me_core, signoff_$top_config, handoff, check_handoff: me_core was not built"
-  if [ $top = eco ]; then
-    record "FAIL build_eco: me_core was not built"
-  fi
   own_checks $database_checks
   step check_upf upf_check
   own_checks flat-timing

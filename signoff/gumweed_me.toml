@@ -89,6 +89,16 @@ reason = "event flags returned to clk_core as acknowledges"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_events.pass_pending_q"]
+reason = "pass end flag, raised only while its handshake is idle and held until its synchronized copy returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_events.pass_pending_sync"]
+reason = "pass end flag returned to clk_core as its acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_events.busy_code_q", "u_events.gray_q*"]
 reason = "BUSY and PASS code, of which one bit changes in each clk_core cycle"
 

@@ -1,15 +1,9 @@
 include = "signoff/me_core.limits.toml"
-# Release 1.1's sources. Release 1.2's sign-off (make signoff) sets
-# -D design_json=build/eco/me_core.json, the patched copy, whose me_core
-# differs in one assertion only (see the ECO's Makefile).
-design = "$design_json"
+design = "designs/me_core.json"
 
 # Each DRC deck may take up to three hours alone on this die (9.1 mm2), so
 # every time-out is doubled.
 patience = 2
-
-[vars]
-design_json = "designs/me_core.json"
 
 [[mode]]
 name = "func"

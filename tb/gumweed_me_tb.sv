@@ -22,6 +22,9 @@ module gumweed_me_tb;
   localparam logic [31:0] STATUS_ME_READY = 32'h08;
   localparam logic [31:0] STATUS_ISOLATED = 32'h10;
 
+  localparam logic [31:0] IRQ_PASS_DONE = 32'h10;
+  localparam logic [31:0] IRQ_ALL = 32'h1F;
+
   localparam real HCLK_PERIOD = 20.0;
 
   localparam logic [1:0] IDLE = 2'b00;
@@ -181,10 +184,14 @@ module gumweed_me_tb;
   int          pvec1_words;
   int          expect_words;
   logic [3:0]  expected_errors;
+  logic [31:0] case_irq_status;
+  localparam int LARGEST_GAP = 31;
+  logic [31:0] case_settings [LARGEST_GAP * LARGEST_GAP];
+  bit          case_has_settings;
 
   // pair bookkeeping
   int          pairs_expected;
-  logic [3:0]  irq_enable;
+  logic [4:0]  irq_enable;
   bit          errors_relaxed;
   bit          pair_active;
   longint unsigned pair_start_ns;
@@ -216,6 +223,60 @@ module gumweed_me_tb;
 
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
+
+  // hclk edges lie on a fixed grid, so the bench can name the n-th edge after any time
+  // (the 0th is the edge at or before it)
+  realtime hclk_origin;
+  bit      hclk_started;
+
+  always @(posedge hclk)
+    if (!hclk_started) begin
+      hclk_origin = $realtime;
+      hclk_started = 1;
+    end
+
+  function automatic realtime hclk_edge_after(input realtime when, input int count);
+    real edges;
+    edges = $floor((when - hclk_origin + 0.001) / HCLK_PERIOD);
+    return hclk_origin + (edges + real'(count)) * HCLK_PERIOD;
+  endfunction
+
+  function automatic real hclk_phase_of(input realtime when);
+    return when - hclk_edge_after(when, 0);
+  endfunction
+
+  function automatic real hclk_wrap(input real phase);
+    return phase - HCLK_PERIOD * $floor(phase / HCLK_PERIOD);
+  endfunction
+
+  function automatic real phase_distance(input real a, input real b);
+    real distance;
+    distance = a > b ? a - b : b - a;
+    return distance > HCLK_PERIOD / 2.0 ? HCLK_PERIOD - distance : distance;
+  endfunction
+
+  // A pass end whose clk_core edges for the next 25 cycles all keep clear of the hclk
+  // edges crosses the same way every time, whatever its phase within a small tolerance.
+  function automatic real quiet_phase(input real lowest = 0.0, input real highest = HCLK_PERIOD);
+    real best;
+    real best_margin;
+    real margin;
+    real phase;
+    best = 0.0;
+    best_margin = -1.0;
+    for (int step = 0; step < 200; step++) begin
+      phase = lowest + real'(step) * (highest - lowest) / 200.0;
+      margin = HCLK_PERIOD;
+      for (int k = 0; k <= 25; k++)
+        if (phase_distance(hclk_wrap(phase + real'(k) * core_period), 0.0) < margin)
+          margin = phase_distance(hclk_wrap(phase + real'(k) * core_period), 0.0);
+      if (margin > best_margin) begin
+        best_margin = margin;
+        best = phase;
+      end
+    end
+    return best;
+  endfunction
 
   // common helpers
   task automatic fail(input string message);
@@ -315,6 +376,7 @@ module gumweed_me_tb;
     string folder;
     int handle;
     logic [31:0] cfg [8];
+    logic [31:0] irq_words [1 + LARGEST_GAP * LARGEST_GAP];
     folder = {"tests/cases/", name, "/"};
     handle = $fopen({folder, "cfg.hex"}, "r");
     if (handle == 0)
@@ -353,6 +415,24 @@ module gumweed_me_tb;
     expected_errors[1] = ref_source.misframed(ref_words, 2 * case_wb * case_hl) != 0;
     expected_errors[2] = cur_source.misframed(cur_words, 2 * case_wb * case_hl) != 0;
     expected_errors[3] = pvec_source.misframed(pvec1_words, case_wb * case_hb) != 0;
+
+    // The PASS_DONE cases also give the model's IRQ_STATUS after the pair, and the fewest
+    // and most settings of PASS_DONE for its three pass ends by the gaps between them.
+    case_irq_status = 32'hFFFF_FFFF;
+    case_has_settings = 0;
+    handle = $fopen({folder, "irq.hex"}, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      for (int i = 0; i <= LARGEST_GAP * LARGEST_GAP; i++)
+        irq_words[i] = 32'hFFFF_FFFF;
+      $readmemh({folder, "irq.hex"}, irq_words);
+      if (irq_words[LARGEST_GAP * LARGEST_GAP] === 32'hFFFF_FFFF)
+        fail({folder, "irq.hex is short"});
+      case_irq_status = irq_words[0];
+      for (int i = 0; i < LARGEST_GAP * LARGEST_GAP; i++)
+        case_settings[i] = irq_words[i + 1];
+      case_has_settings = 1;
+    end
     case_name = name;
     $display("case %s: WB %0d HL %0d, %0d vectors, error bits %b", name, case_wb, case_hl,
              expect_words, expected_errors);
@@ -425,6 +505,7 @@ module gumweed_me_tb;
     offer_streams(0);
     restart_streams();
     pair_active = 0;
+    pair_running = 0;
   endtask
 
   function automatic int stream_progress();
@@ -484,15 +565,17 @@ module gumweed_me_tb;
     load_case(name);
     restart_streams();
     errors_relaxed = 0;
+    frame_store_on = 1;
   endtask
 
   // Writes the configuration unless told not to, arms the bench and writes START.
   task automatic begin_pair_body(input bit configure);
     logic [31:0] status;
-    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    pass_done_unwatch();
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    pass_done_held = 0;
     reg_expect(ADDR_IRQ_STATUS, 32'h0, "before the pair");
-    irq_enable = 4'hF;
-    reg_write(ADDR_IRQ_ENABLE, 32'(irq_enable));
+    watch_pass_done_body();
     if (configure)
       write_config(case_size, case_pen0, case_pen1, case_seed);
     reg_read(ADDR_STATUS, status);
@@ -506,6 +589,8 @@ module gumweed_me_tb;
     arm_streams(1);
     offer_streams(1);
     pair_active = 1;
+    pair_running = 1;
+    pass_ends_in_pair = 0;
     pair_start_ns = $time;
     pair_start_cycle = vector_sink.cycle;
     status_pass_seen = 0;
@@ -532,6 +617,14 @@ module gumweed_me_tb;
       end
     end
 
+    // the checker answers the last pass end before DONE is read
+    idle_cycles = 0;
+    while (pass_done_watch && pass_ends_waiting() > 0) begin
+      @(posedge hclk);
+      if (++idle_cycles > 100)
+        fail("a pass end still waits for PASS_DONE 100 hclk cycles after the last vector");
+    end
+
     // DONE and the error bits
     reads = 0;
     status = 0;
@@ -540,14 +633,25 @@ module gumweed_me_tb;
         fail("DONE not set after the last vector");
       reg_read(ADDR_IRQ_STATUS, status);
     end
-    if (status[31:4] != 0)
+    if (status[31:5] != 0)
       fail($sformatf("IRQ_STATUS %s has bits outside its fields", hex(status)));
+    if (pass_ends_in_pair != 3)
+      fail($sformatf("%0d pass ends in the pair, the model gives 3", pass_ends_in_pair));
+    if (pass_done_watch && status[4] != pass_done_held)
+      fail($sformatf("IRQ_STATUS %s after the pair: PASS_DONE %b, expected %b", hex(status), status[4],
+                     pass_done_held));
+    if (pass_done_watch && !errors_relaxed && case_irq_status !== 32'hFFFF_FFFF
+        && status !== (case_irq_status & ~(pass_done_held ? 32'h0 : IRQ_PASS_DONE)))
+      fail($sformatf("IRQ_STATUS %s after the pair, the model gives %s with PASS_DONE %s", hex(status),
+                     hex(case_irq_status), pass_done_held ? "left set" : "cleared"));
     if (!errors_relaxed && status[3:1] != expected_errors[3:1])
       fail($sformatf("IRQ_STATUS error bits %b, expected %b", status[3:1], expected_errors[3:1]));
     if (errors_relaxed && (status[3:1] & ~expected_errors[3:1]) != 0)
       fail($sformatf("IRQ_STATUS error bits %b, expected at most %b", status[3:1], expected_errors[3:1]));
     pairs_expected++;
     pair_active = 0;
+    pair_running = 0;
+    pass_done_unwatch();
 
     // nothing more is taken in this pair
     arm_streams(0);
@@ -559,25 +663,26 @@ module gumweed_me_tb;
     reg_expect(ADDR_PAIRS, 32'(pairs_expected & 32'hFFFF), "after the pair");
     reg_expect(ADDR_IRQ_STATUS, status, "after the pair");
     reg_expect(ADDR_CTRL, 32'h0, "after the pair");
-    expect_irq((status[3:0] & irq_enable) != 0, "after the pair");
+    expect_irq((status[4:0] & irq_enable) != 0, "after the pair");
 
     // enables and W1C, one bit at a time
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     expect_irq(1'b0, "all enables off");
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
       reg_write(ADDR_IRQ_ENABLE, 32'h1 << bit_index);
       expect_irq(status[bit_index], $sformatf("enable bit %0d alone", bit_index));
     end
-    irq_enable = 4'hF;
-    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    irq_enable = 5'h1F;
+    reg_write(ADDR_IRQ_ENABLE, IRQ_ALL);
     reg_write(ADDR_IRQ_STATUS, 32'h0);
     reg_expect(ADDR_IRQ_STATUS, status, "after writing 0 to IRQ_STATUS");
-    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+    for (int bit_index = 4; bit_index >= 0; bit_index--) begin
       status[bit_index] = 1'b0;
       reg_write(ADDR_IRQ_STATUS, 32'h1 << bit_index);
       reg_expect(ADDR_IRQ_STATUS, status, $sformatf("after clearing bit %0d", bit_index));
-      expect_irq(status[3:0] != 0, $sformatf("after clearing bit %0d", bit_index));
+      expect_irq(status[4:0] != 0, $sformatf("after clearing bit %0d", bit_index));
     end
+    pass_done_held = 0;
 
     // pwr_me_idle returns once the block is empty
     idle_cycles = 0;
@@ -587,6 +692,7 @@ module gumweed_me_tb;
         fail("pwr_me_idle stays low after the pair");
     end
     restart_streams();
+    watch_pass_done_body();
   endtask
 
   // status poller: BUSY, PASS, ME_READY and DONE while a pair runs
@@ -621,8 +727,10 @@ module gumweed_me_tb;
   endtask
 
   task automatic check_irq_status(input logic [31:0] value, input bit sink_done);
-    if (value[31:4] != 0)
+    if (value[31:5] != 0)
       fail($sformatf("IRQ_STATUS %s has bits outside its fields", hex(value)));
+    if (value[4] && pass_done_watch && pass_ends_in_pair == 0)
+      fail("PASS_DONE set before the pair's first pass end");
     if (value[0] && !sink_done)
       fail("DONE set before the last vector left");
     if ((value[3:1] & ~expected_errors[3:1]) != 0)
@@ -691,6 +799,263 @@ module gumweed_me_tb;
     if (checks_on && hresetn && $time != hclk_edge_ns)
       fail("irq changed between hclk edges");
 
+  // pass ends: a vector with vec_last accepted while its pair runs. A pass end at the first
+  // clk_core edge after the clamps close still counts, one at the second may go either
+  // way, and from the third the pair has ended.
+  bit      pair_running;
+  int      close_edges;
+  int      pass_ends_in_pair;
+
+  typedef enum int {END_REQUIRED, END_EITHER, END_LOST, END_SEEN} end_state_t;
+  localparam int ENDS = 1024;
+
+  realtime    end_ns [ENDS];
+  realtime    end_deadline_ns [ENDS];
+  realtime    end_expiry_ns [ENDS];
+  realtime    end_rise_ns [ENDS];
+  end_state_t end_state [ENDS];
+  int         end_pass [ENDS];
+  int         end_count = 0;
+  int         end_oldest = 0;
+
+  // PASS_DONE checker: while IRQ_ENABLE holds PASS_DONE alone, irq shows PASS_DONE, and each
+  // rise must follow a pass end within the bound of Pass ends. The checker clears the bit
+  // after passes 1 and 2 and leaves it set after pass 3 for end_pair.
+  bit      pass_done_watch = 0;
+  bit      pass_done_held = 0;
+  bit      pass_done_clear_wanted = 0;
+  bit      irq_was_high;
+  int      pass_done_settings;
+  int      pass_done_judged;
+  int      pass_done_lost;
+  int      pass_done_excused;
+  realtime hresetn_asserted_ns;
+  realtime hresetn_released_ns;
+
+  task automatic note_pass_end(input bit either);
+    int id;
+    realtime first_edge_ns;
+    if (end_count - end_oldest >= ENDS)
+      fail("too many pass ends waiting for PASS_DONE");
+    id = end_count % ENDS;
+    pass_ends_in_pair++;
+    end_ns[id] = $realtime;
+    end_pass[id] = pass_ends_in_pair;
+    end_deadline_ns[id] = hclk_edge_after($realtime + core_period, 4);
+    end_expiry_ns[id] = end_deadline_ns[id] + 4.0 * HCLK_PERIOD;
+    end_rise_ns[id] = 0.0;
+
+    // A pass end counts for hresetn from its flag, at the next clk_core edge. A flag that
+    // rises during hresetn or before the first hclk edge after it is lost, one near that
+    // edge (within 1 ns, the bench's reading of "near") may go either way.
+    first_edge_ns = hclk_edge_after(hresetn_released_ns, 1);
+    if (!hresetn || $realtime + core_period < first_edge_ns - 1.0) begin
+      end_state[id] = END_LOST;
+      pass_done_lost++;
+    end else if (either || !pass_done_watch || $realtime + core_period <= first_edge_ns + 1.0) begin
+      end_state[id] = END_EITHER;
+    end else begin
+      end_state[id] = END_REQUIRED;
+    end
+    end_count++;
+  endtask
+
+  // A pair requested while the clamps are closed starts once they open, so only a close
+  // in the pair ends it.
+  always @(posedge clk_core) begin
+    bit closing;
+    closing = 0;
+    if (!pwr_me_good || pwr_me_iso) begin
+      if (close_edges < 3) begin
+        close_edges++;
+        closing = close_edges == 3;
+      end
+    end else begin
+      close_edges = 0;
+    end
+    if (checks_on && vec_valid && vec_ready && vec_last && pair_running && close_edges < 3)
+      note_pass_end(close_edges == 2);
+    if (closing)
+      pair_running = 0;
+  end
+
+  function automatic bit end_waiting(input int n);
+    return end_state[n % ENDS] == END_REQUIRED || end_state[n % ENDS] == END_EITHER;
+  endfunction
+
+  function automatic int pass_ends_waiting();
+    int count;
+    count = 0;
+    for (int n = end_oldest; n < end_count; n++)
+      if (end_waiting(n))
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit pass_end_since(input realtime since_ns);
+    for (int n = end_oldest; n < end_count; n++)
+      if (end_waiting(n) && end_ns[n % ENDS] >= since_ns)
+        return 1;
+    return 0;
+  endfunction
+
+  // A setting of PASS_DONE at edge_ns answers the oldest pass end whose window holds it.
+  // One found while nobody watched answers the oldest pass end still waiting.
+  task automatic take_setting(input realtime edge_ns, input string how, input bit unwatched = 0);
+    int found;
+    found = -1;
+    for (int n = end_oldest; n < end_count && found < 0; n++)
+      if (end_waiting(n) && end_ns[n % ENDS] < edge_ns
+          && (unwatched || edge_ns <= (end_state[n % ENDS] == END_REQUIRED ? end_deadline_ns[n % ENDS]
+                                                                           : end_expiry_ns[n % ENDS]) + 0.01))
+        found = n % ENDS;
+    if (found < 0)
+      fail($sformatf("PASS_DONE %s at %0t with no pass end waiting (%0d ends, %0d answered)", how,
+                     edge_ns, end_count, pass_done_settings));
+    end_state[found] = END_SEEN;
+    end_rise_ns[found] = edge_ns;
+    pass_done_settings++;
+    if (end_pass[found] == 3)
+      pass_done_held = 1;
+    else if (pass_done_watch)
+      pass_done_clear_wanted = 1;
+  endtask
+
+  // Marks every waiting pass end answered, for the tests that watch irq themselves.
+  function automatic void settle_pass_ends();
+    for (int n = end_oldest; n < end_count; n++)
+      if (end_waiting(n)) begin
+        end_state[n % ENDS] = END_SEEN;
+        pass_done_judged++;
+      end
+  endfunction
+
+  function automatic void pass_done_unwatch();
+    pass_done_watch = 0;
+    for (int n = end_oldest; n < end_count; n++)
+      if (end_state[n % ENDS] == END_REQUIRED)
+        end_state[n % ENDS] = END_EITHER;
+  endfunction
+
+  always @(posedge hclk) begin
+    realtime edge_ns;
+    edge_ns = $realtime;
+    #0.5;
+    if (checks_on) begin
+      if (pass_done_watch && hresetn) begin
+        if (irq && !irq_was_high)
+          take_setting(edge_ns, "set");
+        irq_was_high = irq;
+      end
+      for (int n = end_oldest; n < end_count; n++) begin
+        if (end_state[n % ENDS] == END_REQUIRED && edge_ns >= end_deadline_ns[n % ENDS] - 0.01)
+          fail($sformatf("PASS_DONE not set by %0t, 4 hclk cycles after the clk_core edge that follows the pass end at %0t (pass %0d)",
+                         end_deadline_ns[n % ENDS], end_ns[n % ENDS], end_pass[n % ENDS]));
+        // A pass end held in hresetn may still be sent once it ends.
+        if (end_state[n % ENDS] == END_EITHER) begin
+          if (!hresetn)
+            end_expiry_ns[n % ENDS] = edge_ns + 6.0 * HCLK_PERIOD;
+          else if (pass_done_watch && edge_ns > end_expiry_ns[n % ENDS]) begin
+            end_state[n % ENDS] = END_LOST;
+            pass_done_lost++;
+          end
+        end
+      end
+      while (end_oldest < end_count && !end_waiting(end_oldest))
+        end_oldest++;
+    end
+  end
+
+  // Each clear is a W1C of PASS_DONE alone on the bus, cut short only by hresetn.
+  always begin : pass_done_clearer
+    realtime commit_ns;
+    bit wanted;
+    wait (pass_done_clear_wanted);
+    ahb.acquire();
+    wanted = pass_done_clear_wanted;
+    pass_done_clear_wanted = 0;
+    if (wanted && pass_done_watch && hresetn) begin
+      ahb.clear();
+      ahb.add(1'b1, NONSEQ, 1'b1, 3'd2, ADDR_IRQ_STATUS, IRQ_PASS_DONE);
+      ahb.run();
+      if (!ahb.aborted && pass_done_watch) begin
+        commit_ns = hclk_edge_after($realtime, 0);
+
+        // A setting in the cycle of the clear leaves the bit set.
+        if (irq)
+          take_setting(commit_ns, "still set after its clear");
+        irq_was_high = irq;
+
+        // An end before the clear may have set the bit unseen, and the clear took it.
+        for (int n = end_oldest; n < end_count; n++)
+          if (end_state[n % ENDS] == END_REQUIRED && end_ns[n % ENDS] < commit_ns) begin
+            end_state[n % ENDS] = END_EITHER;
+            pass_done_excused++;
+          end
+      end
+    end
+    ahb.release_bus();
+  end
+
+  // hresetn loses every pass end before it, whether or not it has set PASS_DONE. Only a
+  // pass end that waits behind another's handshake may be sent after it, which the bench's
+  // own test of that case judges.
+  always @(negedge hresetn) begin
+    hresetn_asserted_ns = $realtime;
+    pass_done_unwatch();
+    pass_done_held = 0;
+    for (int n = end_oldest; n < end_count; n++)
+      if (end_waiting(n) && end_ns[n % ENDS] < $realtime) begin
+        end_state[n % ENDS] = END_LOST;
+        pass_done_lost++;
+      end
+  end
+
+  always @(posedge hresetn)
+    hresetn_released_ns = $realtime;
+
+  // rst_core_n abandons the pair. A pass end within 2 hclk cycles before it may go either
+  // way, unless no hclk edge has come since it: then the hclk synchronizer cannot have taken
+  // its flag, and it is lost.
+  always @(negedge rst_core_n) begin
+    pair_running = 0;
+    for (int n = end_oldest; n < end_count; n++)
+      if (end_waiting(n) && hclk_edge_after(end_ns[n % ENDS], 1) > $realtime) begin
+        end_state[n % ENDS] = END_LOST;
+        pass_done_lost++;
+      end else if (end_state[n % ENDS] == END_REQUIRED && $realtime - end_ns[n % ENDS] <= 2.0 * HCLK_PERIOD) begin
+        end_state[n % ENDS] = END_EITHER;
+      end
+  end
+
+  // Makes irq show PASS_DONE alone. A setting that came while nobody watched must answer
+  // a pass end, and is cleared.
+  task automatic watch_pass_done_body();
+    logic [31:0] value;
+    pass_done_unwatch();
+    irq_enable = 5'h10;
+    reg_write(ADDR_IRQ_ENABLE, IRQ_PASS_DONE);
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[4]) begin
+      take_setting($realtime, "set while unwatched", 1);
+      reg_write(ADDR_IRQ_STATUS, IRQ_PASS_DONE);
+    end
+    pass_done_held = 0;
+    irq_was_high = 0;
+    pass_done_watch = 1;
+  endtask
+
+  // IRQ_STATUS after a reset: PASS_DONE only from a pass end after hresetn, or from one
+  // that waited behind another's handshake when it came.
+  bit pass_end_waits_at_reset = 0;
+
+  task automatic expect_irq_status_after_reset(input string what);
+    logic [31:0] value;
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value != 0 && !(value == IRQ_PASS_DONE && (pass_end_since(hresetn_asserted_ns) || pass_end_waits_at_reset)))
+      fail($sformatf("%s: IRQ_STATUS reads %s", what, hex(value)));
+  endtask
+
   // resets
   task automatic expect_core_reset_outputs(input string what);
     if (ref_ready || cur_ready || pvec_ready || vec_valid || pwr_me_idle)
@@ -701,9 +1066,19 @@ module gumweed_me_tb;
   // Asserts rst_core_n at a random point of a cycle for the given number of rising
   // edges and gives up the bench's pair. The sources offer their first word right
   // after the release, which must wait for the next START.
+  realtime core_reset_at_ns;
+  realtime hresetn_at_ns;
+
   task automatic core_reset_body(input int cycles);
     polling = 0;
-    #(core_period * random_fraction());
+    if (core_reset_at_ns > 0.0) begin
+      if ($realtime > core_reset_at_ns)
+        fail("rst_core_n planned for a time already past");
+      #(core_reset_at_ns - $realtime);
+      core_reset_at_ns = 0.0;
+    end else begin
+      #(core_period * random_fraction());
+    end
     rst_core_n = 1'b0;
     abandon_streams();
     #0.1;
@@ -752,7 +1127,14 @@ module gumweed_me_tb;
   task automatic hclk_reset_body(input int cycles, input logic [31:0] seed_value);
     int edges;
     polling = 0;
-    #(HCLK_PERIOD * random_fraction());
+    if (hresetn_at_ns > 0.0) begin
+      if ($realtime > hresetn_at_ns)
+        fail("hresetn planned for a time already past");
+      #(hresetn_at_ns - $realtime);
+      hresetn_at_ns = 0.0;
+    end else begin
+      #(HCLK_PERIOD * random_fraction());
+    end
     hresetn = 1'b0;
     edges = 0;
     while (ahb.lock) begin
@@ -767,7 +1149,7 @@ module gumweed_me_tb;
     if (irq !== 1'b0)
       fail("irq high during hresetn");
     pairs_expected = 0;
-    irq_enable = 4'h0;
+    irq_enable = 5'h0;
     ahb.clear();
     ahb.add(1'b1, NONSEQ, 1'b1, 3'd2, ADDR_SEED, seed_value);
     ahb.add(1'b1, NONSEQ, 1'b0, 3'd2, ADDR_ID, '0);
@@ -784,7 +1166,7 @@ module gumweed_me_tb;
                      hex(ahb.beat_rdata[2])));
     ahb.release_bus();
     reg_expect(ADDR_CTRL, 32'h0, "after hresetn");
-    reg_expect(ADDR_IRQ_STATUS, 32'h0, "after hresetn");
+    expect_irq_status_after_reset("after hresetn");
     reg_expect(ADDR_IRQ_ENABLE, 32'h0, "after hresetn");
     reg_expect(ADDR_SIZE, RESET_SIZE, "after hresetn");
     reg_expect(ADDR_PEN0, RESET_PEN0, "after hresetn");
@@ -822,6 +1204,56 @@ module gumweed_me_tb;
     wait_idle(what);
   endtask
 
+  // Lets the held vector that carries vec_last go on its own. vec_ready is high for one
+  // clk_core edge, lead + 2 edges after an edge chosen so that the transfer falls at the
+  // given phase after an hclk edge (any phase if it is negative). Returns at once with the
+  // transfer's time in planned_end_ns.
+  realtime planned_end_ns;
+  realtime rehold_ns;
+  bit      rehold_pending = 0;
+
+  // With release_open set, vec_ready stays high after the released transfer.
+  bit      release_open = 0;
+
+  always begin : vector_rehold
+    wait (rehold_pending);
+    if (rehold_ns > $realtime)
+      #(rehold_ns - $realtime);
+    if (!release_open)
+      vector_sink.hold_left = 1 << 30;
+    rehold_pending = 0;
+  end
+
+  task automatic release_pass_end_body(input int lead, input real phase);
+    int waited;
+    bit found;
+    realtime edge_ns;
+    wait (!rehold_pending);
+    wait_until(planned_end_ns + 0.5);
+    waited = 0;
+    while (!(vec_valid && vec_last)) begin
+      @(posedge clk_core);
+      if (++waited > stall_limit)
+        fail("no vector with vec_last is offered to be released");
+    end
+    found = 0;
+    waited = 0;
+    edge_ns = 0.0;
+    while (!found) begin
+      @(posedge clk_core);
+      edge_ns = $realtime;
+      found = phase < 0.0
+              || phase_distance(hclk_phase_of(edge_ns + real'(lead + 2) * core_period), phase) <= 0.1;
+      if (++waited > 400)
+        fail($sformatf("no clk_core edge within 0.1 ns of phase %0.2f ns", phase));
+    end
+    #0.1;
+    vector_sink.hold_left = lead;
+    planned_end_ns = edge_ns + real'(lead + 2) * core_period;
+    rehold_ns = planned_end_ns - core_period + 0.1;
+    rehold_pending = 1;
+  endtask
+
   // Procedures used from many places run in this one process. Verilator inlines
   // every task call into its caller, and a bench that called them directly
   // takes most of an hour to compile.
@@ -835,13 +1267,16 @@ module gumweed_me_tb;
     OP_HCLK_RESET,
     OP_POWER_UP,
     OP_WAIT_ME_READY,
-    OP_ISOLATED
+    OP_ISOLATED,
+    OP_WATCH,
+    OP_RELEASE
   } procedure_t;
 
   procedure_t      procedure;
   string           argument_name;
   int              argument_count;
   logic [31:0]     argument_value;
+  real             argument_phase;
   bit              argument_flag;
   longint unsigned argument_time;
 
@@ -862,6 +1297,8 @@ module gumweed_me_tb;
       OP_POWER_UP: power_up_body();
       OP_WAIT_ME_READY: wait_me_ready_body(argument_time, argument_count, argument_name);
       OP_ISOLATED: expect_isolated_body(argument_name);
+      OP_WATCH: watch_pass_done_body();
+      OP_RELEASE: release_pass_end_body(argument_count, argument_phase);
       default: fail("unknown procedure");
     endcase
     procedure = OP_NONE;
@@ -920,6 +1357,16 @@ module gumweed_me_tb;
     call(OP_ISOLATED);
   endtask
 
+  task automatic watch_pass_done();
+    call(OP_WATCH);
+  endtask
+
+  task automatic release_pass_end(input int lead, input real phase);
+    argument_count = lead;
+    argument_phase = phase;
+    call(OP_RELEASE);
+  endtask
+
   // stalls run: long hold-offs of one stream at a time
 
   task automatic holdoffs();
@@ -968,6 +1415,479 @@ module gumweed_me_tb;
       which++;
       holdoffs_done++;
     end
+  endtask
+
+  // PASS_DONE cases
+
+  // One-block picture. The fields of passes 2 and 3 are the model's vectors, offered from
+  // the start, so that all three passes run while vec_ready holds the output back.
+  task automatic prepare_one_block();
+    prepare_pair("pass_done/one_block");
+    if (case_wb * case_hb != 1 || !case_has_settings)
+      fail("pass_done/one_block is not a one-block case with its irq.hex");
+    frame_store_on = 0;
+    for (int pass_index = 0; pass_index < 2; pass_index++)
+      pvec_source.put(pvec1_words + pass_index, {1'b1, vector_sink.expected[pass_index]});
+    pvec_source.make_available(pvec1_words + 2);
+  endtask
+
+  // irq at every hclk edge while sampling, for the tests that clear PASS_DONE themselves
+  bit      irq_sampling = 0;
+  realtime irq_high_ns [$];
+
+  always @(posedge hclk) begin
+    realtime edge_ns;
+    edge_ns = $realtime;
+    #0.5;
+    if (irq_sampling && irq)
+      irq_high_ns.push_back(edge_ns);
+  end
+
+  // Writes 1 to PASS_DONE so that the write takes effect at the hclk edge at commit_ns.
+  // The caller holds the bus.
+  task automatic timed_clear(input realtime commit_ns);
+    if ($realtime > commit_ns - 2.5 * HCLK_PERIOD)
+      fail($sformatf("bench: too late for a clear at %0t", commit_ns));
+    #(commit_ns - 2.5 * HCLK_PERIOD - $realtime);
+    ahb.clear();
+    ahb.add(1'b1, NONSEQ, 1'b1, 3'd2, ADDR_IRQ_STATUS, IRQ_PASS_DONE);
+    ahb.run();
+    if (ahb.aborted || phase_distance(hclk_edge_after($realtime, 0), commit_ns) > 0.01)
+      fail($sformatf("bench: the clear planned for %0t took effect at %0t", commit_ns,
+                     hclk_edge_after($realtime, 0)));
+  endtask
+
+  // Writes 1 to PASS_DONE in each of 40 hclk cycles, so that each setting shows as one
+  // cycle of irq in irq_high_ns. Returns the edge of the last clear.
+  task automatic clear_every_cycle(output realtime last_commit_ns);
+    pass_done_unwatch();
+    irq_high_ns.delete();
+    irq_sampling = 1;
+    ahb.acquire();
+    ahb.clear();
+    for (int beat = 0; beat < 40; beat++)
+      ahb.add(1'b1, NONSEQ, 1'b1, 3'd2, ADDR_IRQ_STATUS, IRQ_PASS_DONE);
+    ahb.run();
+    last_commit_ns = hclk_edge_after($realtime, 0);
+    ahb.release_bus();
+    irq_sampling = 0;
+  endtask
+
+  task automatic wait_until(input realtime when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  // stalls: with vec_ready held low until the three vectors are queued, pass ends that
+  // come while the handshake is busy wait and are sent as one (Pass ends). Every hclk cycle
+  // clears PASS_DONE meanwhile, so each setting shows as one cycle of irq, and the count
+  // must lie within the model's range for the gaps between the pass ends.
+  task automatic test_merged_pass_ends();
+    int ends_before;
+    int waited;
+    int gaps [2];
+    int fewest;
+    int most;
+    realtime ends [3];
+    realtime last_commit_ns;
+    logic [31:0] value;
+    polling = 0;
+    set_stalls(0, 0);
+    prepare_one_block();
+    vector_sink.hold(1 << 30);
+    begin_pair();
+    ends_before = end_count;
+
+    waited = 0;
+    while (!(ref_source.done() && cur_source.done() && pvec_source.done())) begin
+      @(posedge clk_core);
+      if (++waited > stall_limit)
+        fail("one-block pair: the inputs were not all taken while vec_ready was low");
+    end
+    core_cycles(400);
+    if (!vec_valid || !vec_last || vector_sink.received != 0)
+      fail("one-block pair: no vector with vec_last waits at the output");
+
+    vector_sink.hold_left = 10;
+    clear_every_cycle(last_commit_ns);
+
+    if (end_count - ends_before != 3)
+      fail($sformatf("one-block pair: %0d pass ends while vec_ready was high, expected 3", end_count - ends_before));
+    for (int k = 0; k < 3; k++)
+      ends[k] = end_ns[(ends_before + k) % ENDS];
+    for (int k = 0; k < 2; k++) begin
+      gaps[k] = int'($floor((ends[k + 1] - ends[k]) / core_period + 0.5));
+      if (gaps[k] > LARGEST_GAP)
+        gaps[k] = LARGEST_GAP;
+    end
+    fewest = int'(case_settings[(gaps[0] - 1) * LARGEST_GAP + gaps[1] - 1][7:0]);
+    most = int'(case_settings[(gaps[0] - 1) * LARGEST_GAP + gaps[1] - 1][15:8]);
+    $display("stalls: one-block pair with vec_ready held, pass ends %0d and %0d clk_core cycles apart%0s", gaps[0],
+             gaps[1], gaps[0] == 1 && gaps[1] == 1 ? "" : " (Pass ends expects consecutive cycles)");
+    if (irq_high_ns.size() < fewest || irq_high_ns.size() > most)
+      fail($sformatf("one-block pair: PASS_DONE set %0d times for pass ends %0d and %0d cycles apart, the model gives %0d to %0d",
+                     irq_high_ns.size(), gaps[0], gaps[1], fewest, most));
+    if (irq_high_ns[0] > hclk_edge_after(ends[0] + core_period, 4) + 0.01)
+      fail($sformatf("one-block pair: PASS_DONE first set at %0t, after the bound for the pass end at %0t",
+                     irq_high_ns[0], ends[0]));
+
+    // The last pass end waits at most until the handshake is idle, 6 hclk and 6 clk_core
+    // cycles after the one before it, and then crosses like any other.
+    if (irq_high_ns[irq_high_ns.size() - 1] < ends[2]
+        || irq_high_ns[irq_high_ns.size() - 1] > hclk_edge_after(ends[2] + 6.0 * HCLK_PERIOD + 7.0 * core_period, 4) + 0.01)
+      fail($sformatf("one-block pair: PASS_DONE last set at %0t, outside the bounds for the pass end at %0t",
+                     irq_high_ns[irq_high_ns.size() - 1], ends[2]));
+    if (irq_high_ns[irq_high_ns.size() - 1] > last_commit_ns - 4.0 * HCLK_PERIOD)
+      fail("bench: the clears ended too soon after the last setting");
+    settle_pass_ends();
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[4])
+      fail($sformatf("one-block pair: IRQ_STATUS %s, PASS_DONE set again after the clears", hex(value)));
+    $display("stalls: pass ends at %0t %0t %0t set PASS_DONE %0d times, first at %0t, last at %0t", ends[0], ends[1],
+             ends[2], irq_high_ns.size(), irq_high_ns[0], irq_high_ns[irq_high_ns.size() - 1]);
+    watch_pass_done();
+    end_pair();
+  endtask
+
+  // stalls: pass 2 ends as soon as the output stage can send it after pass 1, while the
+  // handshake may still be busy with pass 1. It must still set PASS_DONE of its own, since
+  // no later pass end follows it to be merged with.
+  task automatic test_waiting_pass_end();
+    int ends_before;
+    realtime ends [2];
+    realtime last_commit_ns;
+    logic [31:0] value;
+    polling = 0;
+    set_stalls(0, 0);
+    prepare_one_block();
+    vector_sink.hold(1 << 30);
+    begin_pair();
+    ends_before = end_count;
+    core_cycles(400);
+    if (!vec_valid || !vec_last)
+      fail("one-block pair: no vector with vec_last waits at the output");
+
+    vector_sink.stop_at = 2;
+    vector_sink.hold_left = 10;
+    clear_every_cycle(last_commit_ns);
+    if (end_count - ends_before != 2)
+      fail($sformatf("one-block pair: %0d pass ends, expected passes 1 and 2", end_count - ends_before));
+    for (int k = 0; k < 2; k++)
+      ends[k] = end_ns[(ends_before + k) % ENDS];
+    if (irq_high_ns.size() != 2)
+      fail($sformatf("one-block pair: PASS_DONE set %0d times for pass ends %0d clk_core cycles apart, expected 2",
+                     irq_high_ns.size(), int'($floor((ends[1] - ends[0]) / core_period + 0.5))));
+    if (irq_high_ns[0] > hclk_edge_after(ends[0] + core_period, 4) + 0.01
+        || irq_high_ns[1] < ends[1]
+        || irq_high_ns[1] > hclk_edge_after(ends[0] + 6.0 * HCLK_PERIOD + 7.0 * core_period, 4) + 0.01)
+      fail($sformatf("one-block pair: pass ends at %0t and %0t set PASS_DONE at %0t and %0t, outside their bounds",
+                     ends[0], ends[1], irq_high_ns[0], irq_high_ns[1]));
+    if (irq_high_ns[1] > last_commit_ns - 4.0 * HCLK_PERIOD)
+      fail("bench: the clears ended too soon after the last setting");
+    settle_pass_ends();
+    $display("stalls: pass ends at %0t and %0t set PASS_DONE at %0t and %0t", ends[0], ends[1], irq_high_ns[0],
+             irq_high_ns[1]);
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[4])
+      fail($sformatf("one-block pair: IRQ_STATUS %s, PASS_DONE set again after the clears", hex(value)));
+
+    // pass 3 ends alone, and the checker watches it
+    watch_pass_done();
+    vector_sink.stop_at = -1;
+    vector_sink.hold(0);
+    end_pair();
+  endtask
+
+  realtime core_released_ns = 0.0;
+
+  task automatic test_waiting_at_resets(input real phase);
+    int ends_before;
+    int before_reset;
+    realtime ends [2];
+    realtime last_commit_ns;
+    realtime reset_offset;
+    realtime sent_offset;
+    realtime first_set_offset;
+    realtime gap;
+    realtime core_reset_ns;
+    realtime taken_ns;
+    realtime untaken_ns;
+    string flag_state;
+    logic [31:0] value;
+    reset_offset = 0.0;
+    sent_offset = 0.0;
+    first_set_offset = 0.0;
+    gap = 0.0;
+    for (int trial = 0; trial < 3; trial++) begin
+      polling = 0;
+      prepare_one_block();
+      vector_sink.hold(1 << 30);
+      begin_pair();
+      ends_before = end_count;
+      vector_sink.stop_at = 2;
+      release_open = 1;
+      release_pass_end(24, phase);
+      if (trial == 0) begin
+        clear_every_cycle(last_commit_ns);
+        for (int k = 0; k < 2; k++)
+          ends[k] = end_ns[(ends_before + k) % ENDS];
+        if (end_count - ends_before != 2 || irq_high_ns.size() != 2)
+          fail($sformatf("resets: %0d pass ends set PASS_DONE %0d times, expected two and two", end_count - ends_before,
+                         irq_high_ns.size()));
+        settle_pass_ends();
+
+        // A pass end sent at a clk_core edge sets PASS_DONE within 4 hclk cycles of the
+        // next, so pass 2 was sent no earlier than that before its setting.
+        sent_offset = irq_high_ns[1] - core_period - 4.0 * HCLK_PERIOD - ends[0];
+        reset_offset = ends[1] - ends[0] + core_period + 2.0;
+        first_set_offset = irq_high_ns[0] - ends[0];
+        gap = ends[1] - ends[0];
+        if (irq_high_ns[1] <= hclk_edge_after(ends[1] + core_period, 4) + 0.01 || reset_offset >= sent_offset - 1.0) begin
+          $display("resets: pass 2 %0.1f ns after pass 1 set PASS_DONE %0.1f ns after it, so it cannot be shown to wait; resets while a pass end waits not checked",
+                   ends[1] - ends[0], irq_high_ns[1] - ends[1]);
+          trial = 3;
+        end
+      end else if (trial == 1) begin
+        // rst_core_n while pass 2 waits, which loses it. PASS_DONE is cleared in each of 40
+        // hclk cycles across the reset, so a setting by pass 2 after it shows as a cycle of irq.
+        core_reset_at_ns = planned_end_ns + reset_offset;
+        core_reset_ns = core_reset_at_ns;
+        core_released_ns = 0.0;
+        fork
+          begin
+            core_reset(4);
+            core_released_ns = $realtime;
+          end
+        join_none
+        clear_every_cycle(last_commit_ns);
+        wait (core_released_ns > 0.0);
+        for (int k = 0; k < 2; k++)
+          ends[k] = end_ns[(ends_before + k) % ENDS];
+        if (end_count - ends_before != 2 || ends[1] - ends[0] > gap + 0.1 || ends[1] - ends[0] < gap - 0.1)
+          fail($sformatf("bench: %0d pass ends before rst_core_n, the second %0.1f ns after the first, expected two %0.1f ns apart",
+                         end_count - ends_before, ends[1] - ends[0], gap));
+        if (last_commit_ns < core_released_ns + 10.0 * HCLK_PERIOD + 10.0 * core_period)
+          fail("bench: the clears ended too soon after rst_core_n");
+        before_reset = 0;
+        foreach (irq_high_ns[i])
+          if (irq_high_ns[i] < core_reset_ns)
+            before_reset++;
+        $display("resets: rst_core_n %0.1f ns after pass 1 and %0.1f ns after pass 2, which waited: PASS_DONE set %0d times before it and %0d after",
+                 core_reset_ns - ends[0], core_reset_ns - ends[1], before_reset, irq_high_ns.size() - before_reset);
+
+        // Pass 1 set PASS_DONE before the reset in the first pair, so it must again, at the
+        // same hclk edge. Its phase may differ by 0.1 ns from the first pair's.
+        if (first_set_offset < reset_offset && (before_reset != 1 || irq_high_ns[0] - ends[0] > first_set_offset + 0.5
+            || irq_high_ns[0] - ends[0] < first_set_offset - 0.5))
+          fail($sformatf("pass 1, %0.1f ns before rst_core_n, set PASS_DONE %0d times before it, first %0.2f ns after it ends, expected once %0.2f ns after it",
+                         core_reset_ns - ends[0], before_reset, irq_high_ns.size() > 0 ? irq_high_ns[0] - ends[0] : 0.0,
+                         first_set_offset));
+        if (irq_high_ns.size() > before_reset)
+          fail($sformatf("pass 2, waiting behind pass 1's handshake at rst_core_n, set PASS_DONE %0.1f ns after it",
+                         irq_high_ns[before_reset] - core_reset_ns));
+        settle_pass_ends();
+        wait_me_ready(longint'(core_released_ns), 16, "after rst_core_n while a pass end waits");
+        reg_expect(ADDR_IRQ_STATUS, 32'h0, "after rst_core_n while a pass end waits");
+      end else begin
+        // hresetn while pass 2 waits. Pass 2 is sent after the reset if pass 1's flag was
+        // still up when it came, and lost if the hclk synchronizer had taken the flag. The
+        // flag cannot have been taken before the first hclk edge after it rose, and it had
+        // been taken once it set PASS_DONE in the first pair. Between the two the bench
+        // cannot tell, and either outcome passes.
+        pass_end_waits_at_reset = 1;
+        hresetn_at_ns = planned_end_ns + reset_offset;
+        hclk_reset(4, 32'h0000_0200);
+        hclk_cycles(30);
+        pass_end_waits_at_reset = 0;
+        for (int k = 0; k < 2; k++)
+          ends[k] = end_ns[(ends_before + k) % ENDS];
+        untaken_ns = hclk_edge_after(ends[0] + core_period, 1) - 1.0;
+        taken_ns = ends[0] + first_set_offset;
+        if (hresetn_asserted_ns < untaken_ns)
+          flag_state = "still up";
+        else if (hresetn_asserted_ns >= taken_ns)
+          flag_state = "taken";
+        else
+          flag_state = "up or taken";
+        reg_read(ADDR_IRQ_STATUS, value);
+        $display("resets: hresetn %0.1f ns after pass 1, whose flag was %0s, and %0.1f ns after pass 2, which waited: PASS_DONE %0s after hresetn",
+                 hresetn_asserted_ns - ends[0], flag_state, hresetn_asserted_ns - ends[1], value[4] ? "set" : "not set");
+        if (flag_state == "still up" && !value[4])
+          fail("pass 2, waiting behind pass 1's handshake at hresetn while pass 1's flag was up, was not sent after it");
+        if (flag_state == "taken" && value[4])
+          fail("pass 2, waiting behind pass 1's handshake at hresetn after pass 1's flag was taken, was sent after it");
+        reg_write(ADDR_IRQ_STATUS, IRQ_PASS_DONE);
+      end
+      release_open = 0;
+      vector_sink.hold(1 << 30);
+      vector_sink.stop_at = -1;
+      if (trial != 1) begin
+        watch_pass_done();
+        release_pass_end(12, -1.0);
+        end_pair();
+      end
+    end
+  endtask
+
+  // ahb: PASS_DONE cleared in the cycle in which it is set stays set, and cleared one
+  // cycle later it clears. Pass 1 of a one-block pair shows where the setting falls for a
+  // pass end at a quiet phase, and passes 2 and 3 end at the same phase.
+  task automatic test_pass_done_clears();
+    real phase;
+    int id;
+    int offset;
+    int waited;
+    realtime set_ns;
+    logic [31:0] value;
+    polling = 0;
+    set_stalls(0, 0);
+    phase = quiet_phase();
+    prepare_one_block();
+    vector_sink.hold(1 << 30);
+    begin_pair();
+
+    release_pass_end(12, phase);
+    wait_until(planned_end_ns + 0.5);
+    id = (end_count - 1) % ENDS;
+    if (end_count == 0 || phase_distance(end_ns[id], planned_end_ns) > 0.01)
+      fail("bench: pass 1 did not end at its planned edge");
+    waited = 0;
+    while (end_state[id] != END_SEEN) begin
+      @(posedge hclk);
+      if (++waited > 20)
+        fail("bench: pass 1's PASS_DONE not seen");
+    end
+    offset = int'($floor((end_rise_ns[id] - hclk_edge_after(end_ns[id], 1)) / HCLK_PERIOD + 0.5));
+    hclk_cycles(10);
+
+    for (int trial = 0; trial < 2; trial++) begin
+      pass_done_unwatch();
+      irq_high_ns.delete();
+      irq_sampling = 1;
+      ahb.acquire();
+      release_pass_end(12, phase);
+      set_ns = hclk_edge_after(planned_end_ns, 1 + offset);
+      timed_clear(set_ns + real'(trial) * HCLK_PERIOD);
+      ahb.release_bus();
+      hclk_cycles(6);
+      irq_sampling = 0;
+      if (irq_high_ns.size() == 0 || phase_distance(irq_high_ns[0], set_ns) > 0.01)
+        fail($sformatf("PASS_DONE of pass %0d not set at %0t as for pass 1 at the same phase", trial + 2, set_ns));
+      reg_read(ADDR_IRQ_STATUS, value);
+      if (trial == 0 && (irq_high_ns.size() < 6 || !value[4]))
+        fail($sformatf("PASS_DONE cleared in the cycle it was set: irq high for %0d cycles, IRQ_STATUS %s",
+                       irq_high_ns.size(), hex(value)));
+      if (trial == 1 && (irq_high_ns.size() != 1 || value[4]))
+        fail($sformatf("PASS_DONE cleared one cycle after it was set: irq high for %0d cycles, IRQ_STATUS %s",
+                       irq_high_ns.size(), hex(value)));
+      if (value[4])
+        reg_write(ADDR_IRQ_STATUS, IRQ_PASS_DONE);
+      settle_pass_ends();
+      $display("ahb: pass %0d set PASS_DONE at %0t and a clear took effect %0d cycles later: irq high for %0d cycles",
+               trial + 2, set_ns, trial, irq_high_ns.size());
+    end
+    watch_pass_done();
+    end_pair();
+  endtask
+
+  // resets: hresetn and rst_core_n asserted in each cycle of a pass end's crossing, the
+  // pass end at a quiet phase
+  task automatic test_pass_end_resets();
+    real phase;
+    int id;
+    int ends_before;
+    string outcome;
+    realtime reset_ns;
+    logic [31:0] value;
+    phase = quiet_phase();
+    set_stalls(0, 0);
+
+    // hresetn from 8 hclk cycles before a pass end to 8 after it. It loses a pass end whose
+    // flag rises before the first hclk edge after it, and clears PASS_DONE if that was set.
+    // A later one is sent as usual. The pair runs on, and its later passes set PASS_DONE
+    // as usual.
+    for (int cycle = -8; cycle <= 8; cycle++) begin
+      polling = 0;
+      prepare_one_block();
+      vector_sink.hold(1 << 30);
+      begin_pair();
+      ends_before = end_count;
+      release_pass_end(24, phase);
+      hresetn_at_ns = planned_end_ns + real'(cycle) * HCLK_PERIOD + 5.0;
+      hclk_reset(4, 32'h0000_0100 + 32'(cycle + 8));
+      hclk_cycles(20);
+      if (end_count == ends_before)
+        fail("bench: pass 1 did not end around hresetn");
+      id = ends_before % ENDS;
+      reg_read(ADDR_IRQ_STATUS, value);
+      if (end_ns[id] + core_period > hclk_edge_after(hresetn_released_ns, 1) + 1.0 && !value[4])
+        fail($sformatf("pass end at %0t, %0.1f ns after hresetn ended, did not set PASS_DONE", end_ns[id],
+                       end_ns[id] - hresetn_released_ns));
+      if (end_ns[id] + core_period < hclk_edge_after(hresetn_released_ns, 1) - 1.0 && value[4])
+        fail($sformatf("pass end at %0t, %0.1f ns after hresetn ended, set PASS_DONE", end_ns[id],
+                       end_ns[id] - hresetn_released_ns));
+      watch_pass_done();
+      if (end_state[id] != END_SEEN)
+        outcome = "lost";
+      else if (end_rise_ns[id] < hresetn_asserted_ns)
+        outcome = "set, then cleared by hresetn";
+      else
+        outcome = "set after hresetn";
+      $display("resets: hresetn from %0.1f to %0.1f ns after a pass end: %0s",
+               hresetn_asserted_ns - end_ns[id], hresetn_released_ns - end_ns[id], outcome);
+      release_pass_end(12, -1.0);
+      release_pass_end(12, -1.0);
+      end_pair();
+    end
+
+    // rst_core_n abandons the pair. A pass end more than 2 hclk cycles before it sets
+    // PASS_DONE, a later one may go either way, and none comes after it.
+    for (int cycle = -1; cycle <= 20; cycle++) begin
+      polling = 0;
+      prepare_one_block();
+      vector_sink.hold(1 << 30);
+      begin_pair();
+      ends_before = end_count;
+      release_pass_end(12, phase);
+      core_reset_at_ns = planned_end_ns + real'(cycle) * core_period + 3.0;
+      core_reset(4);
+      wait_me_ready($time, 16, "after rst_core_n near a pass end");
+      hclk_cycles(10);
+      if (end_count - ends_before != (cycle < 0 ? 0 : 1))
+        fail($sformatf("rst_core_n %0d cycles after a pass end: %0d pass ends", cycle, end_count - ends_before));
+      if (pass_ends_waiting() > 0)
+        fail("bench: a pass end still waits after rst_core_n");
+      id = ends_before % ENDS;
+      outcome = cycle < 0 ? "no pass end" : (end_state[id] == END_SEEN ? "set" : "lost");
+      $display("resets: rst_core_n %0d clk_core cycles after a pass end: %0s", cycle, outcome);
+      reg_expect(ADDR_IRQ_STATUS, 32'h0, "after rst_core_n near a pass end");
+    end
+
+    // rst_core_n after the clk_core edge that follows a pass end but before any hclk edge:
+    // whenever its flag was raised, the hclk synchronizer cannot have taken it.
+    polling = 0;
+    prepare_one_block();
+    vector_sink.hold(1 << 30);
+    begin_pair();
+    ends_before = end_count;
+    release_pass_end(12, quiet_phase(1.0, HCLK_PERIOD - core_period - 3.0));
+    if (hclk_edge_after(planned_end_ns, 1) < planned_end_ns + core_period + 2.0)
+      fail("bench: no room between the pass end's next clk_core edge and the next hclk edge");
+    reset_ns = (planned_end_ns + core_period + hclk_edge_after(planned_end_ns, 1)) / 2.0;
+    core_reset_at_ns = reset_ns;
+    core_reset(4);
+    wait_me_ready($time, 16, "after rst_core_n before an hclk edge");
+    hclk_cycles(10);
+    if (end_count - ends_before != 1 || end_state[ends_before % ENDS] != END_LOST)
+      fail("bench: the pass end before rst_core_n was not taken as lost");
+    $display("resets: rst_core_n %0.1f ns after a pass end, before the next hclk edge: lost",
+             reset_ns - end_ns[ends_before % ENDS]);
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "after rst_core_n before an hclk edge");
+
+    // rst_core_n and hresetn while pass 2 waits behind pass 1's handshake. A first pair at
+    // the same phase shows that pass 2 waited, and the earliest time at which it can have
+    // been sent.
+    test_waiting_at_resets(phase);
   endtask
 
   // meander loop
@@ -1187,9 +2107,13 @@ module gumweed_me_tb;
     reg_expect(ADDR_PEN0, case_pen0, "after rst_core_n");
     reg_expect(ADDR_PEN1, case_pen1 & 32'hFF, "after rst_core_n");
     reg_expect(ADDR_SEED, case_seed & 32'hFFFF, "after rst_core_n");
-    reg_expect(ADDR_IRQ_ENABLE, 32'hF, "after rst_core_n");
+    reg_expect(ADDR_IRQ_ENABLE, 32'(irq_enable), "after rst_core_n");
     reg_expect(ADDR_PAIRS, 32'(pairs_expected), "after rst_core_n");
-    reg_expect(ADDR_IRQ_STATUS, 32'h0, "after rst_core_n");
+
+    // PASS_DONE belongs to the checker, which may not have cleared pass 1's yet
+    reg_read(ADDR_IRQ_STATUS, value);
+    if ((value & ~IRQ_PASS_DONE) != 0)
+      fail($sformatf("after rst_core_n: IRQ_STATUS reads %s", hex(value)));
     core_cycles(50);
     polling = 1;
     begin_pair(0);
@@ -1201,8 +2125,7 @@ module gumweed_me_tb;
     polling = 1;
     wait_vectors(case_wb * case_hb / 2 + random_below(case_wb * case_hb));
     hclk_reset(4 + random_below(8), 32'h0000_5A5A);
-    irq_enable = 4'hF;
-    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    watch_pass_done();
     polling = 1;
     end_pair();
 
@@ -1214,13 +2137,14 @@ module gumweed_me_tb;
     hclk_reset(100, 32'h0000_0077);
     wait_vectors(3 * case_wb * case_hb);
     hclk_cycles(20);
-    reg_expect(ADDR_IRQ_STATUS, 32'h0, "DONE during hresetn");
+    expect_irq_status_after_reset("DONE during hresetn");
     reg_expect(ADDR_PAIRS, 32'h0, "DONE during hresetn");
     reg_expect(ADDR_STATUS, STATUS_ME_READY, "DONE during hresetn");
     arm_streams(0);
     offer_streams(0);
     restart_streams();
     pair_active = 0;
+    pair_running = 0;
     wait_idle("after a pair that ended in hresetn");
 
     // each reset at its minimum length, alone and together
@@ -1229,8 +2153,7 @@ module gumweed_me_tb;
     polling = 1;
     wait_vectors(case_wb * case_hb + random_below(case_wb * case_hb));
     hclk_reset(4, 32'h0000_1357);
-    irq_enable = 4'hF;
-    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    watch_pass_done();
     polling = 1;
     wait_vectors(vector_sink.received + case_wb);
     core_reset(4);
@@ -1278,7 +2201,7 @@ module gumweed_me_tb;
     started_count = 0;
     for (int offset = 0; offset < 12; offset++) begin
       prepare_pair(name);
-      reg_write(ADDR_IRQ_STATUS, 32'hF);
+      reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
       write_config(case_size, case_pen0, case_pen1, case_seed);
       launch_pair();
       reg_write(ADDR_CTRL, 32'h1);
@@ -1307,6 +2230,7 @@ module gumweed_me_tb;
     int drained;
     int quiet;
     int hold_cycles;
+    int last_held;
     string name;
     name = case_name;
     set_stalls(10, 10);
@@ -1352,13 +2276,17 @@ module gumweed_me_tb;
     hold_cycles = 100;
 
     // Clamps closed during a pair abandon it. Vectors already queued in the
-    // output stage still leave, and the next pair waits for them.
+    // output stage still leave, and the next pair waits for them. The first
+    // of them carries the vec_last of pass 1 or 2, which then ends no pass.
     prepare_pair(name);
+    last_held = case_wb * case_hb * (1 + random_below(2)) - 1;
+    vector_sink.stop_at = last_held;
     begin_pair();
     polling = 1;
-    wait_vectors(case_wb * case_hb + random_below(case_wb * case_hb));
-    vector_sink.hold(1000000);
+    wait_vectors(last_held);
     core_cycles(hold_cycles);
+    if (!vec_valid || !vec_last)
+      fail("the vector that ends the pass is not waiting at the output");
     polling = 0;
     #(core_period * random_fraction());
     pwr_me_iso = 1'b1;
@@ -1383,8 +2311,8 @@ module gumweed_me_tb;
     cur_source.restart();
     pvec_source.restart();
     pvec_source.make_available(pvec1_words);
-    reg_write(ADDR_IRQ_STATUS, 32'hF);
-    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    watch_pass_done();
     write_config(case_size, case_pen0, case_pen1, case_seed);
     ref_source.armed = 1;
     cur_source.armed = 1;
@@ -1398,6 +2326,7 @@ module gumweed_me_tb;
     if (!vec_valid)
       fail("queued vectors of the abandoned pair were dropped");
     drained = vector_sink.received;
+    vector_sink.stop_at = -1;
     vector_sink.hold(0);
     quiet = 0;
     while (quiet < 20) begin
@@ -1406,7 +2335,14 @@ module gumweed_me_tb;
       if (vector_sink.received > drained + 64)
         fail("the output stage keeps sending after the clamps closed");
     end
-    $display("power: %0d queued vectors left after the clamps closed", vector_sink.received - drained);
+    $display("power: %0d queued vectors left after the clamps closed, from vector %0d", vector_sink.received - drained,
+             drained);
+    if (vector_sink.received <= last_held)
+      fail("the held vector with vec_last did not leave");
+    pass_ends_in_pair = 0;
+    pair_running = 1;
+    hclk_cycles(10);
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "after the abandoned pair's vec_last left");
     vector_sink.restart();
     field_received = 0;
     frame_store_on = 1;
@@ -1414,7 +2350,122 @@ module gumweed_me_tb;
     status_pass_seen = 0;
     polling = 1;
     end_pair();
+
+    test_late_last_and_clamps();
+    test_pass_end_at_close();
+    set_stalls(10, 10);
+    run_pair(name);
     reg_expect(ADDR_PAIRS, 32'(pairs_expected), "after the power tests");
+  endtask
+
+  // Pass 3 ends while the pass-3 ref_last is still held back. PASS_DONE is set, and the
+  // clamps then abandon the pair before DONE.
+  task automatic test_late_last_and_clamps();
+    logic [31:0] value;
+    int first_extra;
+    int waited;
+    prepare_pair("framing2");
+    first_extra = ref_source.picture_start(2) + 2 * case_wb * case_hl;
+    ref_source.stop_at = first_extra;
+    begin_pair();
+    polling = 1;
+    wait_vectors(3 * case_wb * case_hb);
+    waited = 0;
+    while (pass_ends_waiting() > 0) begin
+      @(posedge hclk);
+      if (++waited > 100)
+        fail("pass 3's end still waits for PASS_DONE");
+    end
+    polling = 0;
+    hclk_cycles(4);
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[0] || !value[4])
+      fail($sformatf("pass 3 ended with its ref_last held back: IRQ_STATUS %s, expected PASS_DONE without DONE",
+                     hex(value)));
+    reg_read(ADDR_STATUS, value);
+    if (!value[0])
+      fail($sformatf("STATUS %s: the pair ended before its pass-3 ref_last", hex(value)));
+
+    #(core_period * random_fraction());
+    pwr_me_iso = 1'b1;
+    pair_active = 0;
+    offer_streams(0);
+    core_cycles(8);
+    abandon_streams();
+    reg_expect(ADDR_STATUS, STATUS_ISOLATED, "clamps closed before the pass-3 ref_last");
+    hclk_cycles(20);
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[0] || !value[4] || (value[3:1] & ~expected_errors[3:1]) != 0 || value[31:5] != 0)
+      fail($sformatf("clamps closed before the pass-3 ref_last: IRQ_STATUS %s, expected PASS_DONE without DONE",
+                     hex(value)));
+    $display("power: pass 3 ended before its ref_last, clamps closed, IRQ_STATUS %s", hex(value));
+    pwr_me_good = 1'b0;
+    core_cycles(20);
+    power_up();
+  endtask
+
+  // A pass end at the first clk_core edge after the clamps close still counts, one at the
+  // second may go either way, one at the third does not, and the vectors queued behind it
+  // end no pass either.
+  task automatic test_pass_end_at_close();
+    int ends_before;
+    int quiet;
+    int waited;
+    string outcome;
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      set_stalls(0, 0);
+      prepare_one_block();
+      vector_sink.hold(1 << 30);
+      begin_pair();
+      polling = 0;
+      waited = 0;
+      while (!(vec_valid && vec_last)) begin
+        @(posedge clk_core);
+        if (++waited > stall_limit)
+          fail("one-block pair: no vector with vec_last at the output");
+      end
+      ends_before = end_count;
+
+      // vec_ready is high for the one edge three cycles on, the first, second or third
+      // after the close
+      @(posedge clk_core);
+      #0.1;
+      vector_sink.hold_left = 1;
+      for (int step = 0; step < 3; step++) begin
+        if (step == 3 - edge_index) begin
+          pwr_me_iso = 1'b1;
+          pair_active = 0;
+        end
+        if (step == 2)
+          vector_sink.hold_left = 1 << 30;
+        @(posedge clk_core);
+        #0.1;
+      end
+      core_cycles(3);
+      if (vector_sink.received != 1)
+        fail($sformatf("clamp close: %0d vectors taken, expected the one released", vector_sink.received));
+      if (end_count - ends_before != (edge_index < 3 ? 1 : 0))
+        fail("bench: pass end counted against the clamp close rule");
+
+      // the vectors behind it leave too, ending no pass
+      vector_sink.hold(0);
+      quiet = 0;
+      while (quiet < 20) begin
+        @(posedge clk_core);
+        quiet = vec_valid ? 0 : quiet + 1;
+      end
+      hclk_cycles(10);
+      if (pass_ends_waiting() > 0)
+        fail("bench: a pass end still waits after the clamp close");
+      outcome = edge_index < 3 && end_state[ends_before % ENDS] == END_SEEN ? "PASS_DONE set" : "no PASS_DONE";
+      $display("power: pass 1's vec_last taken at edge %0d after the clamps closed, %0s, %0d vectors left in all",
+               edge_index, outcome, vector_sink.received);
+      abandon_streams();
+      reg_expect(ADDR_IRQ_STATUS, 32'h0, "after the vectors of a pair abandoned at a pass end");
+      pwr_me_good = 1'b0;
+      core_cycles(20);
+      power_up();
+    end
   endtask
 
   task automatic test_config();
@@ -1433,9 +2484,8 @@ module gumweed_me_tb;
 
     // The registers change in the cycles right after START and during every pass.
     prepare_pair("framing");
-    reg_write(ADDR_IRQ_STATUS, 32'hF);
-    irq_enable = 4'hF;
-    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    watch_pass_done();
     write_config(case_size, case_pen0, case_pen1, case_seed);
     launch_pair();
     ahb.acquire();
@@ -1528,7 +2578,7 @@ module gumweed_me_tb;
       reg_write(ADDR_SEED, patterns[i]);
       reg_expect(ADDR_SEED, patterns[i] & 32'hFFFF, "SEED");
       reg_write(ADDR_IRQ_ENABLE, patterns[i]);
-      reg_expect(ADDR_IRQ_ENABLE, patterns[i] & 32'hF, "IRQ_ENABLE");
+      reg_expect(ADDR_IRQ_ENABLE, patterns[i] & IRQ_ALL, "IRQ_ENABLE");
       reg_write(ADDR_IRQ_STATUS, patterns[i]);
       reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS with nothing pending");
       expect_irq(1'b0, "nothing pending");
@@ -1704,9 +2754,8 @@ module gumweed_me_tb;
     // START while it reads 1 has no effect; the pair carries the values of its START.
     set_stalls(10, 10);
     prepare_pair("framing");
-    reg_write(ADDR_IRQ_STATUS, 32'hF);
-    irq_enable = 4'h1;
-    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    watch_pass_done();
     write_config(case_size, case_pen0, case_pen1, case_seed);
     launch_pair();
     ahb.acquire();
@@ -1734,6 +2783,8 @@ module gumweed_me_tb;
     reg_expect(ADDR_PAIRS, 32'h1, "no second pair");
     offer_streams(0);
     restart_streams();
+
+    test_pass_done_clears();
   endtask
 
   // +case may name several cases, separated by commas, for the tests that take them in turn
@@ -1774,8 +2825,33 @@ module gumweed_me_tb;
     argument_flag = 0;
     argument_time = 0;
     pairs_expected = 0;
-    irq_enable = 4'h0;
+    irq_enable = 5'h0;
     errors_relaxed = 0;
+    case_irq_status = 32'hFFFF_FFFF;
+    case_has_settings = 0;
+    hclk_started = 0;
+    hclk_origin = 0.0;
+    pair_running = 0;
+    close_edges = 3;
+    pass_ends_in_pair = 0;
+    end_count = 0;
+    end_oldest = 0;
+    pass_done_watch = 0;
+    pass_done_held = 0;
+    pass_done_clear_wanted = 0;
+    irq_was_high = 0;
+    pass_done_settings = 0;
+    pass_done_judged = 0;
+    pass_done_lost = 0;
+    pass_done_excused = 0;
+    hresetn_asserted_ns = 0.0;
+    hresetn_released_ns = 0.0;
+    core_reset_at_ns = 0.0;
+    hresetn_at_ns = 0.0;
+    planned_end_ns = 0.0;
+    rehold_ns = 0.0;
+    rehold_pending = 0;
+    argument_phase = -1.0;
     core_cycle = 0;
     field_received = 0;
     frame_store_on = 1;
@@ -1838,17 +2914,22 @@ module gumweed_me_tb;
         foreach (case_list[i])
           run_pair(case_list[i]);
       end
-      "stalls":
+      "stalls": begin
         foreach (case_list[i]) begin
           case_name = case_list[i];
           test_stalls();
         end
+        test_merged_pass_ends();
+        test_waiting_pass_end();
+      end
       "framing": test_framing();
-      "resets":
+      "resets": begin
         foreach (case_list[i]) begin
           case_name = case_list[i];
           test_resets();
         end
+        test_pass_end_resets();
+      end
       "power": test_power();
       "config": test_config();
       "ahb": test_ahb();
@@ -1856,6 +2937,8 @@ module gumweed_me_tb;
     endcase
     report_meander_loop();
     hclk_cycles(4);
+    $display("PASS_DONE: %0d pass ends, %0d answered on irq, %0d judged by their own test, %0d lost or cleared unseen around resets, %0d cleared before they could be seen",
+             end_count, pass_done_settings, pass_done_judged, pass_done_lost, pass_done_excused);
     $display("BENCH PASS");
     $finish;
   end

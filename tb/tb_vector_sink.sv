@@ -20,6 +20,7 @@ module tb_vector_sink #(
   bit checking;
   int backpressure_percent;
   int hold_left;
+  int stop_at;       // vectors after which vec_ready stays low, or -1
   int mismatches;
   longint unsigned random_state;
 
@@ -50,6 +51,7 @@ module tb_vector_sink #(
     checking = 0;
     backpressure_percent = 0;
     hold_left = 0;
+    stop_at = -1;
     mismatches = 0;
     random_state = 64'hD1B54A32D192ED03;
     cycle = 0;
@@ -108,6 +110,7 @@ module tb_vector_sink #(
     received = 0;
     mismatches = 0;
     hold_left = 0;
+    stop_at = -1;
     for (int p = 1; p <= 4; p++) begin
       pass_first_ns[p] = 0;
     end
@@ -198,6 +201,8 @@ module tb_vector_sink #(
       check_vector(vec_data, vec_last);
       received++;
     end
+    if (vec_valid && vec_ready && armed && stop_at >= 0 && received > stop_at)
+      fail($sformatf("vector %0d taken past the stop at %0d", received, stop_at));
     seen_valid <= vec_valid;
     seen_ready <= vec_ready;
     seen_data <= vec_data;
@@ -205,6 +210,8 @@ module tb_vector_sink #(
 
     if (hold_left > 0) begin
       hold_left--;
+      vec_ready <= 1'b0;
+    end else if (stop_at >= 0 && received >= stop_at) begin
       vec_ready <= 1'b0;
     end else begin
       vec_ready <= backpressure_percent == 0 || random_below(100) >= backpressure_percent;

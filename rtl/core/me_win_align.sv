@@ -299,8 +299,11 @@ module me_win_align (
     end
   end
 
+  // Checked only out of reset: while rst_n is low, cand_ready is cleared and
+  // nothing is accepted, but a simulation that starts from random values sees
+  // the clear only at the first clock edge.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (rst_n && accept) begin
       assert (held_idx == last_idx + 3'd1)
         else $error("me_win_align: candidate %0d follows %0d", held_idx, last_idx);
       assert (!clip || held_vx[3:2] == 2'd0)

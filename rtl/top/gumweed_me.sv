@@ -186,6 +186,7 @@ module gumweed_me (
   logic       run_next;
   logic [1:0] pass;
   logic       done;
+  logic       pass_done;
   logic       me_ready;
   logic       isolated;
   logic       vec_last_sent;
@@ -216,7 +217,8 @@ module gumweed_me (
     .run(run),
     .run_next(run_next),
     .pass(pass),
-    .done(done)
+    .done(done),
+    .pass_done(pass_done)
   );
 
   // Stream stages
@@ -299,6 +301,7 @@ module gumweed_me (
   logic [15:0] reg_seed;
   logic        done_event;
   logic [2:0]  error_event;
+  logic        pass_done_event;
   logic        status_busy;
   logic [1:0]  status_pass;
   logic        status_me_ready;
@@ -330,6 +333,7 @@ module gumweed_me (
     .seed(reg_seed),
     .done_event(done_event),
     .error_event(error_event),
+    .pass_done_event(pass_done_event),
     .status_busy(status_busy),
     .status_pass(status_pass),
     .status_me_ready(status_me_ready),
@@ -367,6 +371,7 @@ module gumweed_me (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .done(done),
+    .pass_done(pass_done),
     .framing_error(clamped_err),
     .pass(pass),
     .me_ready(me_ready),
@@ -374,6 +379,7 @@ module gumweed_me (
     .hclk(hclk),
     .hresetn(hresetn),
     .done_event(done_event),
+    .pass_done_event(pass_done_event),
     .error_event(error_event),
     .status_busy(status_busy),
     .status_pass(status_pass),

@@ -31,6 +31,7 @@ module me_ahb_regs (
 
   input  logic        done_event,
   input  logic [2:0]  error_event,
+  input  logic        pass_done_event,
   input  logic        status_busy,
   input  logic [1:0]  status_pass,
   input  logic        status_me_ready,
@@ -92,17 +93,17 @@ module me_ahb_regs (
   logic [31:0] pen0_q;
   logic [7:0]  pen1_q;
   logic [15:0] seed_q;
-  logic [3:0]  irq_status_q;
-  logic [3:0]  irq_enable_q;
+  logic [4:0]  irq_status_q;
+  logic [4:0]  irq_enable_q;
   logic [15:0] pairs_q;
   logic        irq_q;
 
   logic [6:0]  wb_limited;
   logic [9:0]  hl_limited;
-  logic [3:0]  irq_set;
-  logic [3:0]  irq_clear;
-  logic [3:0]  irq_status_next;
-  logic [3:0]  irq_enable_next;
+  logic [4:0]  irq_set;
+  logic [4:0]  irq_clear;
+  logic [4:0]  irq_status_next;
+  logic [4:0]  irq_enable_next;
 
   always_comb begin
     wb_limited = hwdata[6:0];
@@ -119,10 +120,10 @@ module me_ahb_regs (
     end
   end
 
-  assign irq_set = {error_event, done_event};
-  assign irq_clear = write_q && index_q == IRQ_STATUS ? hwdata[3:0] : 4'd0;
+  assign irq_set = {pass_done_event, error_event, done_event};
+  assign irq_clear = write_q && index_q == IRQ_STATUS ? hwdata[4:0] : 5'd0;
   assign irq_status_next = (irq_status_q & ~irq_clear) | irq_set;
-  assign irq_enable_next = write_q && index_q == IRQ_ENABLE ? hwdata[3:0] : irq_enable_q;
+  assign irq_enable_next = write_q && index_q == IRQ_ENABLE ? hwdata[4:0] : irq_enable_q;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -169,8 +170,8 @@ module me_ahb_regs (
       ID:         read_value = 32'h474D_4501;
       CTRL:       read_value = {31'd0, start_busy};
       STATUS:     read_value = {27'd0, status_isolated, status_me_ready, status_pass, status_busy};
-      IRQ_STATUS: read_value = {28'd0, irq_status_q};
-      IRQ_ENABLE: read_value = {28'd0, irq_enable_q};
+      IRQ_STATUS: read_value = {27'd0, irq_status_q};
+      IRQ_ENABLE: read_value = {27'd0, irq_enable_q};
       SIZE:       read_value = {6'd0, hl_q, 9'd0, wb_q};
       PEN0:       read_value = pen0_q;
       PEN1:       read_value = {24'd0, pen1_q};

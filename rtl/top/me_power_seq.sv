@@ -4,7 +4,8 @@
 // the second edge after both inputs are on, the clamps open two edges later,
 // and the ME reset ends 16 edges after the clock starts. A pair starts from a
 // configuration request once ME is ready, moves on a pass at each vec_last
-// leaving the top port, and is abandoned when the clamps close.
+// leaving the top port, and is abandoned when the clamps close. Each pass
+// that ends in a running pair gives a pass_done pulse.
 module me_power_seq (
   input  logic       clk,
   input  logic       rst_n,
@@ -31,7 +32,8 @@ module me_power_seq (
   output logic       run,
   output logic       run_next,
   output logic [1:0] pass,
-  output logic       done
+  output logic       done,
+  output logic       pass_done
 );
 
   // Isolation synchronizer
@@ -188,6 +190,10 @@ module me_power_seq (
       idle_q <= ~run_next & streams_empty;
     end
   end
+
+  // A last vector that leaves after the synchronized close belongs to an
+  // abandoned pair, so it ends no pass.
+  assign pass_done = vec_last_sent & run_q & ~closed_sync;
 
   assign pass = pass_q;
   assign run = run_q;

@@ -1,5 +1,5 @@
 """Render the ECO's changes to the top's placement, around the cells it added:
-klayout -zz -r flow/eco_picture.py -rd base_def=F -rd eco_def=F -rd lefs="..." -rd png=F -rd width=N -rd height=N
+klayout -zz -r flow/functional_eco/eco_picture.py -rd base_def=F -rd eco_def=F -rd lefs="..." -rd png=F -rd width=N -rd height=N
 
 Cells that the ECO added are magenta, cells it removed are black outlines at
 their old place, the other standard cells orange, macros and the me_core

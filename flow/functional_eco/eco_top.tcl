@@ -1,4 +1,13 @@
-# End-of-pass interrupt on release 1.1's routed top
+# Functional ECO on a routed top: release 1.2's end-of-pass interrupt stage,
+# kept for a later ECO of the same kind. It takes the registers whose fan-in
+# differs between the routed top's synthesis (BASE_SYNTH) and a patched one
+# (BUILD_DIR/1_synth.v) from cones.py, rebuilds their cones in the database of
+# START_DB, sweeps the old gates, places the new cells beside their loads,
+# hangs new registers on the built clock tree and scan chains, splits loads
+# over the fanout limit, fills the row gaps, routes the touched nets
+# incrementally and judges each round on extracted wires. The make rules that
+# ran it, its sign-off configuration and its patches are in release 1.2's
+# commit.
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
@@ -34,7 +43,7 @@ set libs [list --lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters {
   lappend libs --lib $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
-exec python3 eco/eco_cones.py --base $::env(BASE_SYNTH) --patched $build/1_synth.v {*}$libs \
+exec python3 $::env(FLOW_DIR)/functional_eco/cones.py --base $::env(BASE_SYNTH) --patched $build/1_synth.v {*}$libs \
   --db-nets $build/cones/database_nets.txt --work $build/cones --tcl $build/cones/patch.tcl \
   --report [report_file eco_registers.txt] >@ stdout 2>@ stderr
 source $build/cones/patch.tcl

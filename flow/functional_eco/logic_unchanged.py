@@ -1,20 +1,22 @@
 #!/usr/bin/env python3
-"""Prove that the patches leave me_core's logic as release 1.1 built it.
+"""Prove that a patched copy of a level's sources has the level's logic.
 
-usage: core_unchanged.py DESIGN_JSON COPY_DIR REPORT [BASE_DIR]
+usage: logic_unchanged.py DESIGN_JSON COPY_DIR REPORT [BASE_DIR]
 
-The ECO reuses release 1.1's me_core database, GDS and views, so a patch may
-change me_core's sources only where synthesis keeps nothing: an assertion.
-For each me_core source file (the files of DESIGN_JSON, read from BASE_DIR,
-the repository by default) that differs in COPY_DIR, every module that the
-file declares is elaborated from both sources with Yosys, with its
-submodules, flattened, with its assertion cells ($check) deleted and its
-asynchronous resets modelled as synchronous ones (async2sync, on both sides
-alike, since the SAT proof has no model of an asynchronous flop). The two are
-then proved equal: equiv_make pairs the registers and outputs, equiv_simple
-and equiv_induct prove each pair, and equiv_status -assert fails on any pair
-left unproved. A difference in a file outside DESIGN_JSON is not judged
-here. Exit 1 on a difference, a failed proof or a tool that did not run.
+A functional ECO on the top reuses me_core's database, GDS and views, so a
+patch may change me_core's sources only where synthesis keeps nothing: an
+assertion. For each source file of DESIGN_JSON (read from BASE_DIR, the
+repository by default) that differs in COPY_DIR, every module that the file
+declares is elaborated from both sources with Yosys, with its submodules,
+flattened, with its assertion cells ($check) deleted and its asynchronous
+resets modelled as synchronous ones (async2sync, on both sides alike, since
+the SAT proof has no model of an asynchronous flop). The two are then proved
+equal: equiv_make pairs the registers and outputs, equiv_simple and
+equiv_induct prove each pair, and equiv_status -assert fails on any pair left
+unproved. A difference in a file outside DESIGN_JSON is not judged here.
+Exit 1 on a difference, a failed proof or a tool that did not run.
+
+Release 1.2's ECO ran this on me_core's sources (design review, E14).
 """
 
 import json
@@ -71,7 +73,7 @@ def main():
     copy_files = [os.path.join(copy_dir, name) for name in names]
     for path in base_files + copy_files:
         if not os.path.isfile(path):
-            sys.exit("core_unchanged: {} is missing".format(path))
+            sys.exit("logic_unchanged: {} is missing".format(path))
 
     lines = []
     failed = False
@@ -81,7 +83,7 @@ def main():
             if first.read() != second.read():
                 changed.append((name, base, copy))
     if not changed:
-        lines.append("no me_core source differs from the repository's")
+        lines.append("no source of the level differs from the repository's")
     for name, base, copy in changed:
         modules = module_names(base)
         if sorted(modules) != sorted(module_names(copy)):

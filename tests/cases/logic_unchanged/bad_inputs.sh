@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
-# Bad inputs for eco/core_unchanged.py, the proof that the patches leave
-# me_core's logic as release 1.1 built it. Each case copies the RTL, spoils
-# one me_core file and expects the proof to fail; "patch" is the good input,
-# the copy as the ECO's patches make it, and expects a pass.
-#   tests/cases/eco_core/bad_inputs.sh patch|reset|logic|module|missing
+# Bad inputs for flow/functional_eco/logic_unchanged.py, the proof that a
+# patched copy of me_core's sources keeps its logic. Each case copies the RTL,
+# spoils one me_core file and expects the proof to fail; "same" (the copy
+# unchanged) and "assertion" (only an assertion's enable changed) are good
+# inputs and expect a pass.
+#   tests/cases/logic_unchanged/bad_inputs.sh same|assertion|reset|logic|module|missing
 set -eu -o pipefail
 cd "$(dirname "$0")/../../.."
 case=$1
-target=build/checks/eco_core_$case
+target=build/checks/logic_unchanged_$case
 rm -rf "$target"
 mkdir -p "$target"
 cp -r rtl "$target/"
@@ -25,8 +26,12 @@ spoil() {
 
 expect=fail
 case $case in
-  patch)
-    patch -s -d "$target" -p1 --no-backup-if-mismatch < eco/rtl.patch
+  same)
+    expect=pass
+    ;;
+  assertion)
+    # The candidate-order assertion without its reset gate, as release 1.1 had it
+    spoil 's/    if (rst_n \&\& accept) begin/    if (accept) begin/'
     expect=pass
     ;;
   reset)
@@ -50,7 +55,7 @@ case $case in
     ;;
 esac
 
-if python3 eco/core_unchanged.py designs/me_core.json "$target" "$target/report.txt"; then
+if python3 flow/functional_eco/logic_unchanged.py designs/me_core.json "$target" "$target/report.txt"; then
   result=pass
 else
   result=fail

@@ -17,7 +17,7 @@ def yosys(script, log):
     with open(log, "w") as handle:
         result = subprocess.run(["yosys", "-q", "-p", script], stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        sys.exit(f"eco_cones: yosys failed, see {log}")
+        sys.exit(f"cones: yosys failed, see {log}")
 
 
 class Netlist:
@@ -220,16 +220,16 @@ def compare(base, patched, keys, cell_lib, work, tag):
         unproven.add(keys[int(match.group(1))])
     proven_count = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", text)
     if not proven_count and not re.search(r"Found (\d+) \$equiv cells", text):
-        sys.exit(f"eco_cones: unreadable equivalence summary in {status}")
+        sys.exit(f"cones: unreadable equivalence summary in {status}")
     expected = int(proven_count.group(2)) if proven_count else 0
     if expected != len(unproven):
-        sys.exit(f"eco_cones: {expected} unproven points, {len(unproven)} read from {status}")
+        sys.exit(f"cones: {expected} unproven points, {len(unproven)} read from {status}")
     return unproven
 
 
 def tcl(text):
     if re.search(r"[{}\s]", text):
-        sys.exit(f"eco_cones: name {text!r} cannot be braced for Tcl")
+        sys.exit(f"cones: name {text!r} cannot be braced for Tcl")
     return "{" + text + "}"
 
 
@@ -262,12 +262,12 @@ def main():
     patched_registers = patched.registers()
     lost = sorted(set(base_registers) - set(patched_registers))
     if lost:
-        sys.exit(f"eco_cones: registers of the base missing from the patched netlist: {' '.join(lost)}")
+        sys.exit(f"cones: registers of the base missing from the patched netlist: {' '.join(lost)}")
     new = sorted(set(patched_registers) - set(base_registers))
     differing = [key for key in outputs if key in unproven]
     other = [key for key in differing if not key.startswith("d:")]
     if other:
-        sys.exit(f"eco_cones: outputs other than register inputs differ: {' '.join(other)}")
+        sys.exit(f"cones: outputs other than register inputs differ: {' '.join(other)}")
     changed_pins = {}
     for key in differing:
         register, pin = key[2:].rsplit("/", 1)
@@ -275,7 +275,7 @@ def main():
     for register, pins in changed_pins.items():
         clocking = set(pins) & CLOCK_RESET_PINS
         if clocking:
-            sys.exit(f"eco_cones: {register} has a new clock or reset ({' '.join(sorted(clocking))}), which the ECO does not rewire")
+            sys.exit(f"cones: {register} has a new clock or reset ({' '.join(sorted(clocking))}), which the ECO does not rewire")
 
     # Named nets inside the cones that the database also has: where one
     # computes the same function in both netlists, the cone stops at it
@@ -329,10 +329,10 @@ def main():
             tie_cells.setdefault(bit, f"eco_tie{'hi' if bit == '1' else 'lo'}")
             return f"new eco_const{bit}"
         if not isinstance(bit, int):
-            sys.exit("eco_cones: an undriven bit in a cone")
+            sys.exit("cones: an undriven bit in a cone")
         driver = patched.drivers.get(bit)
         if driver is None:
-            sys.exit(f"eco_cones: bit {bit} of the patched netlist has no driver")
+            sys.exit(f"cones: bit {bit} of the patched netlist has no driver")
         if driver[0] == "port":
             return f"port {driver[1]}"
         kind = patched.kind(driver[1])
@@ -373,7 +373,7 @@ def main():
                 peers = [base_registers[name] for name, peer in patched_registers.items()
                          if name in base_registers and patched.cells[peer]["connections"].get(pin) == [bit]]
                 if not peers:
-                    sys.exit(f"eco_cones: no register of the base shares {register}'s {pin}")
+                    sys.exit(f"cones: no register of the base shares {register}'s {pin}")
                 pins.append((pin, "like " + " ".join(db_instance_name(peer) for peer in sorted(peers))))
             else:
                 pins.append((pin, source(bit)))
@@ -391,7 +391,7 @@ def main():
         return " ".join("{" + tcl(pin) + " {" + " ".join(tcl(part) for part in spec.split(" ")) + "}}" for pin, spec in pins)
 
     with open(args.tcl, "w") as handle:
-        handle.write("# Written by eco/eco_cones.py\n")
+        handle.write("# Written by flow/functional_eco/cones.py\n")
         handle.write("set eco_registers {\n")
         for name, master, pins in register_lines:
             handle.write(f"  {{{tcl(name)} {master} {{{connection_list(pins)}}}}}\n")

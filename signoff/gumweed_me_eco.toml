@@ -1,166 +1,0 @@
-# Release 1.2: release 1.1's top with the end-of-pass interrupt, as an ECO
-include = "signoff/gumweed_me.limits.toml"
-design = "build/eco/design.json"
-
-# Each DRC deck may take up to three hours alone on this die (9.1 mm2), so
-# every time-out is doubled.
-patience = 2
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gumweed_me_func.sdc"]
-
-[[mode]]
-name = "me_off"
-sdc = ["constraints/gumweed_me_me_off.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gumweed_me_shift.sdc"]
-
-[files]
-synth = "build/eco/gumweed_me/1_synth.v"
-odb = "build/eco/gumweed_me/6_final.odb"
-gds = "build/eco/gumweed_me/6_final.gds"
-
-# Release 1.1's routed top is the start, and the ECO may add cells and
-# rewire, but may not move a start cell or change the die, pins or ports.
-[frozen]
-start = "build/gumweed_me/6_final.odb"
-keep = ["ports", "placement", "pins", "outline"]
-except = [
-  "_3227_", "_3228_", "_3229_", "_3230_", "_3231_", "_3232_",
-  "_3233_", "_3234_", "_3235_", "_3236_", "_3237_", "_5161_",
-  "_5162_", "_5163_", "_5164_", "_5165_", "_5166_", "_5167_",
-]
-reason = "the end-of-pass interrupt's patch replaces the fan-in cones of irq_q and hrdata_q[4], and the gates of the old cones that drive nothing after it are swept"
-
-# Bounds from the patch's size (end-of-pass interrupt plan, Sign-off)
-# At least the patch's 9 new flip-flops, so that a start equal to the end fails
-[[goal]]
-figure = "cells_added"
-min = 9
-max = 250
-
-[[goal]]
-figure = "cells_removed"
-max = 120
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 400
-
-# The partition, from its own placed and routed build, one timing view a corner
-[[macro]]
-name = "me_core"
-lef = "build/me_core/views/me_core.lef"
-gds = "build/me_core/6_final.gds"
-lib = { slow = "build/me_core/views/me_core_slow.lib", typical = "build/me_core/views/me_core_typ.lib", fast = "build/me_core/views/me_core_fast.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]"]
-reason = "AHB-Lite's htrans[0] tells a SEQ transfer from a NONSEQ one, and the register slave treats both alike: htrans[1] alone says a transfer is requested"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the AON chains are stitched after placement, and the partition's chains reach the scan ports only in its layout"
-
-# Crossings
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-reason = "core reset pin, asserted at once and released through the two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["pwr_me_iso", "pwr_me_good"]
-gated_by = ["pwr_me_iso", "pwr_me_good"]
-reason = "power controller pins: either one presets the isolation synchronizer, which stops the ME clock and, through the clamp synchronizer, closes the clamps at once; the clock starts two clk_core edges after both are in the on state and the clamps open two edges later"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg.req_q"]
-reason = "configuration request from hclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg.ack_q"]
-reason = "configuration acknowledge back to hclk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg.held_q*"]
-reason = "held configuration copy, stable while its request is raised and loaded by the core only in the cycle it accepts the synchronized request"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_events.pending_q*"]
-reason = "event flags (DONE and the framing errors), held until their synchronized copy returns"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_events.pending_sync*"]
-reason = "event flags returned to clk_core as acknowledges"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_events.pass_pending_q"]
-reason = "pass end flag, raised only while its handshake is idle and held until its synchronized copy returns"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_events.pass_pending_sync"]
-reason = "pass end flag returned to clk_core as its acknowledge"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_events.busy_code_q", "u_events.gray_q*"]
-reason = "BUSY and PASS code, of which one bit changes in each clk_core cycle"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_seq.me_rst_q", "u_seq.u_clamp_sync.u_stage2"]
-reason = "ME_READY and ISOLATED status levels"
-
-# Supply taps on TopMetal1: VDD_ME and VSS in pairs near a sixth, a half and
-# five sixths of the width on the north and the south edge, and VDD_AON on
-# the power straps nearest an eighth, three, five and seven eighths of the
-# width on the north edge, halfway between the ME pairs.
-[power]
-mode = "func"
-workload = "test=workload,case=random3"
-# Peak power is drawn over the busiest block row, which the testbench names
-from_ns = "peak_row_start_ns"
-to_ns = "peak_row_end_ns"
-sources.VDD_AON = [
-  ["TopMetal1", 516.88, 2383.18], ["TopMetal1", 1471.12, 2383.18], ["TopMetal1", 2425.36, 2383.18], ["TopMetal1", 3379.60, 2383.18],
-]
-sources.VDD_ME = [
-  ["TopMetal1", 616.28, 2383.18], ["TopMetal1", 1888.60, 2383.18], ["TopMetal1", 3160.92, 2383.18],
-  ["TopMetal1", 616.28, 2.00], ["TopMetal1", 1888.60, 2.00], ["TopMetal1", 3160.92, 2.00],
-]
-sources.VSS = [
-  ["TopMetal1", 656.04, 2383.18], ["TopMetal1", 1928.36, 2383.18], ["TopMetal1", 3200.68, 2383.18],
-  ["TopMetal1", 656.04, 2.00], ["TopMetal1", 1928.36, 2.00], ["TopMetal1", 3200.68, 2.00],
-]

@@ -15,11 +15,14 @@ module me_sram_2p_512x32 (
       else $error("me_sram_2p_512x32: word %0d read in the cycle it is written", rd_addr);
   end
 
-  // A_DLY and B_DLY must be tied high
+  // A_DLY and B_DLY must be tied high. One signal decides each port's
+  // access: the macro enable (MEN), with the port's write or read enable
+  // held at its constant value, so that an access is MEN alone and the
+  // power check counts it once, from MEN's own probability.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(wr_en),
-    .A_WEN(wr_en),
+    .A_WEN(1'b1),
     .A_REN(1'b0),
     .A_ADDR(wr_addr),
     .A_DIN(wr_data),
@@ -37,7 +40,7 @@ module me_sram_2p_512x32 (
     .B_CLK(clk),
     .B_MEN(rd_en),
     .B_WEN(1'b0),
-    .B_REN(rd_en),
+    .B_REN(1'b1),
     .B_ADDR(rd_addr),
     .B_DIN('0),
     .B_DLY(1'b1),

@@ -132,8 +132,7 @@ check-handoff:
 	fi
 
 # The UPF read on the top's final netlist, with the kit's and me_core's
-# masters from the database of the same build. CHECK_UPF_BUILD selects the
-# release, build/eco/gumweed_me for the ECO's top.
+# masters from the database of the same build
 CHECK_UPF_BUILD ?= build/gumweed_me
 CHECK_UPF_NETLIST ?= $(CHECK_UPF_BUILD)/6_final.v
 CHECK_UPF_DB ?= $(CHECK_UPF_BUILD)/6_final.odb
@@ -147,3 +146,12 @@ check-upf:
 	status=$$?; \
 	grep -h '^upf ' build/checks/upf/upf.log || echo "upf FAIL: no verdict, see build/checks/upf/upf.log"; \
 	[ $$status -eq 0 ] && grep -q '^upf PASS' build/checks/upf/upf.log
+
+# The hand-off LEF's outline, signal pins and TopMetal1 supply taps against a
+# reference LEF, which the release run sets to the last release's hand-off LEF
+CHECK_FOOTPRINT_REF ?= build/footprint/gumweed_me_reference.lef
+CHECK_FOOTPRINT_NEW ?= build/handoff/gumweed_me.lef
+
+.PHONY: check-footprint
+check-footprint:
+	@$(CHECK_PYTHON) checks/lef_footprint.py $(CHECK_FOOTPRINT_REF) $(CHECK_FOOTPRINT_NEW)

@@ -95,7 +95,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json", help="the top's design JSON")
     parser.add_argument("--source", default=".", help="the folder that holds the top's tb/")
-    parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "eco" / "meander_loop"))
+    parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "top" / "meander_loop"))
     parser.add_argument("--extra", action="append", default=[], help="plusarg added to every run")
     args = parser.parse_args()
     work = Path(args.work)

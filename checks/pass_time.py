@@ -165,7 +165,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log", nargs="?", help="output of the workload run; without it the bench is built and run")
     parser.add_argument("--design", default="design.json", help="the top's design JSON")
-    parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "eco" / "pass_time"))
+    parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "top" / "pass_time"))
     args = parser.parse_args()
     try:
         if args.log:

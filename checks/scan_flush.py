@@ -300,7 +300,7 @@ def main():
     parser.add_argument("--netlist", nargs="+", help="netlists in place of --view, the top's first")
     parser.add_argument("--top-build", default="build/gumweed_me", help="the top's build folder")
     parser.add_argument("--core-build", default="build/me_core", help="me_core's build folder")
-    parser.add_argument("--checks", default="build/checks/eco", help="the folder of this top's check runs")
+    parser.add_argument("--checks", default="build/checks/top", help="the folder of this top's check runs")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 

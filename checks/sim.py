@@ -137,7 +137,7 @@ def stage_netlists(stage, paths, levels=LEVELS):
         netlist = folder / f"{level}_{stage}.v"
 
         # A netlist is written again unless it was written from this very
-        # database, since the base and the ECO top share the level's name.
+        # database, since builds in other folders share the level's name.
         origin = folder / f"{level}_{stage}.origin"
         written_from = f"{odb.resolve()} {odb.stat().st_size} {odb.stat().st_mtime_ns}\n"
         if not netlist.exists() or not origin.exists() or origin.read_text() != written_from:
@@ -287,7 +287,7 @@ def main():
     parser.add_argument("--source", default=".", help="the folder that holds the top's rtl/")
     parser.add_argument("--top-build", default="build/gumweed_me", help="the top's build folder")
     parser.add_argument("--core-build", default="build/me_core", help="me_core's build folder")
-    parser.add_argument("--checks", default="build/checks/eco", help="the folder of this top's check runs")
+    parser.add_argument("--checks", default="build/checks/top", help="the folder of this top's check runs")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--work", default=None)
     args, plusargs = parser.parse_known_args()

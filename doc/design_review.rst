@@ -129,9 +129,9 @@ Two more faults were found by the signoff command in the ECO's record run
 #      Failing case                                          Severity  Fix                                             Covered by
 =====  ====================================================  ========  ==============================================  ==================================
 E14    From a random start, ``me_win_align``'s assertion on  medium    The patch gates the assertion by ``rst_n``.     ``gatesim`` on the ECO
-       the candidate order fires at the first ME clock                 While ``rst_n`` is low, ``cand_ready`` is       configuration; ``eco/core_unchanged.py``
-       edge. ``me_rst_n`` can start low, so that the                   cleared and nothing is accepted, so the         in ``make eco-src``, and its four
-       simulator sees no falling edge and applies the                  assertion loses no case that the logic can      spoiled copies in CI
+       the candidate order fires at the first ME clock                 While ``rst_n`` is low, ``cand_ready`` is       configuration (runs 69, 71); the
+       edge. ``me_rst_n`` can start low, so that the                   cleared and nothing is accepted, so the         logic proof, now
+       simulator sees no falling edge and applies the                  assertion loses no case that the logic can      ``flow/functional_eco``, in CI
        clear only at that edge, while the assertion reads              reach. Synthesis drops the assertion, and
        the random values from before it. Signoff's second              Yosys proves each module of the changed file
        random start on the synthesized ECO top hit it;                 equal to release 1.1's, assertions aside, so

@@ -3,14 +3,28 @@ End-of-pass interrupt (release 1.2)
 
 Release 1.2 adds an interrupt at the end of each pass, so that the
 converter's firmware can hand a finished vector field to the next stage
-without polling ``STATUS.PASS``. Release 1.1 was already handed to the chip,
-so the change is made as an ECO on release 1.1's routed top. Release 1.1's
-RTL, testbench and flow scripts stay as they are, ``make`` still rebuilds
-its databases, and ``me_core``'s database, GDS and views are release 1.1's.
-The patch changes one assertion in ``me_core``'s RTL (below), and no logic
-there. What software sees is
-in the interface specification (Registers, Pass ends, Resets and Where
-requests meet). This page is the plan of the change.
+without polling ``STATUS.PASS``. Release 1.1 had already been handed to the
+chip, so the change was made as an ECO on release 1.1's routed top. Release
+1.1's RTL, testbench and flow scripts stayed as they were, ``make`` still
+rebuilt its databases, and ``me_core``'s database, GDS and views were release
+1.1's. The patch changed one assertion in ``me_core``'s RTL (below), and no
+logic there. What software sees is in the interface specification
+(Registers, Pass ends, Resets and Where requests meet). This page is the
+plan of the change, kept as the record of how release 1.2 was built.
+
+Release 1.2's function is now part of main's sources. The patches were
+applied to ``rtl/``, ``tb/`` and ``model/``, so ``make`` synthesizes, places
+and routes the interrupt with the rest of the top, and ``make signoff`` runs
+the signoff command on both levels with ``signoff/me_core.toml`` and
+``signoff/gumweed_me.toml``. The ECO's make rules, patches and sign-off
+configuration are in release 1.2's commit, 5c7e620, and the commands and
+build folders below are those of that commit. What a later functional ECO on
+a routed top would reuse stays in ``flow/functional_eco/``: ``cones.py``,
+``eco_top.tcl``, ``logic_unchanged.py`` with its test cases in
+``tests/cases/logic_unchanged``, and ``eco_picture.py`` (see the table under
+How it is built). No make rule runs them on the folded design. The
+``[frozen]`` table and goals of the ECO's configuration (Sign-off, below)
+are the pattern for such an ECO's own sign-off configuration.
 
 The change
 ----------
@@ -62,24 +76,33 @@ some of which also serve other registers.
 How it is built
 ---------------
 
-The change is kept as patches, and everything else is generated from them:
+The change was kept as patches, and everything else was generated from
+them. The files below are those of 5c7e620. Those marked "5c7e620 only"
+left main when the function was folded into the sources, and the others
+moved to ``flow/functional_eco/``.
 
-=============================  ==============================================================
-File                           Holds
-=============================  ==============================================================
-``eco/rtl.patch``              the RTL change above, and ``me_win_align``'s assertion gated by
-                               ``rst_n``
-``eco/core_unchanged.py``      the proof that ``me_core``'s logic is unchanged
-``eco/tb.patch``               the bench's new checks, inside its existing twelve runs
-``eco/model.patch``            the reference model's ``IRQ_STATUS`` bit 4
-``eco/eco.mk``                 make rules of the ECO, included by the Makefile
-``flow/gumweed_me/eco_pass_done.tcl``  the ECO stage on the routed top
-``signoff/gumweed_me_eco.toml``        the ECO's sign-off configuration
-=============================  ==============================================================
+=====================================  ==================================================  ==========================================
+File at 5c7e620                        Holds                                               On main
+=====================================  ==================================================  ==========================================
+``eco/rtl.patch``                      the RTL change above, and ``me_win_align``'s        5c7e620 only, applied to ``rtl/``
+                                       assertion gated by ``rst_n``
+``eco/tb.patch``                       the bench's new checks, inside its existing twelve  5c7e620 only, applied to ``tb/``
+                                       runs
+``eco/model.patch``                    the reference model's ``IRQ_STATUS`` bit 4          5c7e620 only, applied to ``model/``
+``eco/design_json.py``                 the design JSON of the patched copy                 5c7e620 only
+``eco/eco.mk``                         make rules of the ECO, included by the Makefile     5c7e620 only
+``signoff/gumweed_me_eco.toml``        the ECO's sign-off configuration                    5c7e620 only
+``eco/eco_cones.py``                   the registers whose fan-in differs between two      ``flow/functional_eco/cones.py``
+                                       synthesized netlists, with their cones as a Tcl
+                                       patch
+``flow/gumweed_me/eco_pass_done.tcl``  the ECO stage on the routed top                     ``flow/functional_eco/eco_top.tcl``
+``eco/core_unchanged.py``              the proof that ``me_core``'s logic is unchanged     ``flow/functional_eco/logic_unchanged.py``
+``flow/eco_picture.py``                the picture of the cells added and removed          ``flow/functional_eco/eco_picture.py``
+=====================================  ==================================================  ==========================================
 
-``make`` applies the patches to a copy of ``rtl/``, ``tb/`` and ``model/``
-under ``build/eco/src`` and writes ``build/eco/design.json`` for it. The
-ECO's top is then built in ``build/eco/gumweed_me`` in these stages:
+``make`` applied the patches to a copy of ``rtl/``, ``tb/`` and ``model/``
+under ``build/eco/src`` and wrote ``build/eco/design.json`` for it. The
+ECO's top was then built in ``build/eco/gumweed_me`` in these stages:
 
 1. Synthesis of the patched top with the release flow's script, ``me_core``
    a black box (``1_synth.v``, the ECO's ``files.synth``).
@@ -90,7 +113,7 @@ ECO's top is then built in ``build/eco/gumweed_me`` in these stages:
    buffers and sizes the patched netlist does not have. It copies
    their cones from the patched netlist into the database (registers match
    by name, gates and nets are new), and sweeps the gates that then drive
-   nothing. ``eco/eco_cones.py`` does the comparison with a Yosys proof of
+   nothing. ``cones.py`` does the comparison with a Yosys proof of
    each register input, with both netlists cut at registers, ports and
    macro pins, and stops if a port, a macro input, a clock or a reset
    changed. The new flip-flops become scan flip-flops and join the chain of
@@ -101,8 +124,8 @@ ECO's top is then built in ``build/eco/gumweed_me`` in these stages:
 4. Fill, the flow's extraction, the Liberty, LEF and SDC views and the GDS,
    as in the release flow.
 
-``me_core`` keeps release 1.1's database, GDS and views. The top's
-floorplan, pins, grid and clock tree are not rebuilt.
+``me_core`` kept release 1.1's database, GDS and views. The top's
+floorplan, pins, grid and clock tree were not rebuilt.
 
 The one change in ``me_core``'s RTL came from the ECO's record run (design
 review, E14): ``me_win_align``'s assertion on the candidate order is checked
@@ -111,12 +134,12 @@ low, the simulator applies the aligner's clear only at the first ME clock
 edge, and the ungated assertion read the values from before it. In the
 logic, ``cand_ready`` is cleared while ``rst_n`` is low, so nothing is
 accepted then and the gate removes no reachable case. ``make eco-src``
-proves each module of a changed ``me_core`` file equal to the repository's,
-assertions aside (``eco/core_unchanged.py``: Yosys ``equiv_make``,
+proved each module of a changed ``me_core`` file equal to the repository's,
+assertions aside (``logic_unchanged.py``: Yosys ``equiv_make``,
 ``equiv_simple`` and ``equiv_induct`` on both elaborations, registers paired
-by name), and stops otherwise. The signoff command then judges release 1.1's
-``me_core`` layout against the patched copy, which is what the top
-simulates, while ``make signoff-base`` keeps release 1.1's sources.
+by name), and stopped otherwise. The signoff command then judged release
+1.1's ``me_core`` layout against the patched copy, which is what the top
+simulated. On main the gated assertion is simply part of ``me_core``'s RTL.
 
 Scan
 ----
@@ -129,7 +152,7 @@ chain neighbour, so the ``clk_core`` chain breaks at up to two links and
 the ``hclk`` chain at up to three. The
 four synchronizer stages are kit flip-flops in ``aon_sync`` and stay off the
 chains, as every synchronizer of release 1.1 does. ``make check-scan-flush``
-runs on the ECO's netlist, and doc/integration.rst gives the new chain
+ran on the ECO's netlist, and the integration notes (Scan) give the chain
 lengths.
 
 Sign-off
@@ -172,10 +195,9 @@ The constraints stay as they are. Every path between ``clk_core`` and
 constrained like the existing ones, and signoff's ``crossings`` check takes
 the new flag and its returned copy from the ECO configuration.
 
-``make signoff`` builds both base levels, then the ECO, runs the signoff
-command on ``me_core`` and on the ECO's top, and runs every own check of
-release 1.1 on the ECO's top. Release 1.1's top is still signed off by
-``make signoff-base``.
+At 5c7e620, ``make signoff`` builds both levels of release 1.1, then the
+ECO, runs the signoff command on ``me_core`` and on the ECO's top, and runs
+every own check of release 1.1 on the ECO's top.
 
 Verification
 ------------
@@ -197,8 +219,9 @@ every run              ``PASS_DONE`` and ``irq`` against the model at each pass 
 =====================  ===========================================================
 
 ``PASS_DONE`` stays set once it is set, so wherever the bench counts
-settings it clears bit 4 after each one before the next can come. The base
-bench still passes on the base design. The patched bench also runs on the
-ECO's final netlist, with coverage and mutants, and CI runs the ECO
-configuration's functional checks and ``signoff run --early`` on the ECO's
-synthesized top beside the base ones.
+settings it clears bit 4 after each one before the next can come. At
+5c7e620 the base bench still passed on the base design, the patched bench
+also ran on the ECO's final netlist with coverage and mutants, and CI ran
+the ECO configuration's functional checks and ``signoff run --early`` on
+the ECO's synthesized top beside the base ones. On main the bench has these
+checks in its own sources.

@@ -183,6 +183,16 @@ The top's run feeds the partition's power from its own run through the
 VDD_ME taps, which reach the partition's supply pins on TopMetal1 alone, so
 the top's share of that rail is small.
 
+These power and IR figures were computed with the earlier SRAM wrappers, in
+which one enable drove both MEN and WEN (port A) or MEN and REN (port B) of
+each macro. The kit's Liberty gives an access as a ``when`` condition on
+both pins, and the power check evaluates it from each pin's own
+probability, so an access of probability d was counted at d squared. The
+wrappers now decide each port's access by MEN alone and tie WEN or REN
+high (``rtl/lib/me_sram_2p_*.sv``, commit af85fd6). The macro sees the same
+accesses, and the power check counts each one once. Figures for the new
+wrappers have not been measured yet.
+
 Clocks
 ------
 
@@ -394,14 +404,16 @@ Chains   Flip-flops                        Clock                               L
 =======  ================================  ==================================  ====================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths, 5,667
-flip-flops in all, are those of release 1.2 (run 67). Release 1.1's chains
-were stitched at global placement and kept, with 526 and 218 flip-flops on
-chains 8 and 9. The ECO put its five new ordinary flip-flops on those two
-chains, each behind its nearest chain neighbour, and left the four new
-synchronizer stages off the chains like every other synchronizer stage.
-``make check-scan-flush`` shifted a pattern through all ten chains of the
-ECO's netlists and found each chain intact after exactly its length
-(run 67). Outside ``test_mode`` the scan outputs are not specified.
+flip-flops in all, are those of release 1.2 (run 67). Release 1.1 had 526
+and 218 flip-flops on chains 8 and 9, and release 1.2 added the five
+ordinary flip-flops of the end-of-pass interrupt to those two chains. Its
+four new synchronizer stages stay off the chains like every other
+synchronizer stage. ``make check-scan-flush`` shifted a pattern through all
+ten chains of release 1.2's final netlists and found each chain intact after
+exactly its length (run 67). The flow stitches the chains at global
+placement, so the folded build of the current sources will give its own
+lengths, which have not been counted yet. Outside ``test_mode`` the scan
+outputs are not specified.
 
 Power intent
 ------------
@@ -497,19 +509,28 @@ step.
 Verification status
 -------------------
 
-Release 1.2 (commit 5c7e620) was judged by runs 70 (``me_core``) and 71
-(the ECO's top), one ``make signoff RELEASE=1`` under the signoff command's
-release bars, on the build of the record run before it (runs 68 and 69) in
-the same folder (``runs/21_release_1_2.rst``). Both levels gave
-SIGNOFF PASS, with 29 and 32 checks, every figure within 2% of the record,
-and all of our own checks passed, the read-back of these views included.
-``me_core``'s layout, database and views are release 1.1's; it was judged
-against the patched sources, whose only change there is one assertion gated
-by the reset, proved not to change its logic. The ECO's top has release
-1.1's timing figures within 5 ps (setup +0.552 ns, hold +0.052 ns; flat
-setup +0.191 ns, hold +0.052 ns, insertion 2.847 ns, skew 0.331 ns), no DRC
-marker, and 115 cells added and 18 removed, none moved. The views in this
-hand-off are release 1.2's.
+The figures in this section belong to release 1.2 (commit 5c7e620, runs 68
+to 71) and to release 1.1 (commit 3c342f6, runs 60 to 65), whose layout
+release 1.2 started from. The current sources hold release 1.2's function as
+one design, with the new SRAM wrappers (Supplies), and that build has not
+yet been signed off. A baseline ``make signoff RECORD=1`` of commit af85fd6
+was started from a clean checkout, and its results are not in yet. Until
+then the signed-off views are release 1.2's, which ``make handoff`` writes
+at its commit.
+
+Release 1.2 was judged by runs 70 (``me_core``) and 71 (the top), one
+``make signoff RELEASE=1`` under the signoff command's release bars, on the
+build of the record run before it (runs 68 and 69) in the same folder
+(``runs/21_release_1_2.rst``). Both levels gave SIGNOFF PASS, with 29 and 32
+checks, every figure within 2% of the record, and all of our own checks
+passed, the read-back of its views included. At that commit the interrupt
+was added to release 1.1's routed top, so ``me_core``'s layout, database
+and views are release 1.1's. Its sources differ from release 1.1's in one
+assertion gated by the reset, which was proved not to change the logic.
+Release 1.2's top has release 1.1's timing figures within 5 ps (setup
++0.552 ns, hold +0.052 ns; flat setup +0.191 ns, hold +0.052 ns, insertion
+2.847 ns, skew 0.331 ns), no DRC marker, and 115 cells added and 18
+removed, none moved.
 
 Release 1.1 (commit 3c342f6) was judged by runs 64 (``me_core``) and 65 (the
 top), one ``make signoff RELEASE=1`` under the signoff command's release
@@ -558,5 +579,6 @@ The following was not checked, or was checked only in part:
   simulator (see Power intent).
 - Scan was checked by shifting only. No test patterns were generated and
   no fault coverage was measured.
-- The release run did not rebuild the layouts. It judged the build of
-  runs 60 and 61 in the same folder.
+- Neither release run rebuilt the layouts. Release 1.1's judged the build
+  of runs 60 and 61, and release 1.2's that of runs 68 and 69, each in the
+  same folder.

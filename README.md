@@ -20,6 +20,10 @@ window path's named cells (its registers) are green, the other cells blue
 and the clock buffers red. `runs/gumweed_me_final.png` shows the routed
 top.
 
+**Status.** Main (af85fd6 and after) holds release 1.2's function with the
+new SRAM wrappers and is not yet signed off. The signed-off releases are
+1.1 and 1.2, at their commits below.
+
 **Release 1.2 is commit 5c7e620.** It adds the end-of-pass interrupt
 `PASS_DONE` to release 1.1's top as an ECO (`doc/eco_pass_done.rst`) and
 keeps release 1.1's `me_core` layout. Its release run (runs 70 and 71,
@@ -140,12 +144,10 @@ levels, the model's test, `make check-meander-loop` and the floorplan check
 on the placed partition. It ends with a count of the steps that passed and
 failed.
 
-`make signoff` rebuilds both levels from RTL to GDS, builds release 1.2's
-top from release 1.1's by the ECO below, runs the signoff command on
-`me_core` and then on the ECO's top (`signoff/gumweed_me_eco.toml`), our own
-checks on the ECO's top (`checks/README.rst`), and builds and reads back its
-hand-off views. `make signoff-base` does the same for release 1.1's top
-(`signoff/gumweed_me.toml`), which `make` still builds unchanged.
+`make signoff` rebuilds both levels from RTL to GDS, runs the signoff
+command on `me_core` and then on the top (`signoff/me_core.toml`,
+`signoff/gumweed_me.toml`), runs our own checks (`checks/README.rst`), and
+builds and reads back the hand-off views.
 `scripts/make_signoff.sh` prints each step's verdict, and only SIGNOFF PASS
 at both levels with every own check passing is signed off. A clean run takes
 about two and a half hours on 15 cores (148 minutes for runs 60 and 61), so
@@ -156,31 +158,36 @@ command's release bars. The flow stages of each level are `synth`,
 example `make gds-me_core`). A stage is redone when the content of its
 inputs changes.
 
-### The end-of-pass interrupt as an ECO
-
-Release 1.2 adds `PASS_DONE` (`IRQ_STATUS` and `IRQ_ENABLE` bit 4, see
-`doc/interface.rst`, Pass ends) to the released top as an ECO, planned in
-`doc/eco_pass_done.rst`. The RTL, bench and model changes are patches in
-`eco/`, which `make eco-src` applies to a copy in `build/eco/src`. The rules
-in `eco/eco.mk` synthesize the patched top, and `flow/gumweed_me/eco_pass_done.tcl`
-takes the cones of the changed registers into release 1.1's routed top
-(`build/gumweed_me/6_final.odb`) with every start cell locked, routes only
-the nets it touched and writes `build/eco/gumweed_me`. `make eco-top` runs
-these stages, and `make picture-eco` draws the cells that the ECO added and
-removed (`runs/gumweed_me_eco.png`). `me_core`'s database, GDS and views are
-release 1.1's. The RTL patch gates one assertion of `me_core`'s RTL by its
-reset (`me_win_align`, the candidate order; design review, E14), and `make
-eco-src` proves with Yosys that the patched `me_core` modules keep release
-1.1's logic, assertions aside (`eco/core_unchanged.py`, seen failing on four
-spoiled copies in `tests/cases/eco_core`, which CI runs). `make signoff`
-then judges release 1.1's `me_core` layout against the patched copy, which
-is what the top simulates; `make signoff-base` keeps release 1.1's sources.
-
 `make handoff` builds the views for the chip into `build/handoff/`: the GDS,
 the routed netlist with and without supply pins, the LEF abstract, Liberty at
 three corners, SPEF of both levels at three corners, the SDC of each mode,
 the UPF and the sign-off reports. `doc/integration.rst` says which view is
 for what.
+
+### Releases 1.1 and 1.2
+
+Main's sources hold release 1.2's function as one design. The end-of-pass
+interrupt `PASS_DONE` (`IRQ_STATUS` and `IRQ_ENABLE` bit 4, see
+`doc/interface.rst`, Pass ends) is part of `rtl/`, `tb/` and `model/`, and
+`make signoff` builds both levels from RTL and signs them off. The released
+designs are rebuilt from their own commits. Release 1.1 is `git checkout
+3c342f6` and then `make signoff`, which at that commit signs off release
+1.1's `me_core` and top. Release 1.2 is `git checkout 5c7e620` and then
+`make signoff`, which there rebuilds release 1.1's layout and then builds
+release 1.2's top from it as an ECO (`doc/eco_pass_done.rst`) before signing
+off `me_core` and the ECO's top. At either commit `make signoff RELEASE=1`
+adds the release bars, with the record check against that commit's
+`runs/signoff.csv`.
+
+The ECO's make rules, patches and sign-off configuration stay in 5c7e620.
+What a later functional ECO on a routed top would reuse is in
+`flow/functional_eco/`. `cones.py` finds the registers whose fan-in differs
+between two synthesized netlists and writes their cones as a Tcl patch,
+`eco_top.tcl` is the ECO stage on the routed top, `logic_unchanged.py`
+proves with Yosys that a patched copy keeps a level's logic, assertions
+aside (its test cases are in `tests/cases/logic_unchanged`, which CI runs),
+and `eco_picture.py` draws the cells added and removed. No make rule runs
+them on main.
 
 ## Open items
 
@@ -228,10 +235,6 @@ empty. What follows is open beyond the signoff command's checks:
   `hclk`, one on the AON `clk_core` tree) take new flip-flops where a leaf
   net was at the fanout limit of 8. The `[frozen]` table does not keep the
   clock tree, and the signoff command's `clocks` check judges the result.
-- **`runs/signoff.csv` holds release 1.2's record.** `me_core`'s bench
-  figures come from the patched bench, which starts the pair 60 ns later,
-  so `make signoff-base RELEASE=1` on main would fail the record check on
-  them. Release 1.1's release run belongs on its own commit, 3c342f6.
 - **Release 1.1 keeps the ungated assertion.** From a random start with
   `me_rst_n` low, `me_win_align`'s candidate-order assertion can fire at
   the first ME clock edge, before the simulator applies the reset. The

@@ -68,7 +68,8 @@ request.
 E1     A ``[frozen]`` table that keeps only ports, pins and  high      The table keeps ``placement`` too, and          ECO configuration, ``frozen``
        outline sees no change, so every ``except`` pattern             ``except`` names exactly the changes that the   and the ``cells_added`` goal
        matches nothing and fails, and no start cell's                  check prints for the patch. A goal of at least  (at least 9)
-       movement is judged.                                             9 added cells fails a run that changed nothing.
+       movement is judged.                                             9 added cells fails a run that changed
+                                                                       nothing.
 E2     With ``PASS_DONE`` set on any accepted ``vec_last``,  high      ``PASS_DONE`` is set only when the sequencer    ``test=power``
        the held last vector of a pair that the clamps                  ends a pass of a running pair, qualified by
        abandoned sets it just before the next pair starts,             ``run_q`` and the synchronized close.
@@ -142,4 +143,99 @@ E14    From a random start, ``me_win_align``'s assertion on  medium    The patch
 E15    Swept gates leave two-site gaps in their rows, and    low       The ECO stage fills every empty site of the     ``drc`` on the ECO configuration;
        the Nwell between the cells on either side breaks               rows that it touched and fails on a gap left.   the ECO stage's gap count
        ``NW.b`` (2 markers).
+=====  ====================================================  ========  ==============================================  ==================================
+
+Power recovery
+--------------
+
+The request for release 2.0 was reviewed before it was given to us (findings
+P1 to P5). The power plan (implementation plan, Power recovery) and the new
+read schedule in the specification were then given, with the requirements
+and nothing else, to a reviewer who had no part in them, before the RTL was
+written (findings PR1 to PR14).
+
+=====  ====================================================  ========  ==============================================  ==================================
+#      Failing case                                          Severity  Fix                                             Covered by
+=====  ====================================================  ========  ==============================================  ==================================
+P1     The wrappers drove MEN and REN (or WEN) from one      high      Each port's access is MEN alone, with WEN or    The access-count comparison (make
+       enable, and the power check takes each pin's own                REN held at its constant value (af85fd6). The   check-macro-access) in the
+       probability, so a bank reading in a fraction d of               macro part of the power figure is compared      baseline's and release 2.0's run
+       the cycles was counted at d squared, and a cut in               with the bench's access counts at the kit's     records.
+       reads was credited about 1.6 times its saving.                  energies within 5%.
+P2     The locked tb/pending row * accepts any row, and the  medium    The twelve runs and random3 stay as release     signoff lock and --only
+       twelve bench runs, the power workload and the goals             1.2's. A bench, gatesim, mutant, coverage or    lock,design,bench in CI; the
+       are not locked, so a run could be dropped or the                equivalence miss is fixed first and listed in   release run allows nothing open.
+       window moved with CI green.                                     signoff/pending until then. The goals are in
+                                                                       the project's configurations.
+P3     A port-terms SDC with the specification's budgets,    high      make handoff writes a port-terms SDC per mode   make check-handoff compares the
+       timed from the Liberty model, differs from sign-off             and corner with virtual clocks whose latency    port slacks with the signoff
+       by the mean register clock arrival (about 2.7 ns                is that corner's measured mean arrival.         figures within 10 ps.
+       slow and 1.2 ns fast), so fast hold falls near -1
+       ns.
+P4     Row 5 of pass 1 was chosen on release 1.1's ranking,  medium    The rows are ranked again on the baseline and   The ranking tables in the run
+       where two rows came within 0.6 mW, so a change that             on release 2.0, and each level's [power]        records (make rank-rows); signoff
+       saves less elsewhere leaves the real peak                       window is its busiest row, in numbers.          power and ir.
+       unmeasured, and the IR check runs below peak.
+P5     The folded build is not release 1.2's layout, which   medium    The baseline is the folded design with the P1   The baseline run record and the
+       is an ECO on release 1.1's routed top, so before                wrappers on the current flow (af85fd6, clean    before-and-after table.
+       figures taken from release 1.2 describe a layout                checkout), named as such, and the goals are
+       never built from these sources.                                 90% of its own figures.
+=====  ====================================================  ========  ==============================================  ==================================
+
+=====  ====================================================  ========  ==============================================  ==================================
+#      Failing case                                          Severity  Fix                                             Covered by
+=====  ====================================================  ========  ==============================================  ==================================
+PR1    The bottom clamp in issues 1 to 3 (a taken row that   high      The locked cases height41 and height60 (HL not  Issue counts of the probe build in
+       is itself a repeat, an issue with no readable line              a multiple of 8) and the framing runs reach     the run record; signoff coverage
+       of its own) is reached only when the last readable              the clamp. The aligner's issue probe counts     and mutants on me_win_align.
+       line lies inside a candidate's footprint above line             each kind of issue in every bench run, and the
+       7, as at HL = 540 on every bottom-row block, so the             counts go in the run record.
+       locked 128 x 64 cases may never reach it.
+PR2    An assertion that checks only the candidate and       medium    A simulation-only tag of each row's slot (as    The aligner's assertion on all
+       issue of the taken row passes when X takes row 1, or            the old schedule would have read it) runs with  twelve bench runs, seen to fire on
+       a bank word at the clamp.                                       the issue to X, and the taken row's tag must    a hand mutant that takes row 1.
+                                                                       equal the previous issue's row 2.
+PR3    The specification did not say where the vertical      medium    The vertical repeat selects banks before the    test=framing and height41 on RTL
+       repeat and a partial last line are applied; applied             row-word register, and a partial last line is   and netlists.
+       after the row-word register, issue p would take a               padded in the store when written
+       stale bank word.                                                (specification, Framing), so the register
+                                                                       holds every row as used.
+PR4    If issues 1 to 3 still enable the banks of line 2p,   medium    The access-count comparison prints reference    make check-macro-access in release
+       the function is unchanged and every test passes, and            reads per accepted candidate, which must be at  2.0's run record.
+       only the power table shows the loss.                            most 27.
+PR5    Nothing fails when a level misses the 10% saving.     medium    Each level's configuration has power_mw goals   signoff goals at both levels.
+                                                                       at 90% of the baseline's figure over its
+                                                                       busiest row.
+PR6    Insertion is 2.85 ns flat against 3.0 ns, and a       high      M2 is judged at the clock-tree stage against    make check-flat-timing at both
+       buf_4 leaf is slower than a buf_16 at the same load;            the baseline's tree (mean and spread in         corners; signoff clocks at both
+       routed trees differ from estimates by up to 0.24 ns.            4_cts_clock.txt) and then only on extracted     levels.
+                                                                       wires after both levels' ECO balance steps.
+PR7    A buf_4 driving a sparse cluster beside macros        medium    The leaf count and cluster diameter stay as     signoff clocks (clock_slew_ps) and
+       (about 100 fF) gives 175 ps of slew at slow, over               before (8 sinks, 100 um), and the repair of     electrical at both levels.
+       the clock slew limit.                                           clock nets still runs; the clock slew is read
+                                                                       at slow after routing.
+PR8    Smaller leaves spread the leaf delays, so hold        medium    The top's balance chain is rebuilt from the     signoff slack (hold) in func and
+       repair may add buffers on scan and functional paths,            new partition views by make, and both ECO       shift; make check-scan-flush; make
+       and the partition's latency moves under the top's               balance steps run again on extracted wires.     check-flat-timing.
+       balance chain.                                                  The hold buffers' count and power go in the
+                                                                       before-and-after table.
+PR9    Fewer and smaller cells lower the flat utilization    medium    The specification's utilization target is a     make check-utilization; signoff
+       on the fixed die.                                               ceiling (53%), and the die and its area goal    goals (die area).
+                                                                       stay release 1.2's, so a lower figure meets
+                                                                       both.
+PR10   M3 as written adds a gate delay to the gated          medium    M3 stays in reserve, and if used the gate       Not used in the first layout.
+       registers' clock, past the insertion cap, and the               takes the place of a leaf buffer and insertion
+       kit's gates are drive 1.                                        is shown on extracted wires first.
+PR11   The 2:1 select that M1 adds to the X stage may not    low       The select is driven by a registered sideband   signoff slack on the new layout;
+       fit the cycle.                                                  bit, after the ten-bank select.                 --early in CI on the synthesized
+                                                                                                                       netlist.
+PR12   Holding both WEN and REN high on a read port would    medium    The read port holds REN at 1 and WEN at 0, the  The bench on RTL and netlists;
+       read and write at once.                                         write port WEN at 1 and REN at 0, and the       make check-macro-access.
+                                                                       collision assertion is keyed to the enables
+                                                                       that drive MEN. The idle-cycle energies are
+                                                                       listed apart in the access-count comparison.
+PR13   The plan's throughput section still planned 36        low       The plan now gives the 32 cycles that the RTL   bench_block_cycles goal; make
+       cycles per block.                                               reaches and the 263,616-cycle pass that         check-pass-time.
+                                                                       follows.
+PR14   M1 and M2 may change which row is the busiest.        low       As P4.                                          As P4.
 =====  ====================================================  ========  ==============================================  ==================================

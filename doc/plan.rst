@@ -42,9 +42,11 @@ at 60 pairs per second leave::
     103,000,000 / (60 x 3) = 572,222 cycles per pass = 70.1 cycles per block
 
 With 16 SAD lanes a candidate takes four issue cycles (two interpolated rows
-of eight pixels per cycle) and a block's eight candidates 32 cycles. We plan
-36 cycles per block in steady state, which leaves about 278,000 cycles per
-pass for row turns, the pass start and stream stalls. Eight lanes would take
+of eight pixels per cycle) and a block's eight candidates 32 cycles. We
+planned 36 cycles per block in steady state, which leaves about 278,000
+cycles per pass for row turns, the pass start and stream stalls. The RTL
+reaches 32, so a full-size pass takes 263,616 cycles, and release 2.0 must
+keep both figures. Eight lanes would take
 64 cycles per block before any overhead and could not fit three passes, so
 16 lanes is the width. The bench reports the steady interval
 (``block_cycles``) and the row-turn and pass-start overheads, and our script
@@ -340,3 +342,142 @@ We took a die slightly larger than the 53% outline, since a die that only
 just met the target would have left 0.6% for the buffers that longer wires
 need. The TopMetal1 pitch became a 48th of the die width (79.52 um), so
 that a supply pair still lands on each tap.
+
+Power recovery (release 2.0)
+----------------------------
+
+Release 2.0 must draw at least 10% less than the baseline at each level,
+over that level's busiest block row, with the same function, ports, clocks,
+targets and footprint. The block must still decide a block every 32 cycles
+and finish a full-size pass in at most 263,616 cycles, so no saving may
+come from running slower.
+
+Counting the SRAMs
+~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty gives an access's energy under a ``when`` condition on the
+port's pins (``B_MEN & !B_WEN & B_REN`` for a read, ``A_MEN & A_WEN &
+!A_REN`` for a write), and the power check evaluates such a condition from
+each pin's own probability. Release 1.2's wrappers drove ``MEN`` and ``REN``
+(or ``WEN``) from one enable, so a bank that reads in a fraction d of the
+cycles was counted at d squared. The wrappers now hold ``REN`` and ``WEN``
+high and give the access to ``MEN`` alone, which the macro sees as the same
+access, so every read and write is counted once. The baseline is the folded
+release 1.2 design with these wrappers, built by the flow and floorplan of
+release 1.2. Each release's run record compares the macro part of the power
+figure with the bench's access counts times the kit's typical energies
+(48.27 pJ a read and 58.92 pJ a write for the 1024 x 32 macro) within 5%.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown below is release 1.2's ``me_core`` over row 5 of pass 1 (run
+68, 4,971 ns), with the old wrappers. The last column corrects the SRAM
+part for the counting above, from the access rates of a steady row of the
+128 x 64 pair (16 blocks in 512 cycles): nine of the ten reference banks
+read in every cycle, and each row writes 256 words to each of the reference
+and current stores and reads 256 words of the current store. The baseline's
+own figures replace these when its run is in.
+
+=======================================  ==========  ===================
+Group                                    Run 68      Counted once (est.)
+=======================================  ==========  ===================
+reference SRAM reads                     40.0 mW     44.7 mW
+reference and current SRAM writes        small       5.9 mW
+current SRAM reads, vector SRAMs         1.1 mW      2.6 mW
+clock tree (962 buf_16 and trunk)        23.0 mW     23.0 mW
+flip-flops                               27.3 mW     27.3 mW
+other logic and repair buffers           15.4 mW     15.4 mW
+total                                    106.8 mW    about 119 mW
+=======================================  ==========  ===================
+
+The goal at ``me_core`` is therefore about 12 mW, and at the top, whose
+always-on logic draws about 6.6 mW, about 12.5 mW.
+
+Measures
+~~~~~~~~
+
+We take two measures for the first layout and keep two in reserve.
+
+**M1, one read per reference word.** Each candidate is read in four issues,
+and issue p reads reference lines 2p to 2p + 2 of its footprint, three words
+each. Line 2p is the last line of issue p - 1, so a candidate reads 36 words
+for 27 distinct ones. From release 2.0 only the first issue reads three
+lines. Issues 1 to 3 read lines 2p + 1 and 2p + 2 and take line 2p from the
+row-word register of the issue before, which holds exactly that line in the
+cycle in which it is needed, because a candidate's four issues always follow
+one another in consecutive cycles. At the bottom clamp the rows of an issue
+repeat the last readable line. The previous issue's last row is then that
+line too, so a row past the clamp repeats the taken row when no row of the
+issue is readable, and an issue may then read nothing. Three of the nine
+bank enables stay low in issues 1 to 3, and more at the clamp. This saves a quarter of the reference reads, about 11.2 mW,
+and adds a 2:1 select on 96 bits in the X stage. No read is added, so the
+rule that a word is never read in the cycle in which it is written still
+holds, and the window reaches the interpolator in the same cycle as before.
+
+**M2, smaller clock leaf buffers.** The tree builder drives each cluster of
+at most eight sinks with a buf_16, and 581 such leaves draw 8.7 mW of
+internal power and the level above them, 192 more buf_16, 2.9 mW. A leaf
+that drives eight flip-flops and about 100 um of wire needs no more than a
+buf_4. We give the builder buf_4 for the sink clusters and buf_8 for the
+level above, keep buf_16 on the trunk, and expect 5 to 7 mW less. The
+smaller leaves also load the level above less. Both levels' trees are built
+by the same script, so the always-on tree at the top gets the same leaves.
+Insertion delay (2.85 ns flat at slow, limit 3.0 ns), skew (0.33 ns, limit
+0.6 ns) and the clock slew at the registers (limit 150 ps at typical) are
+judged at the clock-tree stage and again on extracted wires after both
+levels' ECO balance steps.
+
+A trial on the baseline's placed ``me_core`` (clock-tree stage only, power
+estimated with placement parasitics and a uniform 10% input activity) gave:
+
+===========================  ==============  ==============  ==============
+Leaves, level above          Clock power     Mean arrival    Spread, slow
+===========================  ==============  ==============  ==============
+buf_16, buf_16 (baseline)    23.8 mW         2.292 ns        0.329 ns
+buf_4, buf_8                 15.1 mW         2.289 ns        0.382 ns
+buf_2, buf_8                 13.9 mW         2.285 ns        0.370 ns
+===========================  ==============  ==============  ==============
+
+The arrival does not rise, because the smaller leaves load the level above
+less. We take buf_4, which leaves room for the routed clusters' slew.
+
+**M3 (reserve), clock gates for registers that load rarely.** The load half
+of the SAD block register (512 flip-flops) takes one 32-bit word in 32
+cycles, and each entry of the three stream FIFOs (495 flip-flops) takes a
+word only when that stream delivers one. These registers clock in every
+cycle and draw about 4.3 mW with their leaves. Integrated clock gates
+(``sg13g2_slgcp_1``, forced on by ``test_mode`` so that scan shift sees
+every flip-flop) in front of groups of eight would save about 3 mW. The
+gates add about 0.2 ns to the clock path of the gated registers, which the
+skew budget must take, so we use it only if M1 and M2 fall short.
+
+**M4 (reserve), the window path in channel A.** About 170 interpolator sums
+cross the gaps between the R2 macros through drive-1 gates. Giving channel A
+room for the aligner, interpolator, SAD array and compare-select would
+shorten those wires and their repair buffers. Run 53's region for the
+window path overflowed global route by 2,291, so this needs a change to the
+channel's height, the macro rows or the throat within the fixed outline.
+The wires' share of the switching power is about 1 to 2 mW, so it comes
+last.
+
+We do not count on removing the 322 cells that the timing ECO adds, which
+draw well under 1 mW. The enables of the other macro ports already follow
+their accesses (the tenth reference bank and a clipped third word are never
+read, and the current, vector band and row-above stores read and write only
+when they move a word).
+
+Expected result: M1 and M2 save about 20 mW at ``me_core`` (11.2 and 8.7 mW),
+against the goal of about 12 mW, with the same cycle counts.
+
+Checks
+~~~~~~
+
+The locked testbench and its twelve runs are unchanged, and the model
+still writes exactly the locked cases. The loop from a decision to the next
+candidate's read is unchanged, because M1 changes only which banks the
+issues after the first read. An assertion in the aligner checks that every
+row taken from the previous issue comes from the same candidate and the
+issue just before. The window's ranking, the access-count comparison, the
+power breakdown by unit and cell group, and the before-and-after table go
+into each layout's run record.

@@ -196,7 +196,9 @@ row above         2P 256x32    1      this pass's vectors of the row above, addr
                                       block column.
 ================  ===========  =====  ==============================================
 
-Port A of each macro only writes and port B only reads. The macros have no
+Port A of each macro only writes and port B only reads. Port A holds
+``A_WEN`` at 1 and ``A_REN`` at 0, port B holds ``B_REN`` at 1 and
+``B_WEN`` at 0, and each port's ``MEN`` alone starts an access. The macros have no
 collision handling, so a word is never read in the cycle in which it is
 written. The RTL asserts this at every macro.
 
@@ -229,7 +231,13 @@ Datapath
 The datapath has 16 SAD lanes (parameter ``LANES`` = 16). Each cycle it forms
 two interpolated rows of eight pixels from three reference lines of three
 words each, so a candidate takes four issue cycles and a block's eight
-candidates 32.
+candidates 32. Issue p of a candidate needs lines 2p to 2p + 2 of its
+footprint, so line 2p is also the last line of issue p - 1. Only the first
+issue reads three lines. Issues 1 to 3 read the two lines below and take
+line 2p from the issue before, which is always the cycle before, so a
+candidate reads each of its 27 words once. Below the bottom clamp the rows of
+an issue repeat the last readable line, and an issue that has no readable
+line of its own reads nothing and repeats the taken one.
 
 ==========  =========================  ==============================================
 Stage       Module                     Work
@@ -239,7 +247,9 @@ A           ``me_win_align``           bank and address for nine words
 R           SRAM                       read
 Q           capture at each macro      SRAM clock to data is 7.4 to 7.7 ns at the slow
                                        corner, so nothing else fits in this cycle
-X           ``me_win_align``           ten banks to nine row words
+X           ``me_win_align``           ten banks to nine row words, the first
+                                       line from the issue before in issues
+                                       1 to 3
 S           ``me_win_align``           shift twelve pixels to nine per line
 H, V        ``me_interp``              horizontal, then vertical filter
 D, T        ``me_sad``                 16 absolute differences, adder tree, sum over

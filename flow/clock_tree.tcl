@@ -13,7 +13,10 @@ set_dont_use {sg13g2_IOPad* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2
 # Tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaves take at most
 # eight sinks. A level may lay its own trunk first and name the nets under
-# it, and may even out the tree after it is built.
+# it, and may even out the tree after it is built. Left to itself the builder
+# drives every cluster with the buf_16 that it characterizes, which cost
+# 8.7 mW of internal power in 581 leaves of me_core, so leaves take a buf_4
+# and the level above a buf_8.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_tree_nets {}
 set clock_tree_options {}
@@ -24,6 +27,7 @@ if { [file exists $level_trunk] } {
 set net_option [expr {[llength $clock_tree_nets] ? [list -clk_nets $clock_tree_nets] : {}}]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers {*}$net_option {*}$clock_tree_options \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8 \
   -macro_clustering_size 2 -macro_clustering_max_diameter 50 \
   -distance_between_buffers 400 -repair_clock_nets
 

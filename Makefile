@@ -182,16 +182,19 @@ HANDOFF_SPEF_SUFFIX_slow := _slow
 HANDOFF_SPEF_SUFFIX_typ :=
 HANDOFF_SPEF_SUFFIX_fast := _fast
 HANDOFF_REPORTS := $(foreach run,me_core $(HANDOFF_CONFIG),$(HANDOFF_DIR)/reports/$(run)_report.json)
+HANDOFF_PORT_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/gumweed_me_$(mode)_$(corner)_ports.sdc))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,gumweed_me.gds gumweed_me.v gumweed_me_pg.v gumweed_me.lef gumweed_me.upf) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gumweed_me_$(corner).lib) \
   $(foreach level,$(HANDOFF_SPEF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/gumweed_me_$(mode).sdc) \
+  $(HANDOFF_PORT_SDC) \
   $(HANDOFF_REPORTS)
 HANDOFF_TOP_SPEF := $(foreach suffix,_slow _fast,$(HANDOFF_BUILD)/6_final$(suffix).spef) $(HANDOFF_BUILD)/6_final.spef
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),constraints/gumweed_me_$(mode).sdc)
 
 $(HANDOFF_BUILD)/.handoff.stamp: $(HANDOFF_BUILD)/6_final.odb $(HANDOFF_TOP_SPEF) $(HANDOFF_SDC) $(gumweed_me_VIEWS) \
-    flow/handoff_abstract.tcl flow/handoff_lib.tcl flow/handoff_sdc.tcl flow/abstract_pins.py flow/extract.tcl $(FLOW_COMMON) FORCE
+    flow/handoff_abstract.tcl flow/handoff_lib.tcl flow/handoff_sdc.tcl flow/handoff_sdc_ports.tcl flow/abstract_pins.py flow/extract.tcl \
+    $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(HANDOFF_DIR)/gumweed_me.lef: $(HANDOFF_BUILD)/.handoff.stamp
@@ -209,6 +212,14 @@ $(HANDOFF_DIR)/sdc/gumweed_me_%.sdc: $(HANDOFF_BUILD)/.handoff.stamp
 	@mkdir -p $(@D) $(HANDOFF_BUILD)/logs
 	DESIGN=gumweed_me BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) MODE=$* $(gumweed_me_ENV) \
 	  $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_BUILD)/logs/handoff_sdc_$*.log
+
+# Each mode at each corner in port terms, with that corner's mean clock
+# arrival; the stem is MODE_CORNER
+$(HANDOFF_PORT_SDC): $(HANDOFF_DIR)/sdc/gumweed_me_%_ports.sdc: $(HANDOFF_BUILD)/.handoff.stamp
+	@mkdir -p $(@D) $(HANDOFF_BUILD)/logs
+	DESIGN=gumweed_me BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) CORNER=$(lastword $(subst _, ,$*)) $(gumweed_me_ENV) \
+	  $(OPENROAD) flow/handoff_sdc_ports.tcl > $(HANDOFF_BUILD)/logs/handoff_sdc_$*_ports.log
 
 # Copies
 $(HANDOFF_DIR)/gumweed_me.gds: $(HANDOFF_BUILD)/6_final.gds

@@ -100,9 +100,12 @@ check-utilization:
 
 # The hand-off views read back: pins of the LEF and Liberty against the
 # netlist in one session, then the netlist timed with its SPEF and each
-# mode's SDC against the top's signoff figures, one mode and corner a session
+# mode's SDC against the top's signoff figures, one mode and corner a session,
+# and last the Liberty model timed with each port-terms SDC against the same
+# figures, in sta
 CHECK_HANDOFF_REPORT ?= $(CHECK_TOP_SIGNOFF)/report.json
 CHECK_HANDOFF_MODES ?= func me_off shift
+CHECK_HANDOFF_PORT_CORNERS ?= slow typ fast
 CHECK_HANDOFF_ASYNC := rst_core_n pwr_me_good pwr_me_iso
 
 check-handoff:
@@ -111,25 +114,55 @@ check-handoff:
 	run() { \
 	  log=$(CHECK_WORK)/handoff/$$1.log; shift; \
 	  env CHECK_HANDOFF_DIR=$(CHECK_HANDOFF_DIR) CHECK_CORE_VIEWS=$(CHECK_CORE_BUILD)/views "$$@" \
-	    $(CHECK_OPENROAD) checks/handoff.tcl > $$log 2>&1; \
+	    $$tool > $$log 2>&1; \
 	  status=$$?; \
 	  line=$$(grep -h '^handoff ' $$log | tail -n 1); \
 	  echo "  $${line:-no verdict, see $$log}"; \
-	  if [ $$status -ne 0 ] || ! echo "$$line" | grep -q '^handoff \(views\|timing\):'; then failed=$$((failed + 1)); fi; \
+	  if [ $$status -ne 0 ] || ! echo "$$line" | grep -q '^handoff \(views\|timing\|ports\):'; then failed=$$((failed + 1)); fi; \
 	}; \
+	tool="$(CHECK_OPENROAD) checks/handoff.tcl"; \
 	run views CHECK_PART=views CHECK_ASYNC_INPUTS="$(CHECK_HANDOFF_ASYNC)"; \
 	for mode in $(CHECK_HANDOFF_MODES); do \
 	  for corner in slow fast; do \
 	    run $${mode}_$$corner CHECK_PART=timing CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SIGNOFF_REPORT=$(CHECK_HANDOFF_REPORT) CHECK_SIGNOFF_NAME=$(CHECK_TOP_CONFIG); \
 	  done; \
 	done; \
-	sessions=$$((1 + 2 * $(words $(CHECK_HANDOFF_MODES)))); \
+	tool="$(CHECK_STA) checks/handoff_ports.tcl"; \
+	for mode in $(CHECK_HANDOFF_MODES); do \
+	  for corner in $(CHECK_HANDOFF_PORT_CORNERS); do \
+	    run $${mode}_$${corner}_ports CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SIGNOFF_REPORT=$(CHECK_HANDOFF_REPORT) CHECK_SIGNOFF_NAME=$(CHECK_TOP_CONFIG) \
+	      CHECK_PORTS_WORK=$(CHECK_WORK)/handoff; \
+	  done; \
+	done; \
+	sessions=$$((1 + (2 + $(words $(CHECK_HANDOFF_PORT_CORNERS))) * $(words $(CHECK_HANDOFF_MODES)))); \
 	if [ $$failed -eq 0 ]; then \
-	  echo "handoff PASS: $$sessions of $$sessions sessions, views of $(CHECK_HANDOFF_DIR) match the netlist and the signoff figures within 10 ps"; \
+	  echo "handoff PASS: $$sessions of $$sessions sessions, views of $(CHECK_HANDOFF_DIR) match the netlist, and the netlist and the Liberty model give the signoff figures within 10 ps"; \
 	else \
 	  echo "handoff FAIL: $$failed of $$sessions sessions failed, logs in $(CHECK_WORK)/handoff"; \
 	  exit 1; \
 	fi
+
+# The port-terms cases of tests/cases/handoff: each spoils one SDC in a copy
+# of the views, and check-handoff must fail on it with the reason given here.
+# They need make handoff's views, so they run after a layout build, not in CI.
+CHECK_HANDOFF_CASES := latency:'has no -min latency' pin:'names an object inside the block' mean:'output setup, output hold more'
+
+.PHONY: check-handoff-cases
+check-handoff-cases:
+	@mkdir -p $(CHECK_WORK)/handoff_cases
+	@failed=0; \
+	for entry in $(CHECK_HANDOFF_CASES); do \
+	  name=$${entry%%:*}; reason=$${entry#*:}; log=$(CHECK_WORK)/handoff_cases/$$name.log; \
+	  views=$$(BAD_VIEWS_SOURCE=$(CHECK_HANDOFF_DIR) BAD_VIEWS_DIR=$(CHECK_WORK)/handoff_cases tests/cases/handoff/bad_views.sh $$name) || exit 1; \
+	  if $(MAKE) --no-print-directory check-handoff CHECK_HANDOFF_DIR=$$views CHECK_WORK=$(CHECK_WORK)/handoff_cases/$$name > $$log 2>&1; then \
+	    echo "  $$name: check-handoff passed"; failed=1; \
+	  elif line=$$(grep -m 1 -- "$$reason" $$log); then \
+	    echo "  $$name: $$(echo $$line | sed 's/^ *//')"; \
+	  else \
+	    echo "  $$name: check-handoff failed, but not for '$$reason' (see $$log)"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "handoff cases PASS: check-handoff failed on each bad copy for its reason"; else echo "handoff cases FAIL"; exit 1; fi
 
 # The UPF read on the top's final netlist, with the kit's and me_core's
 # masters from the database of the same build

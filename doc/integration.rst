@@ -480,6 +480,8 @@ View                                          Contents and use
 ``spef/gumweed_me_{slow,typ,fast}.spef``
 ``sdc/gumweed_me_{func,me_off,shift}.sdc``    the block's constraints by mode, for block-level STA and
                                               as the reference for the chip's budgets
+``sdc/gumweed_me_MODE_CORNER_ports.sdc``      each mode's constraints at each corner in port terms,
+                                              for timing the block from its Liberty model
 ``gumweed_me.upf``                            power intent, loaded for the instance by the chip's UPF
 ``reports/``                                  each level's sign-off ``report.json`` and the verdicts of
                                               our own checks
@@ -505,6 +507,60 @@ each keep only one level's wire if the files are read one after the other.
 Our flat check joins each corner's two files into one first
 (``checks/stitch_spef.py``), and a chip team using OpenSTA needs the same
 step.
+
+Port-terms constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+Beside each mode's SDC on the netlist, ``make handoff`` writes one SDC for
+each mode and corner in port terms, ``sdc/gumweed_me_MODE_CORNER_ports.sdc``,
+for timing the block from ``gumweed_me_CORNER.lib``. It names ports and
+clocks only. The port budgets count from the mean clock arrival at the
+block's registers, so ``clk_core`` and ``hclk`` each get two virtual clocks,
+``clk_core_inputs`` for the input budgets and ``clk_core_outputs`` for the
+output budgets (``hclk_inputs`` and ``hclk_outputs`` likewise), whose latency
+is that corner's mean arrival. As in sign-off, a setup budget counts from the
+late arrival and a hold budget from the early one. OpenSTA takes a capturing
+clock's minimum latency for setup, so the output clocks carry the late
+figure as ``-min``. The files keep the mode's derates, drivers, loads and
+exceptions with their reasons, and leave the clock pins undriven, as the
+Liberty models do. In me_off they cut ``scan_out[7:0]``, which the closed
+clamps hold at 0.
+
+The arrivals below were measured on release 1.2's final database (the top of
+run 71) with propagated clocks and each corner's hand-off parasitics, over
+the registers that the sign-off command's clock check takes (548 on
+``clk_core``, 243 on ``hclk``), and are the same in all three modes. They
+count from an ideal edge at the clock pin, where the Liberty models' arcs
+start. The sign-off figures count from the ``sg13g2_buf_4`` that the block's
+SDC puts on every input, clock pins included, and are 22 to 100 ps later. A
+chip that times the models behind its own clock tree adds its insertion
+delay up to the pin. Each build writes its own figures into the files.
+
+======  ======================  ======================  ======================
+Corner  ``clk_core`` (ns),      ``hclk`` (ns),          Sign-off figure (ns),
+        mean (early, late)      mean (early, late)      ``clk_core``, ``hclk``
+======  ======================  ======================  ======================
+slow    2.547 (2.420, 2.674)    0.444 (0.422, 0.466)    2.608, 0.544
+typ     1.605 (1.524, 1.685)    0.287 (0.273, 0.301)    1.641, 0.345
+fast    1.101 (1.046, 1.157)    0.199 (0.189, 0.209)    1.123, 0.231
+======  ======================  ======================  ======================
+
+Use the netlist SDCs for STA of ``gumweed_me.v`` with its SPEF. Their port
+delays name the clock pin of the register nearest the mean arrival
+(``-reference_pin``), so they go with the netlist only. Use the port-terms
+SDCs with the Liberty model of the same corner, on their own or as the
+budgets of the chip around the block.
+
+Timed with these files, the Liberty models give the sign-off figures within
+1 ps at the outputs. At the inputs they are optimistic, because OpenSTA
+writes the models without the 5% derates. On release 1.2's views the worst
+input setup came out 308 ps (slow), 187 ps (typical) and 120 ps (fast)
+better than sign-off, and the worst input hold at fast 69 ps better. Each
+output also has one clock-to-output arc, from its latest path, so the hold of
+``scan_out[7:0]``, which the clamp synchronizer reaches by a shorter path, is
+up to 1.5 ns optimistic. Until the models carry both, input budgets and
+output hold are best checked with the netlist SDCs. ``make check-handoff``
+fails on the input figures, and the miss is listed as an open item.
 
 Verification status
 -------------------

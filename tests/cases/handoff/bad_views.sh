@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # Bad copies of the hand-off views for check-handoff, each in a folder of its
-# own under build/checks: tests/cases/handoff/bad_views.sh lef|spef|lib|netlist [OLD_FAST_SPEF]
+# own under build/checks: tests/cases/handoff/bad_views.sh lef|spef|lib|netlist|latency|pin|mean [OLD_FAST_SPEF]
+# (BAD_VIEWS_SOURCE and BAD_VIEWS_DIR take other folders)
 set -eu -o pipefail
 cd "$(dirname "$0")/../../.."
-source=build/handoff
+source=${BAD_VIEWS_SOURCE:-build/handoff}
 case=$1
-target=build/checks/handoff_bad_$case
+target=${BAD_VIEWS_DIR:-build/checks}/handoff_bad_$case
 rm -rf "$target"
 mkdir -p "$target"
-cp -rs "$PWD/$source/." "$target/"
+cp -rs "$(realpath "$source")/." "$target/"
 
 case $case in
   lef)
@@ -42,6 +43,32 @@ case $case in
     # rst_core_n wired straight to the partition's reset pin
     rm "$target/gumweed_me.v"
     sed 's/\.rst_n(me_rst_n)/.rst_n(rst_core_n)/' "$source/gumweed_me.v" > "$target/gumweed_me.v"
+    ;;
+  latency)
+    # The budget clocks' latencies left out of func's slow port-terms SDC, so
+    # that the budgets count from the clock edge at the pin
+    sdc=sdc/gumweed_me_func_slow_ports.sdc
+    rm "$target/$sdc"
+    grep -v '^set_clock_latency ' "$source/$sdc" > "$target/$sdc"
+    ;;
+  pin)
+    # me_off's case analysis on the isolation synchronizer kept in its slow
+    # port-terms SDC
+    sdc=sdc/gumweed_me_me_off_slow_ports.sdc
+    rm "$target/$sdc"
+    { cat "$source/$sdc"; echo 'set_case_analysis 1 [get_pins {u_seq.u_iso_sync.u_stage2/Q}]'; } > "$target/$sdc"
+    ;;
+  mean)
+    # Each budget clock at its mean arrival in func's slow port-terms SDC,
+    # with no early and late figures
+    sdc=sdc/gumweed_me_func_slow_ports.sdc
+    rm "$target/$sdc"
+    awk '
+      FNR == NR && /^set_clock_latency / { sum[$5] += $3; next }
+      FNR == NR { next }
+      /^set_clock_latency / { $3 = sprintf("%.4f", sum[$5] / 2) }
+      { print }
+    ' "$source/$sdc" "$source/$sdc" > "$target/$sdc"
     ;;
   *)
     echo "bad_views.sh: no case $case" >&2

@@ -188,3 +188,41 @@ CHECK_FOOTPRINT_NEW ?= build/handoff/gumweed_me.lef
 .PHONY: check-footprint
 check-footprint:
 	@$(CHECK_PYTHON) checks/lef_footprint.py $(CHECK_FOOTPRINT_REF) $(CHECK_FOOTPRINT_NEW)
+
+# Power of a signoff run by unit and cell group, its SRAM power against the
+# bench's access counts, and the workload's block rows ranked for the power
+# window. CHECK_POWER_REPORT names the run, for example a baseline's
+# build/signoff/me_core/report.json, and CHECK_POWER_SOURCE the checkout
+# whose RTL and bench gave it, for the access counts.
+CHECK_POWER_REPORT ?= $(CHECK_CORE_SIGNOFF)/report.json
+CHECK_POWER_SOURCE ?= .
+CHECK_POWER_WORK ?= build/checks/power
+
+# The ranking runs the RTL of CHECK_RANK_ROOT and measures the busiest rows
+# and the quietest with the signoff power check on that checkout's final
+# databases, about 5 minutes a level and row at 4 threads, CHECK_RANK_JOBS
+# runs at once within CHECK_RANK_THREADS threads
+CHECK_RANK_ROOT ?= .
+CHECK_RANK_MEASURE ?= 6
+CHECK_RANK_JOBS ?= 1
+CHECK_RANK_THREADS ?= 4
+
+.PHONY: check-power-breakdown power-breakdown check-macro-access power-rank-rows check-power-cases
+
+check-power-breakdown power-breakdown:
+	$(CHECK_PYTHON) checks/power_breakdown.py $(CHECK_POWER_REPORT) \
+	  --out $(CHECK_POWER_WORK)/breakdown_$(notdir $(patsubst %/report.json,%,$(CHECK_POWER_REPORT))).tsv
+
+check-macro-access:
+	$(CHECK_PYTHON) checks/macro_access.py $(CHECK_POWER_REPORT) --source $(CHECK_POWER_SOURCE) \
+	  --design $(CHECK_DESIGN) --work $(CHECK_POWER_WORK)/macro_access
+
+power-rank-rows:
+	$(CHECK_PYTHON) checks/rank_rows.py --design $(CHECK_DESIGN) --root $(CHECK_RANK_ROOT) \
+	  --work $(CHECK_POWER_WORK)/rank_rows --measure $(CHECK_RANK_MEASURE) -j $(CHECK_RANK_JOBS) \
+	  --threads $(CHECK_RANK_THREADS)
+
+# Both power checks on their small cases and spoiled copies, in seconds
+check-power-cases:
+	tests/cases/power_breakdown/run_cases.sh $(CHECK_POWER_WORK)/breakdown_cases
+	tests/cases/macro_access/run_cases.sh tests/cases/macro_access/small "" $(CHECK_POWER_WORK)/macro_access_cases

@@ -173,7 +173,7 @@ P3     A port-terms SDC with the specification's budgets,    high      make hand
        slow and 1.2 ns fast), so fast hold falls near -1
        ns.
 P4     Row 5 of pass 1 was chosen on release 1.1's ranking,  medium    The rows are ranked again on the baseline and   The ranking tables in the run
-       where two rows came within 0.6 mW, so a change that             on release 2.0, and each level's [power]        records (make rank-rows); signoff
+       where two rows came within 0.6 mW, so a change that             on release 2.0, and each level's [power]        records (make power-rank-rows); signoff
        saves less elsewhere leaves the real peak                       window is its busiest row, in numbers.          power and ir.
        unmeasured, and the IR check runs below peak.
 P5     The folded build is not release 1.2's layout, which   medium    The baseline is the folded design with the P1   The baseline run record and the

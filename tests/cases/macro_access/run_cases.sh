@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# The macro cross-check on a signoff run and on a copy of it whose SRAM power
+# is scaled by 0.81: the first must pass and the second fail.
+#   tests/cases/macro_access/run_cases.sh [SIGNOFF_DIR [LOG [WORK [SOURCE]]]]
+# SIGNOFF_DIR defaults to the small case here, with its LOG. Without a LOG the
+# bench of SOURCE (default: this checkout) is built and run with the probes.
+# WORK defaults to build/checks/macro_access_cases.
+set -u -o pipefail
+cd "$(dirname "$0")/../../.."
+here=tests/cases/macro_access
+signoff=${1:-$here/small}
+log=${2:-}
+if [ -z "$log" ] && [ "$signoff" = "$here/small" ]; then
+  log=$here/small/workload.log
+fi
+work=${3:-build/checks/macro_access_cases}
+source=${4:-.}
+rm -rf "$work"
+mkdir -p "$work/scaled/power"
+failed=0
+
+if [ -n "$log" ]; then
+  run=(--log "$log")
+else
+  run=(--work "$work/bench" --source "$source")
+fi
+
+# expect pass|fail NAME REPORT: one run, judged by its exit status and last line
+expect() {
+  local wanted=$1 name=$2 report=$3
+  local output=$work/$name.log
+  python3 checks/macro_access.py "$report" "${run[@]}" > "$output" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(tail -n 1 "$output")
+  if { [ "$wanted" = pass ] && [ $status -eq 0 ] && [[ $verdict == "macro_access PASS"* ]]; } ||
+     { [ "$wanted" = fail ] && [ $status -ne 0 ] && [[ $verdict == "macro_access FAIL: macro power"* ]]; }; then
+    echo "$name: $verdict (as expected)"
+  else
+    echo "$name: expected to $wanted, got exit $status: $verdict"
+    failed=1
+  fi
+}
+
+expect pass as_run "$signoff/report.json"
+
+# the report's macro figure and the macro rows of its table scaled by 0.81
+python3 - "$signoff" "$work/scaled" <<'PY'
+import json, sys
+source, target = sys.argv[1], sys.argv[2]
+report = json.load(open(f"{source}/report.json"))
+report["figures"]["macro_power_mw"] *= 0.81
+json.dump(report, open(f"{target}/report.json", "w"), indent=2)
+with open(f"{source}/power/instances.tsv") as rows, open(f"{target}/power/instances.tsv", "w") as out:
+    out.write(rows.readline())
+    for line in rows:
+        fields = line.rstrip("\n").split("\t")
+        if fields[1].startswith("RM_IHPSG13"):
+            fields[2:] = [repr(float(value) * 0.81) for value in fields[2:]]
+        out.write("\t".join(fields) + "\n")
+PY
+expect fail scaled "$work/scaled/report.json"
+
+exit $failed

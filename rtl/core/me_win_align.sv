@@ -1,7 +1,9 @@
-// Window aligner. A candidate is read in four issues, each fetching three
-// consecutive reference lines of three words from nine banks. We work out the
-// candidate's first slot, word and clamp while it is held before the accept,
-// then bank addresses for one issue per cycle. Ten captured banks are
+// Window aligner. A candidate is matched in four issues of three consecutive
+// reference lines, three words each. The first issue reads all three lines
+// from nine banks, and the other three read only the two lines below and take
+// the top line from the issue before, so each word is read once. We work out
+// the candidate's first slot, word and clamp while it is held before the
+// accept, then bank addresses for one issue per cycle. Ten captured banks are
 // selected to nine row words and shifted to nine pixels per line. The aligner
 // also copies each current block into the load half of the block register.
 module me_win_align (
@@ -61,9 +63,21 @@ module me_win_align (
     SPARE_HELD
   } spare_state_t;
 
-  // Sideband of one issue on its way to the interpolator
+  // Where a row's words would be read if every issue read all its lines
+  typedef struct packed {
+    logic [7:0] candidate;
+    logic [5:0] slot;
+    logic [4:0] quot;
+    logic [3:0] rem;
+  } row_tag_t;
+
+  // Sideband of one issue on its way to the interpolator. The tags and read
+  // flags feed only the reuse assertions, so synthesis removes them.
   typedef struct packed {
     logic [2:0][3:0]  select;
+    logic [2:0]       reuse;
+    row_tag_t [2:0]   tag;
+    logic [2:0]       read;
     logic [1:0]       offset;
     logic             clip;
     logic [1:0]       fx;
@@ -195,6 +209,7 @@ module me_win_align (
   logic [2:0] cand_number;
   logic       cand_block_start;
   logic [2:0] last_idx;
+  logic [7:0] cand_serial;
 
   spare_state_t spare_state;
   spare_state_t spare_next;
@@ -210,6 +225,7 @@ module me_win_align (
       cand_ready <= 1'b0;
       last_idx <= 3'd7;
       waited <= 1'b0;
+      cand_serial <= 8'd0;
     end else begin
       cand_ready <= cand_ready_next;
       waited <= cand_valid && !accept;
@@ -217,6 +233,7 @@ module me_win_align (
         active <= 1'b1;
         phase <= 2'd0;
         last_idx <= held_idx;
+        cand_serial <= cand_serial + 8'd1;
       end else if (active) begin
         phase <= phase + 2'd1;
         if (phase == 2'd3) begin
@@ -247,15 +264,18 @@ module me_win_align (
     end
   end
 
-  // slot of this issue's first line, two lines on per issue until the limit
+  // Slot of this issue's first line, two lines on per issue until the limit.
+  // Only the reuse assertions use it, because the banks and bases below step
+  // on their own.
   assign slot_step = (cand_slot >= 6'd38) ? cand_slot - 6'd38 : cand_slot + 6'd2;
   assign slot_next = use_step ? slot_step : cand_slot_limit;
 
   // The issue's first bank ((3 slot + w0) mod 10) and its three row bases
   // (24 slot) are registers of their own. A step of two slots adds 6 to the
   // bank and 48 to each base, both modulo the ring, so only the candidate's
-  // start and its limit slot need the full arithmetic, and that is done from
-  // the registered first-issue results when the candidate is accepted.
+  // start needs the full arithmetic, and that is done from the registered
+  // first-issue results when the candidate is accepted. Once an issue passes
+  // the limit, no later issue of the candidate reads, so both are held.
   function automatic logic [3:0] slot_bank(input logic [5:0] slot, input logic [3:0] word_rem);
     logic [4:0] sum;
     sum = 5'((3 * slot) % 10) + 5'(word_rem);
@@ -269,9 +289,7 @@ module me_win_align (
   endfunction
 
   logic [3:0]      cand_first_bank;
-  logic [3:0]      limit_first_bank;
   logic [2:0][9:0] cand_row_base;
-  logic [2:0][9:0] limit_row_base;
 
   assign use_step = {1'b0, phase, 1'b0} + 4'd2 < cand_unclamped;
 
@@ -279,10 +297,8 @@ module me_win_align (
     if (accept) begin
       cand_slot <= prep_slot_start;
       cand_first_bank <= slot_bank(prep_slot_start, prep_rem);
-      limit_first_bank <= slot_bank(prep_slot_limit, prep_rem);
       for (int r = 0; r < 3; r++) begin
         cand_row_base[r] <= slot_base(prep_slot_start, r);
-        limit_row_base[r] <= slot_base(prep_slot_limit, r);
       end
     end else if (active) begin
       cand_slot <= slot_next;
@@ -292,9 +308,6 @@ module me_win_align (
           cand_row_base[r] <= (cand_row_base[r] >= 10'd912) ? cand_row_base[r] - 10'd912
                                                            : cand_row_base[r] + 10'd48;
         end
-      end else begin
-        cand_first_bank <= limit_first_bank;
-        cand_row_base <= limit_row_base;
       end
     end
   end
@@ -312,10 +325,12 @@ module me_win_align (
   end
 
   // ---------------------------------------------------------------------------
-  // Bank addresses of one issue. Row r of the issue reads slot
+  // Bank addresses of one issue. Row r of the issue holds slot
   // cand_slot + min(r, extra), and its three words lie in consecutive banks
   // from (w0 + 3 slot) mod 10, so bank b serves entry (b - first) mod 10 of
-  // the nine, row-major.
+  // the nine, row-major. In issues 1 to 3 row 0 is the last row of the issue
+  // before and is not read, and with extra at 0 nothing is read, because every
+  // row repeats that same line.
   logic [3:0]  first_line;
   logic [1:0]  extra;
   logic [3:0]  first_bank;
@@ -323,6 +338,7 @@ module me_win_align (
   logic [9:0]       issue_en;
   logic [9:0][9:0]  issue_addr;
   logic [2:0][3:0]  issue_select;
+  logic [2:0]       issue_reuse;
 
   assign first_line = {1'b0, phase, 1'b0};
 
@@ -352,13 +368,38 @@ module me_win_align (
       entry = (4'(b) >= first_bank) ? 4'(4'(b) - first_bank) : 4'(4'(b) + 4'd10 - first_bank);
       line = (entry >= 4'd6) ? 2'd2 : (entry >= 4'd3) ? 2'd1 : 2'd0;
       word = 2'(entry - 4'(3 * line));
-      issue_en[b] = active && entry != 4'd9 && line <= extra && !(word == 2'd2 && cand_clip);
+      issue_en[b] = active && entry != 4'd9 && line <= extra && !(line == 2'd0 && issue_reuse[0])
+                    && !(word == 2'd2 && cand_clip);
       issue_addr[b] = row_address[line][(5'(cand_rem) + 5'(word)) >= 5'd10];
     end
     for (int r = 0; r < 3; r++) begin
       logic [4:0] select_sum;
       select_sum = 5'(first_bank) + 5'(3 * ((2'(r) <= extra) ? r : extra));
       issue_select[r] = (select_sum >= 5'd10) ? 4'(select_sum - 5'd10) : select_sum[3:0];
+    end
+  end
+
+  // rows taken from the issue before
+  assign issue_reuse[0] = phase != 2'd0;
+  assign issue_reuse[1] = phase != 2'd0 && extra == 2'd0;
+  assign issue_reuse[2] = issue_reuse[1];
+
+  // tags of the rows as read with no reuse, and whether their banks are read
+  row_tag_t [2:0] issue_tag;
+  logic [2:0]     issue_read;
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      logic [6:0] tag_slot;
+      tag_slot = 7'(cand_slot) + 7'((2'(r) <= extra) ? r : extra);
+      issue_tag[r].candidate = cand_serial;
+      issue_tag[r].slot = 6'((tag_slot >= 7'd40) ? tag_slot - 7'd40 : tag_slot);
+      issue_tag[r].quot = cand_quot;
+      issue_tag[r].rem = cand_rem;
+      issue_read[r] = 1'b1;
+      for (int j = 0; j < 3; j++) begin
+        issue_read[r] = issue_read[r] && (issue_en[(int'(issue_select[r]) + j) % 10] || (j == 2 && cand_clip));
+      end
     end
   end
 
@@ -392,6 +433,9 @@ module me_win_align (
   always_ff @(posedge clk) begin
     ref_rd_addr <= issue_addr;
     issue_a.select <= issue_select;
+    issue_a.reuse <= issue_reuse;
+    issue_a.tag <= issue_tag;
+    issue_a.read <= issue_read;
     issue_a.offset <= cand_offset;
     issue_a.clip <= cand_clip;
     issue_a.fx <= cand_fx;
@@ -406,9 +450,17 @@ module me_win_align (
 
   // ---------------------------------------------------------------------------
   // Ten banks to nine row words. Word j of row r comes from bank
-  // (select[r] + j) mod 10.
+  // (select[r] + j) mod 10, or the row repeats row 2 of the issue before,
+  // which was registered at the previous edge.
+  typedef struct packed {
+    logic        read;
+    row_tag_t    tag;
+    logic [95:0] words;
+  } row_t;
+
   logic [2:0][9:0][31:0] rotated;
-  logic [2:0][95:0]      row_words;
+  row_t [2:0]            bank_rows;
+  row_t [2:0]            rows;
 
   for (genvar j = 0; j < 3; j++) begin : g_rotate
     for (genvar i = 0; i < 10; i++) begin : g_bank
@@ -416,10 +468,41 @@ module me_win_align (
     end
   end
 
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      bank_rows[r].read = issue_q.read[r];
+      bank_rows[r].tag = issue_q.tag[r];
+      for (int j = 0; j < 3; j++) begin
+        bank_rows[r].words[32 * j +: 32] = rotated[j][issue_q.select[r]];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < 3; r++) begin
-      for (int j = 0; j < 3; j++) begin
-        row_words[r][32 * j +: 32] <= rotated[j][issue_q.select[r]];
+      rows[r] <= issue_q.reuse[r] ? rows[2] : bank_rows[r];
+    end
+  end
+
+  // A reused row must be row 2 of the same candidate's issue before, and
+  // every registered row must hold the line that a full read would give.
+  always_ff @(posedge clk) begin
+    if (rst_n && valid_q && issue_q.reuse != 3'd0) begin
+      assert (valid_x && issue_x.tag[2].candidate == issue_q.tag[0].candidate
+              && issue_x.pair + 2'd1 == issue_q.pair)
+        else $error("me_win_align: issue %0d reuses a row of another issue", issue_q.pair);
+      for (int r = 0; r < 3; r++) begin
+        assert (!issue_q.reuse[r] || issue_q.tag[r] == issue_x.tag[2])
+          else $error("me_win_align: issue %0d row %0d reuses slot %0d for slot %0d", issue_q.pair, r,
+                      issue_x.tag[2].slot, issue_q.tag[r].slot);
+      end
+    end
+    if (rst_n && valid_x) begin
+      for (int r = 0; r < 3; r++) begin
+        assert (rows[r].read && rows[r].tag == issue_x.tag[r])
+          else $error("me_win_align: issue %0d row %0d holds slot %0d of candidate %0d, read %0d, for slot %0d",
+                      issue_x.pair, r, rows[r].tag.slot, rows[r].tag.candidate, rows[r].read,
+                      issue_x.tag[r].slot);
       end
     end
   end
@@ -437,10 +520,10 @@ module me_win_align (
   always_ff @(posedge clk) begin
     for (int r = 0; r < 3; r++) begin
       for (int i = 0; i < 8; i++) begin
-        win_pixels[r][i] <= row_words[r][8 * (int'(issue_x.offset) + i) +: 8];
+        win_pixels[r][i] <= rows[r].words[8 * (int'(issue_x.offset) + i) +: 8];
       end
-      win_pixels[r][8] <= issue_x.clip ? row_words[r][63:56]
-                                       : row_words[r][8 * (int'(issue_x.offset) + 8) +: 8];
+      win_pixels[r][8] <= issue_x.clip ? rows[r].words[63:56]
+                                       : rows[r].words[8 * (int'(issue_x.offset) + 8) +: 8];
     end
     win_fx <= issue_x.fx;
     win_fy <= issue_x.fy;

@@ -226,3 +226,8 @@ power-rank-rows:
 check-power-cases:
 	tests/cases/power_breakdown/run_cases.sh $(CHECK_POWER_WORK)/breakdown_cases
 	tests/cases/macro_access/run_cases.sh tests/cases/macro_access/small "" $(CHECK_POWER_WORK)/macro_access_cases
+
+# The aligner's reads and issue kinds in every bench run, on the RTL
+.PHONY: check-issue-kinds
+check-issue-kinds:
+	@$(CHECK_PYTHON) checks/issue_kinds.py --design $(CHECK_DESIGN) --work $(CHECK_WORK)/issue_kinds

@@ -91,8 +91,11 @@ proc place_capture_registers { keepout } {
 }
 place_capture_registers 4.0
 
-# Wirelength driven; timing-driven mode stays off with scan in the netlist
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# Wirelength driven; timing-driven mode stays off with scan in the netlist.
+# Routability-driven mode spreads the cells under congested gcells: the window
+# path's nets up the throat left global route 4 gcells over capacity once the
+# aligner took its top line from the issue before.
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven
 
 # Scan chains by location: eight in me_core, and at the top one on the AON
 # clk_core registers and one on the hclk registers

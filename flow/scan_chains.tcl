@@ -116,6 +116,22 @@ proc output_net { inst } {
 }
 
 # domains: a list of clock port and chain numbers, e.g. {clk {0 1 2 3}}
+# A flip-flop without reset has its RESET_B tied high
+proc has_reset { inst } {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" ? [llength [$net getBTerms]] > 0 : ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc stitch_scan_chains { domains report } {
   set block [ord::get_db_block]
   set enable [[port_net scan_en] getNet]
@@ -154,6 +170,29 @@ proc stitch_scan_chains { domains report } {
         if { [string match "*$stage" [$last getName]] } {
           set order [linsert [lrange $order 0 end-1] end-1 $last]
         }
+      }
+
+      # At the top a chain ends on a flip-flop with a reset, so that its
+      # scan_out port is known from reset on. The latest such flip-flop in
+      # the chain moves to its end. The partition's chain ends sit behind
+      # the clamps.
+      if { $::env(DESIGN) eq "gumweed_me" } {
+        for { set index [expr {[llength $order] - 1}] } { $index >= 0 } { incr index -1 } {
+          set inst [lindex $order $index]
+          set synchronizer 0
+          foreach stage $first_stages {
+            if { [string match "*$stage" [$inst getName]] } {
+              set synchronizer 1
+            }
+          }
+          if { !$synchronizer && [has_reset $inst] } {
+            break
+          }
+        }
+        if { $index < 0 } {
+          error "chain $chain has no flip-flop with a reset to end on"
+        }
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
       }
 
       set previous [$scan_in getNet]

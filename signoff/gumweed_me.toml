@@ -114,9 +114,12 @@ reason = "ME_READY and ISOLATED status levels"
 [power]
 mode = "func"
 workload = "test=workload,case=random3"
-# Peak power is drawn over the busiest block row, which the testbench names
-from_ns = "peak_row_start_ns"
-to_ns = "peak_row_end_ns"
+# Peak power is drawn over the busiest block row of the workload. The rows
+# were ranked on the baseline's final netlists (make power-rank-rows), and
+# pass 3 row 0 drew the most at both levels. It runs from the last vector
+# of pass 2 to its own last vector.
+from_ns = 87455
+to_ns = 92425
 sources.VDD_AON = [
   ["TopMetal1", 516.88, 2383.18], ["TopMetal1", 1471.12, 2383.18], ["TopMetal1", 2425.36, 2383.18], ["TopMetal1", 3379.60, 2383.18],
 ]
@@ -128,3 +131,13 @@ sources.VSS = [
   ["TopMetal1", 656.04, 2383.18], ["TopMetal1", 1928.36, 2383.18], ["TopMetal1", 3200.68, 2383.18],
   ["TopMetal1", 656.04, 2.00], ["TopMetal1", 1928.36, 2.00], ["TopMetal1", 3200.68, 2.00],
 ]
+
+# Release 2.0 draws at most 90% of the baseline's peak power (af85fd6, built
+# from a clean checkout, 130.95 mW over pass 3 row 0), at the same block rate
+[[goal]]
+figure = "power_mw"
+max = 117.85
+
+[[goal]]
+figure = "bench_block_cycles"
+max = 32

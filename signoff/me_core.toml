@@ -74,9 +74,12 @@ reason = "scan flip-flops are swapped in at the floorplan and the chains are sti
 [power]
 mode = "func"
 workload = "test=workload,case=random3"
-# Peak power is drawn over the busiest block row, which the testbench names
-from_ns = "peak_row_start_ns"
-to_ns = "peak_row_end_ns"
+# Peak power is drawn over the busiest block row of the workload. The rows
+# were ranked on the baseline's final netlists (make power-rank-rows), and
+# pass 3 row 0 drew the most at both levels. It runs from the last vector
+# of pass 2 to its own last vector.
+from_ns = 87455
+to_ns = 92425
 sources.VDD_ME = [
   ["TopMetal1", 606.68, 2284.90], ["TopMetal1", 1879.00, 2284.90], ["TopMetal1", 3151.32, 2284.90],
   ["TopMetal1", 606.68, 2.00], ["TopMetal1", 1879.00, 2.00], ["TopMetal1", 3151.32, 2.00],
@@ -85,3 +88,13 @@ sources.VSS = [
   ["TopMetal1", 646.44, 2284.90], ["TopMetal1", 1918.76, 2284.90], ["TopMetal1", 3191.08, 2284.90],
   ["TopMetal1", 646.44, 2.00], ["TopMetal1", 1918.76, 2.00], ["TopMetal1", 3191.08, 2.00],
 ]
+
+# Release 2.0 draws at most 90% of the baseline's peak power (af85fd6, built
+# from a clean checkout, 124.30 mW over pass 3 row 0), at the same block rate
+[[goal]]
+figure = "power_mw"
+max = 111.87
+
+[[goal]]
+figure = "bench_block_cycles"
+max = 32

@@ -20,6 +20,8 @@ MACRO_INSTANCE = "u_macro"
 # alone and these are the states that the clock edge of an access meets.
 WRITE = ("A_CLK", "A_MEN & A_WEN & !A_REN")
 READ = ("B_CLK", "B_MEN & !B_WEN & B_REN")
+IDLE_WRITE = ("A_CLK", "!A_MEN & A_WEN & !A_REN")
+IDLE_READ = ("B_CLK", "!B_MEN & !B_WEN & B_REN")
 
 
 def bench_entry(source, design_name):
@@ -134,7 +136,7 @@ def liberty_groups(text, kind):
 
 
 def access_energies(path):
-    """{"write": pJ, "read": pJ} from the clock pins' internal power of one macro's Liberty."""
+    """{"write": pJ, "read": pJ, "idle_write": pJ, "idle_read": pJ} from the clock pins' internal power of one macro's Liberty."""
     if not path.exists():
         raise CannotRun(f"{path} is missing")
     text = re.sub(r"/\*.*?\*/", "", path.read_text(errors="replace"), flags=re.S).replace("\\\n", " ")
@@ -148,7 +150,7 @@ def access_energies(path):
     scale = float(load[1]) * farads[load[2].lower()] * (float(volts[1]) * (1e-3 if volts[2] == "m" else 1.0)) ** 2 / 1e-12
 
     energies = {}
-    for access, (clock, when) in (("write", WRITE), ("read", READ)):
+    for access, (clock, when) in (("write", WRITE), ("read", READ), ("idle_write", IDLE_WRITE), ("idle_read", IDLE_READ)):
         wanted = when.replace(" ", "")
         found = []
         for pin, body in liberty_groups(text, "pin"):
@@ -304,14 +306,31 @@ def main():
     for cell, energy in sorted(energies.items()):
         print(f"macro_access: {cell}: write {energy['write']:.4f} pJ ({WRITE[0]}, {WRITE[1]}), "
               f"read {energy['read']:.4f} pJ ({READ[0]}, {READ[1]})")
-    print(f"macro_access: window {window[0]:.0f} to {window[1]:.0f} ns ({length_ns:.0f} ns)")
+    # The signed-off period, or the workload's clock when the run timed nothing
+    period = figures.get("period_ns")
+    if not period:
+        try:
+            _, _, plusargs = bench_entry(Path(args.source).resolve(), args.design)
+            period = float([entry for entry in plusargs if entry.startswith("+period_ns=")][0].split("=", 1)[1])
+        except (CannotRun, IndexError, ValueError, OSError) as error:
+            print(f"macro_access FAIL: no period_ns in {args.report}, and none from the design: {error}")
+            return 1
+    cycles = round(length_ns / period)
+    for cell, energy in sorted(energies.items()):
+        print(f"macro_access: {cell}: idle write port {energy['idle_write']:.4f} pJ ({IDLE_WRITE[1]}), "
+              f"idle read port {energy['idle_read']:.4f} pJ ({IDLE_READ[1]})")
+    print(f"macro_access: window {window[0]:.0f} to {window[1]:.0f} ns ({length_ns:.0f} ns, {cycles} cycles)")
     print(f"{'instance':<52} {'reads':>6} {'writes':>6} {'expected mW':>12} {'signoff mW':>11} {'ratio':>7}")
     expected_total = 0.0
+    access_total = 0.0
     signoff_rows = 0.0
     for instance in sorted(rows):
         cell, signoff = rows[instance]
         reads, writes = counts[instance]
-        expected = (reads * energies[cell]["read"] + writes * energies[cell]["write"]) / length_ns
+        # Each port's cycles without an access count at the kit's idle energy
+        idle = max(cycles - reads, 0) * energies[cell]["idle_read"] + max(cycles - writes, 0) * energies[cell]["idle_write"]
+        expected = (reads * energies[cell]["read"] + writes * energies[cell]["write"] + idle) / length_ns
+        access_total += (reads * energies[cell]["read"] + writes * energies[cell]["write"]) / length_ns
         expected_total += expected
         signoff_rows += signoff
         ratio = f"{signoff / expected:.3f}" if expected > 0 else "-"
@@ -319,8 +338,9 @@ def main():
     signoff_total = figures["macro_power_mw"]
     print(f"{'total':<52} {sum(c[0] for c in counts.values()):>6} {sum(c[1] for c in counts.values()):>6} "
           f"{expected_total:>12.3f} {signoff_total:>11.3f} {signoff_total / expected_total:>7.3f}")
-    print("macro_access: the signoff figure also holds the idle-cycle clock energies, the pin energies and "
-          "leakage, which the expected one leaves out")
+    print(f"macro_access: of the expected {expected_total:.3f} mW, {access_total:.3f} mW are the accesses and "
+          f"{expected_total - access_total:.3f} mW the idle cycles; the signoff figure also holds the address and "
+          "data pins' energies and leakage, which the expected one leaves out")
 
     if abs(signoff_rows - signoff_total) > 1e-3 * signoff_total:
         print(f"macro_access FAIL: the macro rows of instances.tsv give {signoff_rows:.3f} mW, "
@@ -329,7 +349,8 @@ def main():
     deviation = 100.0 * (signoff_total / expected_total - 1.0)
     verdict = "PASS" if abs(deviation) <= LIMIT_PCT else "FAIL"
     print(f"macro_access {verdict}: macro power {signoff_total:.3f} mW against {expected_total:.3f} mW from "
-          f"the access counts ({deviation:+.1f}%, {LIMIT_PCT:.0f}% at most)")
+          f"the access and idle counts ({deviation:+.1f}%, {LIMIT_PCT:.0f}% at most; "
+          f"{100.0 * (signoff_total / access_total - 1.0):+.1f}% against the accesses alone)")
     return 0 if verdict == "PASS" else 1
 
 

@@ -232,9 +232,9 @@ PR11   The 2:1 select that M1 adds to the X stage may not    low       The selec
 PR12   Holding both WEN and REN high on a read port would    medium    The read port holds REN at 1 and WEN at 0, the  The bench on RTL and netlists;
        read and write at once.                                         write port WEN at 1 and REN at 0, and the       make check-macro-access.
                                                                        collision assertion is keyed to the enables
-                                                                       that drive MEN. The comparison says that the
-                                                                       idle-cycle energies (0.53 and 0.36 pJ) are in
-                                                                       the signoff figure only.
+                                                                       that drive MEN. The comparison counts each
+                                                                       port's idle cycles at the kit's idle energy
+                                                                       (0.53 and 0.36 pJ).
 PR13   The plan's throughput section still planned 36        low       The plan now gives the 32 cycles that the RTL   bench_block_cycles goal; make
        cycles per block.                                               reaches and the 263,616-cycle pass that         check-pass-time.
                                                                        follows.

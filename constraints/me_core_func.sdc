@@ -35,3 +35,10 @@ set_input_delay {*}$core -max 2.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs
 set_output_delay {*}$core -max 2.0 $outputs
 set_output_delay {*}$core -min 0.0 $outputs
+
+# The scan pins reach chip ports, not always-on registers: scan_in comes
+# from a port budgeted 4.4 ns outside the block through an input buffer, and
+# scan_out passes its clamp and an output buffer (about 0.4 ns) to a port
+# budgeted 4.9 ns outside, so they get budgets of their own
+set_input_delay {*}$core -max 4.7 [get_ports scan_in*]
+set_output_delay {*}$core -max 5.3 [get_ports scan_out*]

@@ -102,8 +102,14 @@ and enters a register near the pin inside. An output passes a clamp on its
 way to the AON register. We give each side about 2 ns of the period outside
 the partition (clock to output, the clamp, a short wire and setup), which
 leaves the partition 7.7 ns for its own wire and buffering, and 40% of the
-40 ns period in shift mode. The figures are in the partition's sign-off
-configuration.
+40 ns period in shift mode. The scan pins are the exception, because they
+meet chip ports rather than AON registers. ``scan_in`` arrives from a port
+budgeted 4.4 ns outside the block through an input buffer, and ``scan_out``
+passes its clamp and an output buffer (about 0.4 ns) to a port budgeted
+4.9 ns outside, so in functional mode they get 4.7 and 5.3 ns outside the
+partition. Release 2.0's first top missed the port's budget by 0.266 ns on
+``scan_out[0]`` with the common 2.0 ns. The figures are in the partition's
+sign-off configuration.
 
 Clock tree
 ~~~~~~~~~~

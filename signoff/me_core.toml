@@ -27,6 +27,19 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# The scan pins reach chip ports through the top's clamps and buffers, whose
+# own budgets are 4.4 ns in and 4.9 ns out, so they keep about 0.3 and 0.4 ns
+# more outside the partition.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.3]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

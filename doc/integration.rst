@@ -568,11 +568,13 @@ Verification status
 The figures in this section belong to release 1.2 (commit 5c7e620, runs 68
 to 71) and to release 1.1 (commit 3c342f6, runs 60 to 65), whose layout
 release 1.2 started from. The current sources hold release 1.2's function as
-one design, with the new SRAM wrappers (Supplies), and that build has not
-yet been signed off. A baseline ``make signoff RECORD=1`` of commit af85fd6
-was started from a clean checkout, and its results are not in yet. Until
-then the signed-off views are release 1.2's, which ``make handoff`` writes
-at its commit.
+one design, with the new SRAM wrappers (Supplies), on the way to release
+2.0. Their baseline build (af85fd6, runs 72 and 73,
+``runs/22_power_baseline.rst``) gave SIGNOFF PASS for ``me_core`` and a top
+that missed one clock slew by 0.39 ps and ``make check-iso`` on
+``scan_out[9]``, so it is not signed off. Until release 2.0 is, the
+signed-off views are release 1.2's, which ``make handoff`` writes at its
+commit.
 
 Release 1.2 was judged by runs 70 (``me_core``) and 71 (the top), one
 ``make signoff RELEASE=1`` under the signoff command's release bars, on the

@@ -6,7 +6,7 @@ recovery): the aligner reads each reference word once a candidate (M1,
 d149c0a) and the clock trees take buf_4 leaves and buf_8 above them (M2,
 e39003e). It was made in a clean clone with an empty HOME, from
 ``make gds-me_core views-me_core`` on, and measured with the signoff
-command's ``power``, ``slack`` and ``clocks`` checks alone (run 74). It is a
+command's ``power``, ``slack`` and ``clocks`` checks alone (run 75). It is a
 trial, not a record run.
 
 Judged at the clock-tree stage
@@ -23,7 +23,7 @@ loads its leaf more than the estimate does.
 Global route overflow
 ---------------------
 
-With M1 and M2 the first build of d149c0a stopped at global route::
+With M1 and M2 the first build of d149c0a stopped at global route (run 74)::
 
     Metal2          435467        108095           24.82%             0 /  1 /  3
     Metal4         1065629         73643            6.91%             0 /  1 /  1
@@ -92,7 +92,7 @@ The top
 -------
 
 The top was built from ``me_core``'s new views with the scan rule, and its
-ECO stage failed (run 75)::
+ECO stage failed (run 76)::
 
     ECO 5_3_eco_before: setup -0.407 ns, hold 0.059 ns
     ECO 5_3_eco_round1: setup -0.266 ns, hold 0.080 ns

@@ -72,3 +72,8 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 69,gumweed_me_eco,final (the same run on the ECO's top with the gated assertion and the gap fill: SIGNOFF PASS with 31 checks; every own check passes),0.552,0.000,0.052,0,0,86786,21_release_1_2.rst
 70,me_core,final (release run of 5c7e620 for release 1.2: make signoff RELEASE=1 on the build of runs 68 and 69; SIGNOFF PASS with 29 checks; record within 2%),0.191,0.000,0.082,0,0,755591,21_release_1_2.rst
 71,gumweed_me_eco,final (the same release run on the ECO's top: SIGNOFF PASS with 32 checks; record within 2%; every own check passes; hand-off views read back),0.552,0.000,0.052,0,0,86786,21_release_1_2.rst
+72,me_core,final (power baseline: make signoff RECORD=1 of af85fd6 in a clean clone; SIGNOFF PASS with 27 checks; 124.30 mW over pass 3 row 0 in its ranking run),0.053,0.000,0.082,0,0,758907,22_power_baseline.rst
+73,gumweed_me,final (the same run on the top: SIGNOFF FAIL on one clock slew of 150.39 ps at typical; make check-iso fails on scan_out[9]; 130.95 mW over pass 3 row 0),0.278,0.000,0.052,0,0,86024,22_power_baseline.rst
+74,me_core,grt (release 2.0's first build of d149c0a: global route stops with 4 gcells over capacity up the throat),,,,4,,,23_release_2_0_trial.rst
+75,me_core,final (release 2.0 trial of 3fcd7fc in a clean clone; signoff power slack and clocks only: 104.61 mW over pass 3 row 0),0.162,0.000,0.060,0,,736875,23_release_2_0_trial.rst
+76,gumweed_me,eco (the same trial's top: ECO stage ends at setup -0.266 ns on scan_out[0] and stops on RSZ-0074),-0.266,-0.266,0.080,0,,82488,23_release_2_0_trial.rst

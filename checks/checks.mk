@@ -180,9 +180,9 @@ check-upf:
 	grep -h '^upf ' build/checks/upf/upf.log || echo "upf FAIL: no verdict, see build/checks/upf/upf.log"; \
 	[ $$status -eq 0 ] && grep -q '^upf PASS' build/checks/upf/upf.log
 
-# The hand-off LEF's outline, signal pins and TopMetal1 supply taps against a
-# reference LEF, which the release run sets to the last release's hand-off LEF
-CHECK_FOOTPRINT_REF ?= build/footprint/gumweed_me_reference.lef
+# The hand-off LEF's outline, signal pins and TopMetal1 supply taps against the
+# power baseline's hand-off LEF, whose footprint is release 1.2's
+CHECK_FOOTPRINT_REF ?= tests/cases/footprint/baseline_gumweed_me.lef
 CHECK_FOOTPRINT_NEW ?= build/handoff/gumweed_me.lef
 
 .PHONY: check-footprint

@@ -106,6 +106,7 @@ if step build_me_core make gds-me_core views-me_core; then
   # views are made again at the end only to take every own check's verdict
   step handoff make handoff
   step check_handoff own_check handoff
+  step check_footprint own_check footprint
   step handoff_verdicts make handoff
 else
   record "FAIL build_gumweed_me, signoff_me_core, signoff_$top_config, handoff, check_handoff: me_core was not built"

@@ -211,9 +211,10 @@ PR6    Insertion is 2.85 ns flat against 3.0 ns, and a       high      M2 is jud
        routed trees differ from estimates by up to 0.24 ns.            4_cts_clock.txt) and then only on extracted     levels.
                                                                        wires after both levels' ECO balance steps.
 PR7    A buf_4 driving a sparse cluster beside macros        medium    The leaf count and cluster diameter stay as     signoff clocks (clock_slew_ps) and
-       (about 100 fF) gives 175 ps of slew at slow, over               before (8 sinks, 100 um), and the repair of     electrical at both levels.
-       the clock slew limit.                                           clock nets still runs; the clock slew is read
-                                                                       at slow after routing.
+       (about 100 fF) gives 175 ps of slew at slow, over               before (8 sinks, 100 um), and the repair of     electrical at both levels; run 75
+       the clock slew limit.                                           clock nets still runs. At the top, where the    gave 88 ps in ``me_core``.
+                                                                       baseline had a leaf over 1.6 mm, a leaf over
+                                                                       300 um is cut in two at the same depth.
 PR8    Smaller leaves spread the leaf delays, so hold        medium    The top's balance chain is rebuilt from the     signoff slack (hold) in func and
        repair may add buffers on scan and functional paths,            new partition views by make, and both ECO       shift; make check-scan-flush; make
        and the partition's latency moves under the top's               balance steps run again on extracted wires.     check-flat-timing.

@@ -143,6 +143,14 @@ plus the earliest and latest sink inside, as the partition's view files
 record them). Matching the middles rather than the means keeps the AON
 tree's late tail inside the partition's range.
 
+The always-on registers lie thinly along the 3.8 mm strip, and the tree
+builder gave some leaves sinks over 1.6 mm apart, which missed the clock
+slew limit at typical in run 73. After the tree is built, the top cuts any
+leaf whose sinks' box is more than 300 um in half perimeter in two by
+position, and the far half gets a copy of the leaf buffer on the same parent
+net, so the depth of the tree is kept. Where the parent net already drives
+eight loads, the leaf takes a buf_16 instead.
+
 Both balance steps work on estimated wires, and routed trees differ. In run
 31 the partition's regions spread from 1.66 to 2.20 ns on extracted wires,
 and the AON tree came out 0.24 ns faster than estimated. The ECO of each

@@ -138,9 +138,11 @@ Port-terms constraints).
   budgets of their own in `me_core` (de9d34e, plan, Partition port budgets),
   which no build has yet confirmed.
 - **The baseline's misses** (runs 72 and 73) were the top's clock slew,
-  150.39 ps at one always-on flip-flop against 150 ps at typical, and
-  `make check-iso`, which found `scan_out[9]` unknown because the hclk chain
-  ended on a flip-flop without reset. The second is fixed in cbf29e7.
+  150.39 ps at one always-on flip-flop against 150 ps at typical, on a leaf
+  over 1.6 mm long, and `make check-iso`, which found `scan_out[9]` unknown
+  because the hclk chain ended on a flip-flop without reset. The top's leaves
+  are now cut to 300 um (fd2ee75) and its chains end on a flip-flop with a
+  reset (cbf29e7). Neither fix has yet been through a signoff run.
 - **Power-aware views.** The kit's cell Liberty has no `pg_pin` groups and
   marks no cell as an isolation cell. The UPF names the 49 clamp instances,
   and `make check-upf` reads it with OpenROAD's `read_upf` and a reader of

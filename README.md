@@ -75,7 +75,7 @@ figures are in `runs/21_release_1_2.rst`.
 | Full-size pass time | 263,616 cycles | 263,616 | not run |
 | Cells, `me_core` | ceiling 54,000 | 28,560 logic cells | not run |
 | Mutants, coverage | 85% and 70%, 90% | `me_core` 96.7% and 90%, 99.5% and 99.5%; top 93.3% and 95%, 99.6% and 99.2% | `me_core` 96.7% and 90%, 99.5% and 99.5% (run by hand) |
-| Footprint | release 1.2's | same flow and floorplan | not yet compared |
+| Footprint | release 1.2's | `make check-footprint` passes against release 1.2's hand-off LEF | not yet compared |
 
 ## Build, test and sign-off
 

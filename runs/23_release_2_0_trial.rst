@@ -123,3 +123,19 @@ Not run
 
 The full signoff command on either level, our own checks, the ranking of
 release 2.0's rows, the hand-off views and the footprint comparison.
+
+With the scan pins' budgets
+---------------------------
+
+A build of ``me_core`` from de9d34e in the same clone (run 77) took the new
+budgets. Global route had no overflow, and the partition's own timing now
+sees the scan path: before the ECO stage ``scan_out[0]`` missed its 5.3 ns
+budget by 0.124 ns (setup -0.744 ns overall, on the usual window-path
+paths), and after the first round one endpoint was left at -0.134 ns,
+``win_fx[1]`` in the aligner to ``h_values[138]`` in the interpolator::
+
+    ECO 5_3_eco_before: setup -0.744 ns, hold -0.044 ns, hold with scan free -0.044 ns
+    ECO 5_3_eco_round1: setup -0.134 ns, hold 0.085 ns, hold with scan free 0.085 ns
+
+The run was stopped in the second round, so neither its final ``me_core``
+nor the top with the cut clock leaves (fd2ee75) was built or measured.

@@ -77,3 +77,4 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 74,me_core,grt (release 2.0's first build of d149c0a: global route stops with 4 gcells over capacity up the throat),,,,4,,,23_release_2_0_trial.rst
 75,me_core,final (release 2.0 trial of 3fcd7fc in a clean clone; signoff power slack and clocks only: 104.61 mW over pass 3 row 0),0.162,0.000,0.060,0,,736875,23_release_2_0_trial.rst
 76,gumweed_me,eco (the same trial's top: ECO stage ends at setup -0.266 ns on scan_out[0] and stops on RSZ-0074),-0.266,-0.266,0.080,0,,82488,23_release_2_0_trial.rst
+77,me_core,eco (the trial again from de9d34e with the scan pins' budgets: scan_out[0] -0.124 ns before the ECO and fixed in round 1; one endpoint at -0.134 ns after round 1; stopped in round 2),-0.134,,0.085,0,,,23_release_2_0_trial.rst

@@ -135,8 +135,10 @@ Port-terms constraints).
   `scan_out[0]` in func mode, which leaves `me_core` 6.13 ns after the clock
   (5.57 ns in the baseline) because chain 0 now ends far from its pin, and a
   third round stopped on RSZ-0074 in `repair_design`. The scan pins now have
-  budgets of their own in `me_core` (de9d34e, plan, Partition port budgets),
-  which no build has yet confirmed.
+  budgets of their own in `me_core` (de9d34e, plan, Partition port budgets).
+  A rebuild met `scan_out[0]` after the first ECO round but was stopped in
+  the second with one window-path endpoint at -0.134 ns (run 77), before
+  the top was built.
 - **The baseline's misses** (runs 72 and 73) were the top's clock slew,
   150.39 ps at one always-on flip-flop against 150 ps at typical, on a leaf
   over 1.6 mm long, and `make check-iso`, which found `scan_out[9]` unknown

@@ -551,16 +551,30 @@ delays name the clock pin of the register nearest the mean arrival
 SDCs with the Liberty model of the same corner, on their own or as the
 budgets of the chip around the block.
 
-Timed with these files, the Liberty models give the sign-off figures within
-1 ps at the outputs. At the inputs they are optimistic, because OpenSTA
-writes the models without the 5% derates. On release 1.2's views the worst
-input setup came out 308 ps (slow), 187 ps (typical) and 120 ps (fast)
-better than sign-off, and the worst input hold at fast 69 ps better. Each
-output also has one clock-to-output arc, from its latest path, so the hold of
-``scan_out[7:0]``, which the clamp synchronizer reaches by a shorter path, is
-up to 1.5 ns optimistic. Until the models carry both, input budgets and
-output hold are best checked with the netlist SDCs. ``make check-handoff``
-fails on the input figures, and the miss is listed as an open item.
+The Liberty models' input checks carry the modes' 5% derates. OpenSTA
+writes its timing models without the SDC's derates, and no timer derates a
+setup or hold arc, so ``flow/handoff_lib.tcl`` measures each input's check
+margins again with the derates and writes them into the model. They count
+from the pin, without the delay of the SDC's driving cell, which the chip's
+STA adds with its own driver. A chip must therefore not derate the models'
+check arcs again (``set_timing_derate -cell_check``). The clock-to-output
+arcs are written without the derates and take them from the chip's SDC, as
+from the port-terms SDCs. ``rst_core_n`` also has a removal arc, which shift
+times and func and me_off cut. Timed with these files, the models of the
+power baseline (af85fd6) give the sign-off figures within 6.0 ps at slow,
+3.9 ps at typical and 2.6 ps at fast, inputs and outputs alike. Release 1.2's
+models were written before the derates were added, and their worst input
+setup came out 308 ps (slow), 187 ps (typical) and 120 ps (fast) better than
+sign-off, and their worst input hold at fast 69 ps better.
+
+Some ports are still best checked with the netlist SDCs. Each output has one
+clock-to-output arc, from its latest path, so the hold of ``scan_out[7:0]``,
+which the clamp synchronizer reaches by a shorter path, is up to 1.5 ns
+optimistic. The budgets of ``pwr_me_good`` and ``pwr_me_iso`` are
+``set_max_delay -ignore_clock_latency``, which leaves out the clock latency
+that the models' checks subtract, so on the power baseline's views they came
+out up to 2.3 ns optimistic at slow. With release 1.2's views, every input
+budget is best checked with the netlist SDCs.
 
 Verification status
 -------------------

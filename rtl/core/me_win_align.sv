@@ -293,8 +293,15 @@ module me_win_align (
 
   assign use_step = {1'b0, phase, 1'b0} + 4'd2 < cand_unclamped;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
+  // These registers are reset although every candidate loads them, because
+  // the synthesized step and hold logic reads each register's own value, and
+  // in four-state simulation an unknown start then survived every load.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_slot <= '0;
+      cand_first_bank <= '0;
+      cand_row_base <= '0;
+    end else if (accept) begin
       cand_slot <= prep_slot_start;
       cand_first_bank <= slot_bank(prep_slot_start, prep_rem);
       for (int r = 0; r < 3; r++) begin

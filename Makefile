@@ -104,7 +104,7 @@ $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/.route.stamp
 	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
 	  $(OPENROAD) flow/detail_route.tcl > $$(@D)/logs/5_2_route.log
 
-$$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) flow/eco.tcl flow/extract.tcl flow/extract_db.tcl $$($(1)_ECO) $$($(1)_CLOCK) flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+$$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) flow/eco.tcl flow/late_leaves.tcl flow/extract.tcl flow/extract_db.tcl $$($(1)_ECO) $$($(1)_CLOCK) flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
 
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp

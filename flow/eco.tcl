@@ -3,6 +3,7 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
+source $::env(FLOW_DIR)/late_leaves.tcl
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 
@@ -213,6 +214,7 @@ for { set round 2 } { $round <= 3 } { incr round } {
     break
   }
   open_round
+  delay_capture_leaves $round
   repair_extracted
   close_round $round
   write_db $build/5_3_eco.odb

@@ -138,8 +138,13 @@ proc set_layer_settings { } {
 
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-  # Crowding Metal2 makes detailed routing slow; the pin layer gets most headroom
-  set_global_routing_layer_adjustment Metal2 0.65
+  # Crowding Metal2 makes detailed routing slow, so the pin layer gets most
+  # headroom. It is still the vertical layer with tracks to spare in the gaps
+  # between me_core's macro columns: at 0.65 a build of release 2.0 (run 80)
+  # left 20 nets of the gap beside the interpolator on Metal5 over the
+  # macros, 1,303 gcells over capacity, and at 0.5 the same placement routed
+  # with none after 5 extra iterations.
+  set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15

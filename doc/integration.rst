@@ -429,7 +429,11 @@ the load switch and maps its own states onto these.
 
 The isolation strategy ``iso_me_outputs`` applies to all outputs of PD_ME.
 It clamps to 0 while ``clamp_n`` is low, at the parent (on VDD_AON), and
-``use_interface_cell`` names ``sg13g2_and2_1`` as its cell. The clamps are
+``use_interface_cell`` names ``sg13g2_and2_1`` and ``sg13g2_and2_2`` as its
+cells, since timing repair may size a clamp up for the load that it drives.
+The flow holds the nets from the partition's outputs to the clamps, so that
+no buffer is put in front of a clamp, where it would be always on with an
+input that floats while ME is off. The clamps are
 written in the RTL as kit AND gates behind the wrapper ``aon_clamp``, 49 of
 them, one for each ``me_core`` output that the always-on logic uses, all
 enabled by ``clamp_n``. The strategy names each of them with the output it
@@ -439,7 +443,7 @@ that are already in the design, for example
 the flat final netlist. The outputs ``sts_pass`` and ``sts_done`` are left
 open at the top and have no clamp.
 
-The kit's Liberty does not mark ``sg13g2_and2_1`` as an isolation cell (it
+The kit's Liberty does not mark either AND gate as an isolation cell (it
 has no ``is_isolation_cell`` attribute and no ``pg_pin`` groups), so a
 static checker that looks for cells marked as isolation cells has to take
 the strategy's instance list instead.

@@ -32,3 +32,16 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# The partition's outputs reach their clamps with nothing between, since a
+# buffer there would be always on with an input that floats while ME is off.
+# Run 79's hold repair had put delay cells on two of them.
+set held_outputs 0
+foreach iterm [$partition getITerms] {
+  set net [$iterm getNet]
+  if { [[$iterm getMTerm] getIoType] == "OUTPUT" && $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+    $net setDoNotTouch 1
+    incr held_outputs
+  }
+}
+puts "me_core outputs held as they are: $held_outputs"

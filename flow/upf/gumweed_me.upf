@@ -107,4 +107,4 @@ set_isolation iso_me_outputs -domain PD_ME -applies_to outputs -clamp_value 0 \
     {u_clamp_scan.g_bit[6].u_and u_core/scan_out[6]}
     {u_clamp_scan.g_bit[7].u_and u_core/scan_out[7]}
   }
-use_interface_cell iso_me_cells -domain PD_ME -strategy iso_me_outputs -lib_cells {sg13g2_and2_1}
+use_interface_cell iso_me_cells -domain PD_ME -strategy iso_me_outputs -lib_cells {sg13g2_and2_1 sg13g2_and2_2}

@@ -34,7 +34,7 @@ case $case in
     spoil 's/-isolation_signal clamp_n/-isolation_signal [get_nets clamp_n]/'
     ;;
   cell)
-    spoil 's/-lib_cells {sg13g2_and2_1}/-lib_cells {sg13g2_and2_9}/'
+    spoil 's/-lib_cells {sg13g2_and2_1 sg13g2_and2_2}/-lib_cells {sg13g2_and2_9}/'
     ;;
   clamp)
     spoil 's/-clamp_value 0/-clamp_value 1/'

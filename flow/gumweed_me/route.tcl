@@ -15,7 +15,12 @@ proc add_diode { net x y } {
   set diode [odb::dbInst_create $block $diode_master $name]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+
+  # The partition's outputs are held nets, which odb will not connect to
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
 }
 
 set diodes 0

@@ -159,6 +159,16 @@ signoff command's slow-corner RC, before the SRAM clock pins are trimmed
 again. After that the partition's sinks spread by 0.33 ns and the flat skew
 was 0.33 ns at the slow corner (run 33).
 
+The ECO's repair can size and buffer but not move a register. Where a path
+still misses after a round and its capturing leaf is clocked before its
+launching register, the next round puts a buf_4 in front of that leaf, and a
+second one if it still misses. A step is taken only while the leaf's
+registers keep 0.5 ns of setup on what they launch and their hold margin,
+and while the leaf stays no later than the latest register of its clock, so
+the spread does not grow. On run 78's ``me_core`` one step moved the
+interpolator's ``h_values[138]`` 0.112 ns later, whose leaf came 0.33 ns
+before the aligner's ``win_fx[1]`` in the setup check.
+
 IR drop
 ~~~~~~~
 

@@ -46,36 +46,50 @@ not signed off yet. What stands:
   take buf_4 leaves, global placement is routability driven, and the top's
   scan chains end on flip-flops with a reset. The plan and its review are in
   `doc/plan.rst` and `doc/design_review.rst` (P1 to P5, PR1 to PR14).
-- Release 2.0's first `me_core` (built from 3fcd7fc, run 75) draws 104.61 mW over the
-  same row, 15.8% below the baseline, with setup +0.162 ns and hold
-  +0.060 ns. Its top did not finish (run 76, `runs/23_release_2_0_trial.rst`).
+- Release 2.0's first record run (`make signoff RECORD=1` of ab7ff02 in a
+  clean clone, runs 78 and 79, `runs/24_release_2_0_record.rst`) gave
+  SIGNOFF PASS for `me_core` at 104.65 mW over pass 3 row 0, 15.8% below
+  the baseline, with setup +0.269 ns and hold +0.059 ns. Its isolation run
+  then found the vectors unknown on the netlists, because the aligner's row
+  bases had no reset and the synthesized logic kept an unknown bit through
+  every load. The reset is in the RTL (04e8b42), so that layout is not the
+  release.
+- The next build (run 80) stopped at global route with 1,303 gcells over
+  capacity beside the column gap next to the interpolator. Global route now
+  keeps half of Metal2 (5581d4e), and the same placement then routed with no
+  overflow. A record run of 5581d4e (run 81) had reached `me_core`'s ECO
+  stage when this was written.
 
 ## Targets
 
 The baseline's figures are from its clean-checkout `make signoff RECORD=1`
-(runs 72 and 73) and its ranking runs, release 2.0's from the trial build of
-3fcd7fc (run 75, `me_core` only). Timing is the signoff command's, at the
-slow corner for setup and the fast one for hold. Release 1.2's signed-off
-figures are in `runs/21_release_1_2.rst`.
+(runs 72 and 73) and its ranking runs. Release 2.0's are from the record
+run of ab7ff02 (runs 78 and 79), whose layout has the measures but not the
+aligner's reset, the top's held clamp inputs or the later flow settings, so
+the release build will differ. Timing is the signoff command's, at the slow
+corner for setup and the fast one for hold. Release 1.2's signed-off figures
+are in `runs/21_release_1_2.rst`.
 
-| Target | Required | Baseline (af85fd6) | Release 2.0 (trial, 3fcd7fc) |
+| Target | Required | Baseline (af85fd6) | Release 2.0 measures (ab7ff02) |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS at both levels | `me_core` PASS (27 checks); top FAIL on one clock slew (28 of 29 checks) | not run |
-| Peak power, `me_core` | 90% of the baseline | 124.30 mW, pass 3 row 0 | 104.61 mW (-15.8%), same row |
-| Peak power, whole block | 90% of the baseline | 130.95 mW, pass 3 row 0 | top not built |
+| Sign-off | SIGNOFF PASS at both levels | `me_core` PASS (27 checks); top FAIL on one clock slew (28 of 29 checks) | PASS at both levels (28 and 29 checks) |
+| Peak power, `me_core` | 90% of the baseline (111.87 mW) | 124.30 mW, pass 3 row 0 | 104.65 mW (-15.8%), pass 3 row 0 |
+| Peak power, whole block | 90% of the baseline (117.85 mW) | 130.95 mW, pass 3 row 0 | 110.16 mW (-15.9%), pass 3 row 0 |
 | SRAM power against access counts | within 5% | +2.3% | +3.0% |
-| `me_core` setup and hold | 103 MHz, 50 ps | +0.053 ns, +0.082 ns | +0.162 ns, +0.060 ns |
-| Top setup and hold | 103 MHz, 50 MHz, 50 ps | +0.278 ns, +0.052 ns | top ECO ended at -0.266 ns |
-| Flat timing | 3.0 ns insertion, 0.6 ns skew | setup +0.053 ns, hold +0.052 ns, 2.772 ns, 0.397 ns | not run |
-| Utilization, flat | at most 53% | 52.62% | not run |
-| Static IR drop | 1.2% `me_core`, 0.4% top | 0.42%, 0.28% | not run |
-| Clock arrival, skew, slew in `me_core` | 3.0 ns flat, 0.6 ns | 2.25 ns, 0.20 ns, 88 ps | 2.19 ns, 0.33 ns, 88 ps |
-| Block time | at most 32 cycles | 32 | 32 (RTL bench) |
-| Meander loop | 9 cycles | 8 | 8 (RTL) |
-| Full-size pass time | 263,616 cycles | 263,616 | not run |
-| Cells, `me_core` | ceiling 54,000 | 28,560 logic cells | not run |
-| Mutants, coverage | 85% and 70%, 90% | `me_core` 96.7% and 90%, 99.5% and 99.5%; top 93.3% and 95%, 99.6% and 99.2% | `me_core` 96.7% and 90%, 99.5% and 99.5% (run by hand) |
-| Footprint | release 1.2's | `make check-footprint` passes against release 1.2's hand-off LEF | not yet compared |
+| `me_core` setup and hold | 103 MHz, 50 ps | +0.053 ns, +0.082 ns | +0.269 ns, +0.059 ns |
+| Top setup and hold | 103 MHz, 50 MHz, 50 ps | +0.278 ns, +0.052 ns | +0.314 ns, +0.071 ns |
+| Flat timing | 3.0 ns insertion, 0.6 ns skew | setup +0.053 ns, hold +0.052 ns, 2.772 ns, 0.397 ns | setup +0.276 ns, hold +0.081 ns, 2.840 ns, 0.348 ns |
+| Utilization, flat | at most 53% | 52.62% | 52.35% |
+| Static IR drop | 1.2% `me_core`, 0.4% top | 0.42%, 0.28% | 0.37%, 0.27% |
+| Clock slew at typical | 150 ps | 150.39 ps at the top (miss) | 149.66 ps at the top |
+| Block time | at most 32 cycles | 32 | 32 |
+| Meander loop | 9 cycles | 8 | 8 |
+| Full-size pass time | 263,616 cycles | 263,616 | 263,616 |
+| Isolation and four-state reset | every vector known and right | passed but for `scan_out[9]` | FAIL: vectors unknown (fixed in 04e8b42) |
+| UPF | clamps named, nothing in front | passed | FAIL: two hold buffers in front of clamps (fixed in 6eeb14d) |
+| Cells, `me_core` | ceiling 54,000 | 28,560 logic cells | 28,774 logic cells |
+| Mutants, coverage | 85% and 70%, 90% | `me_core` 96.7% and 90%, top 93.3% and 95% | `me_core` 96.7% and 90%, top 93.3% and 95% |
+| Footprint | release 1.2's | passes against release 1.2's hand-off LEF | passes against the baseline's |
 
 ## Build, test and sign-off
 
@@ -125,26 +139,26 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
 
 ## Open items
 
-`signoff/pending` lists one miss of our own checks, `check_handoff`: the
-Liberty models timed with the new port-terms SDCs give the outputs within
-0.9 ps of sign-off, but the inputs up to 308 ps optimistic, since OpenSTA
-writes the models without the 5% derates (`doc/integration.rst`,
-Port-terms constraints).
+`signoff/pending` is empty. The hand-off models now carry the derates in
+their input checks (cd97144), and on the views of runs 73 and 79 the
+port-terms check passes all nine sessions within 6 ps of sign-off. No
+`make signoff` of that commit has yet run the check end to end.
 
-- **Release 2.0's top.** Its ECO stage ended with setup at -0.266 ns on
-  `scan_out[0]` in func mode, which leaves `me_core` 6.13 ns after the clock
-  (5.57 ns in the baseline) because chain 0 now ends far from its pin, and a
-  third round stopped on RSZ-0074 in `repair_design`. The scan pins now have
-  budgets of their own in `me_core` (de9d34e, plan, Partition port budgets).
-  A rebuild met `scan_out[0]` after the first ECO round but was stopped in
-  the second with one window-path endpoint at -0.134 ns (run 77), before
-  the top was built.
-- **The baseline's misses** (runs 72 and 73) were the top's clock slew,
-  150.39 ps at one always-on flip-flop against 150 ps at typical, on a leaf
-  over 1.6 mm long, and `make check-iso`, which found `scan_out[9]` unknown
-  because the hclk chain ended on a flip-flop without reset. The top's leaves
-  are now cut to 300 um (fd2ee75) and its chains end on a flip-flop with a
-  reset (cbf29e7). Neither fix has yet been through a signoff run.
+- **Release 2.0 is not signed off.** A `make signoff RECORD=1` of 5581d4e
+  in a clean clone (run 81), fast-forwarded before its top was built to
+  47e3e9c, which changes only the top's flow, the UPF and documents, was in
+  `me_core`'s ECO stage when this was written. The release run, the ranking
+  of its rows, the before-and-after table and a layout picture of release
+  2.0 remain. The picture above is still release 1.1's.
+- **The window path's long wires.** `h_values` sums are formed about
+  900 um from both their launching and capturing registers, and the ECO's
+  repair met the worst of them only in its third round (run 78). The late
+  leaf step (68af457) gains about 0.03 ns there. Moving the window path into
+  channel A (plan, M4) would remove the cause.
+- **Clock slew margins at the top.** Run 79 met the 150 ps limit by 0.34 ps.
+  The top's ECO now sizes up such leaves (47e3e9c, 111 ps on run 79's
+  database). The partition's clock pin, 139.8 ps at typical there, is not
+  covered by that rule.
 - **Power-aware views.** The kit's cell Liberty has no `pg_pin` groups and
   marks no cell as an isolation cell. The UPF names the 49 clamp instances,
   and `make check-upf` reads it with OpenROAD's `read_upf` and a reader of
@@ -155,7 +169,9 @@ Port-terms constraints).
   mutants of the interrupt logic survive, each a change that the ports
   cannot show (`runs/21_release_1_2.rst`).
 - **Mutants** run without assertions. The survivors that were argued
-  equivalent are listed in `runs/history.rst`.
+  equivalent are listed in `runs/history.rst`. The same six survive on
+  release 2.0's RTL, but the argument for the aligner's bank entry was made
+  before the aligner's reads changed and has not been made again.
 - **Meander loop.** `make check-meander-loop` measures the loop on the RTL
   only, since the signoff command's bench may not reach inside the design.
 - **Flat check.** It stitches the two levels' SPEF with its own reader,

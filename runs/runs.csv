@@ -79,5 +79,5 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 76,gumweed_me,eco (the same trial's top: ECO stage ends at setup -0.266 ns on scan_out[0] and stops on RSZ-0074),-0.266,-0.266,0.080,0,,82488,23_release_2_0_trial.rst
 77,me_core,eco (the trial again from de9d34e with the scan pins' budgets: scan_out[0] -0.124 ns before the ECO and fixed in round 1; one endpoint at -0.134 ns after round 1; stopped in round 2),-0.134,,0.085,0,,,23_release_2_0_trial.rst
 78,me_core,final (release 2.0 record run of ab7ff02 in a clean clone: ECO rounds -0.134 and -0.151 ns then met in round 3; SIGNOFF PASS with 28 checks; 104.65 mW over pass 3 row 0),0.269,0.000,0.059,0,0,737639,24_release_2_0_record.rst
-80,me_core,grt (the record run of 68af457 with the aligner's reset: global route gives up with 1303 gcells over capacity on Metal5 beside the column gap at x 2312 to 2362 um),,,,1303,,,24_release_2_0_record.rst
 79,gumweed_me,final (the same run's top: SIGNOFF PASS with 29 checks; 110.16 mW over pass 3 row 0; make check-iso fails on unknown vectors and make check-upf on two delay cells in front of clamps; make check-handoff fails as listed),0.314,0.000,0.071,0,0,83515,24_release_2_0_record.rst
+80,me_core,grt (the record run of 68af457 with the aligner's reset: global route gives up with 1303 gcells over capacity on Metal5 beside the column gap at x 2312 to 2362 um),,,,1303,,,24_release_2_0_record.rst

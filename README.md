@@ -11,12 +11,14 @@ stream stages, sequencer and clamps on VDD_AON.
 
 ![Placement of gumweed_me with me_core inside](runs/gumweed_me_placement.png)
 
-The picture shows release 1.1's placed cells on the 3,816.96 x 2,385.18 um
-die (runs 60 and 61), which every release keeps: the always-on strip along
-the north edge (orange), the row-above SRAM below it, rows R3 and R2 back to
-back across the middle with the central throat, and the reference row R1 on
-the south edge. In `me_core` the window path's registers are green, the
-other cells blue and the clock buffers red.
+The picture shows the placed cells of runs 78 and 79, a build of release
+2.0's measures that is not the release, on the 3,816.96 x 2,385.18 um die
+that every release keeps: the always-on strip along the north edge (orange),
+the row-above SRAM below it, rows R3 and R2 back to back across the middle
+with the central throat, and the reference row R1 on the south edge. In
+`me_core` the window path's registers are green, the other cells blue and
+the clock buffers red. The window path lies in both channels, so its sums
+cross the gaps between the middle row's macros.
 
 ## Releases
 
@@ -48,12 +50,13 @@ not signed off yet. What stands:
   `doc/plan.rst` and `doc/design_review.rst` (P1 to P5, PR1 to PR14).
 - Release 2.0's first record run (`make signoff RECORD=1` of ab7ff02 in a
   clean clone, runs 78 and 79, `runs/24_release_2_0_record.rst`) gave
-  SIGNOFF PASS for `me_core` at 104.65 mW over pass 3 row 0, 15.8% below
-  the baseline, with setup +0.269 ns and hold +0.059 ns. Its isolation run
-  then found the vectors unknown on the netlists, because the aligner's row
-  bases had no reset and the synthesized logic kept an unknown bit through
-  every load. The reset is in the RTL (04e8b42), so that layout is not the
-  release.
+  SIGNOFF PASS at both levels, with 104.65 mW in `me_core` and 110.16 mW
+  at the top over pass 3 row 0, 15.8% and 15.9% below the baseline. Its
+  isolation run then found the vectors unknown on the netlists, because the
+  aligner's row bases had no reset and the synthesized logic kept an unknown
+  bit through every load, and the UPF check found hold buffers in front of
+  two clamps. Both are fixed in the sources (04e8b42, 6eeb14d), so that
+  layout is not the release.
 - The next build (run 80) stopped at global route with 1,303 gcells over
   capacity beside the column gap next to the interpolator. Global route now
   keeps half of Metal2 (5581d4e), and the same placement then routed with no
@@ -148,8 +151,8 @@ port-terms check passes all nine sessions within 6 ps of sign-off. No
   in a clean clone (run 81), fast-forwarded before its top was built to
   47e3e9c, which changes only the top's flow, the UPF and documents, was in
   `me_core`'s ECO stage when this was written. The release run, the ranking
-  of its rows, the before-and-after table and a layout picture of release
-  2.0 remain. The picture above is still release 1.1's.
+  of its rows, the before-and-after table and a picture of the release
+  build remain.
 - **The window path's long wires.** `h_values` sums are formed about
   900 um from both their launching and capturing registers, and the ECO's
   repair met the worst of them only in its third round (run 78). The late

@@ -162,6 +162,10 @@ port-terms check passes all nine sessions within 6 ps of sign-off. No
   The top's ECO now sizes up such leaves (47e3e9c, 111 ps on run 79's
   database). The partition's clock pin, 139.8 ps at typical there, is not
   covered by that rule.
+- **Four-state checks.** Only `make check-iso` compares vectors on the
+  netlists with unknown starting values. `make check-xcheck` passed on run
+  79's netlists while the vectors there were unknown, since it checks
+  control outputs and registers only.
 - **Power-aware views.** The kit's cell Liberty has no `pg_pin` groups and
   marks no cell as an isolation cell. The UPF names the 49 clamp instances,
   and `make check-upf` reads it with OpenROAD's `read_upf` and a reader of

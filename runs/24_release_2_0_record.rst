@@ -8,8 +8,8 @@ our own checks failed. The hand-off check failed as listed, the isolation
 run found the partition's vectors unknown on the netlists, and the UPF check
 found buffers in front of two clamps. All three causes are fixed in the
 sources, and the last two need a new build. The
-second record run stopped at global route (run 80), and the third (run 81)
-had not finished when this record was written.
+second record run stopped at global route (run 80). The third (runs 81 and
+82) built both levels, and its own checks on the databases passed.
 
 ``me_core`` (run 78)
 --------------------
@@ -160,12 +160,82 @@ Rank    Row         ns               ``me_core``   ``gumweed_me``
 Pass 3 row 0 stays the busiest at both levels, by 0.05 mW, so the windows
 are unchanged. The release build must be ranked again.
 
+The third record run (runs 81 and 82)
+-------------------------------------
+
+``make signoff RECORD=1`` of 5581d4e ran in the clean clone of run 80, whose
+synthesis was reused, since its inputs had not changed. Before the top was
+built, the clone was fast-forwarded to 47e3e9c, which changes no input of
+``me_core``'s stages (the top's flow, the UPF, tests and documents). Global
+route needed 5 extra iterations and had no overflow. ``me_core``'s ECO met
+its margin in one round::
+
+    ECO 5_3_eco_before: setup -0.606 ns, hold -0.031 ns, hold with scan free -0.031 ns
+    ECO 5_3_eco_round1: setup 0.239 ns, hold 0.074 ns, hold with scan free 0.074 ns
+
+The final stage read setup +0.239 ns and hold +0.074 ns, and ``me_core``
+took 68 minutes from floorplan to its views. The top's ECO met setup in one
+round too (-0.075, then +0.214 ns, hold +0.080 ns), and no clock leaf needed
+sizing up. Its worst register clock pin is 105 ps at typical on the flow's
+extraction. Every own check on the databases passed::
+
+    iso PASS: 714 always-on registers and every output known at 278 register checks in four isolations; random3: 384 of 384 vectors match over three passes in 12979 clk_core cycles (compile 4 s, run 340 s, 6_final)
+    utilization PASS: 52.36% flat: 53040 cells of 821597 um2 and macros of 3945259 um2 over a core of 3817 x 2385 um, limit 53.0%
+    pass_time PASS: 960 x 540 pass 263616 cycles against 572222 (46.1%), pair 795648 against 1716666
+
+``make check-upf``, run by hand on the top's final netlist, passed with all
+49 clamps. The two leading rows measured with the signoff command's power
+check (``make power-rank-rows`` with ``--rows 8 16``):
+
+======  ==========  ===============  ============  ==============
+Rank    Row         ns               ``me_core``   ``gumweed_me``
+======  ==========  ===============  ============  ==============
+1       pass 2, 0   47691 to 52661   104.39 mW     109.96 mW
+2       pass 3, 0   87455 to 92425   104.42 mW     110.00 mW
+======  ==========  ===============  ============  ==============
+
+The signoff command passed every check on ``me_core`` (run 81)::
+
+    SIGNOFF PASS me_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+A partial run of the signoff command on the top (``--only`` slack, clocks,
+power, electrical, IR, corners and parasitics, in a folder of its own,
+before ``me_core``'s own run had ended) passed all seven: setup +0.256 ns,
+hold +0.080 ns, worst clock slew 105.43 ps at typical, IR drop 0.25%. Its
+power figure leaves ``me_core`` out while the partition's run is missing, so
+the top's power above comes from the ranking runs.
+
+``me_core`` against the baseline
+--------------------------------
+
+======================  =====================  =====================
+Figure                  Baseline (run 72)      Release 2.0 (run 81)
+======================  =====================  =====================
+``power_mw``            124.30 mW              104.42 mW (-16.0%)
+SRAM macros             57.72 mW               47.02 mW
+clock buffers           23.63 mW (1,174)       14.12 mW (1,115)
+flip-flops              26.85 mW (4,918)       26.57 mW (4,895)
+repair buffers          10.48 mW (9,463)       10.96 mW (9,630)
+hold buffers            0.27 mW (498)          0.31 mW (455)
+other logic             5.34 mW (23,642)       5.44 mW (23,944)
+SRAM against accesses   +2.3%                  +3.0%
+setup, hold             +0.053, +0.082 ns      +0.239, +0.074 ns
+clock arrival, skew     2.25, 0.20 ns          2.20, 0.33 ns
+clock slew at typical   88 ps                  84 ps
+logic cells             28,560                 28,839
+cell area               758,907 um2            738,323 um2
+utilization, flat       52.62%                 52.36%
+======================  =====================  =====================
+
+The power rows are over pass 3 row 0, the busiest row of each build. The
+top's row of the before-and-after table, flat insertion and skew wait for
+the top's full signoff run.
+
 Not run or not finished
 -----------------------
 
-- Run 81 (``make signoff RECORD=1`` of 5581d4e in a clean clone,
-  fast-forwarded to 47e3e9c before its top is built, which changes no input
-  of ``me_core``'s stages) routed globally with no overflow and was in
-  ``me_core``'s ECO stage when this was written.
-- The release run, the full ranking and the before-and-after table belong
-  to the release build.
+- The top's signoff run, flat timing, the UPF step, the hand-off views and
+  their checks of runs 81 and 82 had not run when this record was written,
+  and the stop ends them. Their stages are saved, so the next
+  ``make signoff RECORD=1`` in the same clone rebuilds nothing.
+- The release run, the full ranking and the before-and-after table follow.

@@ -60,8 +60,13 @@ not signed off yet. What stands:
 - The next build (run 80) stopped at global route with 1,303 gcells over
   capacity beside the column gap next to the interpolator. Global route now
   keeps half of Metal2 (5581d4e), and the same placement then routed with no
-  overflow. A record run of 5581d4e (run 81) had reached `me_core`'s ECO
-  stage when this was written.
+  overflow.
+- The third record run (runs 81 and 82) built both levels with every fix,
+  and every own check on its databases passed, the isolation run with 384
+  of 384 vectors. It draws 104.42 mW in `me_core` and 110.00 mW at the top
+  over pass 3 row 0 (power check of the ranking runs).
+  `me_core` gave SIGNOFF PASS with setup +0.239 ns and hold +0.074 ns, and
+  the top's full signoff run had not ended at the stop.
 
 ## Targets
 
@@ -147,12 +152,15 @@ their input checks (cd97144), and on the views of runs 73 and 79 the
 port-terms check passes all nine sessions within 6 ps of sign-off. No
 `make signoff` of that commit has yet run the check end to end.
 
-- **Release 2.0 is not signed off.** A `make signoff RECORD=1` of 5581d4e
-  in a clean clone (run 81), fast-forwarded before its top was built to
-  47e3e9c, which changes only the top's flow, the UPF and documents, was in
-  `me_core`'s ECO stage when this was written. The release run, the ranking
-  of its rows, the before-and-after table and a picture of the release
-  build remain.
+- **Release 2.0 is not signed off.** The record run of runs 81 and 82
+  (`make signoff RECORD=1` of 5581d4e in a clean clone, fast-forwarded to
+  47e3e9c before its top was built, which changes only the top's flow, the
+  UPF and documents) was stopped before the top's signoff run, flat timing,
+  the UPF step and the hand-off views. A partial signoff run on the top
+  (slack, clocks, power, electrical, IR) passed, with setup +0.256 ns, hold
+  +0.080 ns and a worst clock slew of 105 ps. The full record, the release
+  run, the ranking of all rows, the before-and-after table and a picture of
+  the release build remain.
 - **The window path's long wires.** `h_values` sums are formed about
   900 um from both their launching and capturing registers, and the ECO's
   repair met the worst of them only in its third round (run 78). The late

@@ -168,8 +168,9 @@ port-terms check passes all nine sessions within 6 ps of sign-off. No
   channel A (plan, M4) would remove the cause.
 - **Clock slew margins at the top.** Run 79 met the 150 ps limit by 0.34 ps.
   The top's ECO now sizes up such leaves (47e3e9c, 111 ps on run 79's
-  database). The partition's clock pin, 139.8 ps at typical there, is not
-  covered by that rule.
+  database, 105 ps in run 82). The partition's clock pin, 145.2 ps at
+  typical in run 82 on the flow's extraction, is not covered by that rule,
+  and the signoff command's slew item names register pins only.
 - **Four-state checks.** Only `make check-iso` compares vectors on the
   netlists with unknown starting values. `make check-xcheck` passed on run
   79's netlists while the vectors there were unknown, since it checks

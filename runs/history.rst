@@ -52,7 +52,15 @@ without assertions. These survivors were argued equivalent, and the
 arguments were not proved by a tool.
 
 - At the top: bit 3 of the aligner's bank entry on its wrap branch, and the
-  read-data register loading while ``hready`` is low.
+  read-data register loading while ``hready`` is low. On release 2.0's RTL
+  the entry mutant is bank 9's (``me_win_align``, Bank addresses of one
+  issue): the mutated netlist of run 79's mutant check selects it by
+  ``9 >= cand_first_bank``. ``cand_first_bank`` is reset to 0, loaded from
+  ``slot_bank`` with a word remainder of ``2 * (column mod 5) + vx[4]``, at
+  most 9, so at most 9 itself, and stepped by -4 from 4 to 9 or +6 from 0
+  to 3, so it never leaves 0 to 9 and bank 9 never takes the wrap branch.
+  The signoff command's bounded proof found no difference in 8 frames
+  without deciding it.
 - At the top: a removed reset of the reference input's write-word register
   (``me_luma_in`` ``wr_word``). The register is loaded from the word count on
   every clock out of reset, and the reference store reads it only with

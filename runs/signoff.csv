@@ -7,40 +7,19 @@ gumweed_me,bench_pass_start_cycles,32
 gumweed_me,bench_peak_row_end_ns,37750
 gumweed_me,bench_peak_row_start_ns,32779
 gumweed_me,bench_row_turn_cycles,0
-gumweed_me,cell_area_um2,86024.3
+gumweed_me,cell_area_um2,83273.7
 gumweed_me,core_area_um2,9.10414e+06
 gumweed_me,die_area_um2,9.10414e+06
 gumweed_me,excepted_endpoints,562
 gumweed_me,exceptions,29
-gumweed_me,hold_slack_ns,0.05168
+gumweed_me,hold_slack_ns,0.080082
 gumweed_me,max_delays_ns,9.708
 gumweed_me,period_ns,9.708
-gumweed_me,power_mw,128.302
-gumweed_me,setup_slack_ns,0.278214
+gumweed_me,power_mw,109.999
+gumweed_me,setup_slack_ns,0.25645
 gumweed_me,synth_cells,3456
 gumweed_me,timed_endpoints,7331
-gumweed_me,wire_length_um,361731
-gumweed_me_eco,bench_block_cycles,32
-gumweed_me_eco,bench_cycles,12985
-gumweed_me_eco,bench_pair_end_ns,127218
-gumweed_me_eco,bench_pair_start_ns,1160
-gumweed_me_eco,bench_pass_start_cycles,32
-gumweed_me_eco,bench_peak_row_end_ns,37750
-gumweed_me_eco,bench_peak_row_start_ns,32779
-gumweed_me_eco,bench_row_turn_cycles,0
-gumweed_me_eco,cell_area_um2,86786.4
-gumweed_me_eco,core_area_um2,9.10414e+06
-gumweed_me_eco,die_area_um2,9.10414e+06
-gumweed_me_eco,excepted_endpoints,562
-gumweed_me_eco,exceptions,29
-gumweed_me_eco,hold_slack_ns,0.051554
-gumweed_me_eco,max_delays_ns,9.708
-gumweed_me_eco,period_ns,9.708
-gumweed_me_eco,power_mw,113.359
-gumweed_me_eco,setup_slack_ns,0.552027
-gumweed_me_eco,synth_cells,3456
-gumweed_me_eco,timed_endpoints,7331
-gumweed_me_eco,wire_length_um,365833
+gumweed_me,wire_length_um,362987
 me_core,bench_block_cycles,32
 me_core,bench_cycles,12985
 me_core,bench_pair_end_ns,127218
@@ -49,15 +28,15 @@ me_core,bench_pass_start_cycles,32
 me_core,bench_peak_row_end_ns,37750
 me_core,bench_peak_row_start_ns,32779
 me_core,bench_row_turn_cycles,0
-me_core,cell_area_um2,758907
+me_core,cell_area_um2,738323
 me_core,core_area_um2,8.65875e+06
 me_core,die_area_um2,8.6851e+06
 me_core,excepted_endpoints,0
 me_core,exceptions,4
-me_core,hold_slack_ns,0.081989
+me_core,hold_slack_ns,0.073919
 me_core,period_ns,9.708
-me_core,power_mw,121.788
-me_core,setup_slack_ns,0.053453
-me_core,synth_cells,37564
-me_core,timed_endpoints,23080
-me_core,wire_length_um,3.4897e+06
+me_core,power_mw,104.42
+me_core,setup_slack_ns,0.238889
+me_core,synth_cells,37915
+me_core,timed_endpoints,23038
+me_core,wire_length_um,3.4996e+06

@@ -9,7 +9,10 @@ run found the partition's vectors unknown on the netlists, and the UPF check
 found buffers in front of two clamps. All three causes are fixed in the
 sources, and the last two need a new build. The
 second record run stopped at global route (run 80). The third (runs 81 and
-82) built both levels, and its own checks on the databases passed.
+82) built both levels, and its own checks on the databases passed. A fourth
+``make signoff RECORD=1`` in the same clone rebuilt nothing and judged that
+build in full (runs 83 and 84): SIGNOFF PASS at both levels with every own
+check passing, which is the record of release 2.0.
 
 ``me_core`` (run 78)
 --------------------
@@ -227,15 +230,130 @@ cell area               758,907 um2            738,323 um2
 utilization, flat       52.62%                 52.36%
 ======================  =====================  =====================
 
-The power rows are over pass 3 row 0, the busiest row of each build. The
-top's row of the before-and-after table, flat insertion and skew wait for
-the top's full signoff run.
+The power rows are over pass 3 row 0, the busiest row of each build.
 
-Not run or not finished
------------------------
+The record run (runs 83 and 84)
+-------------------------------
 
-- The top's signoff run, flat timing, the UPF step, the hand-off views and
-  their checks of runs 81 and 82 had not run when this record was written,
-  and the stop ends them. Their stages are saved, so the next
-  ``make signoff RECORD=1`` in the same clone rebuilds nothing.
-- The release run, the full ranking and the before-and-after table follow.
+The stop ended the third record run during the top's signoff run. In the
+next session the clone was fast-forwarded to ed9271b, whose commits after
+47e3e9c change only README, ``runs/``, ``doc/plan.rst`` and
+``signoff/pending``. Before the run, every stage stamp of both levels was
+computed again from the committed inputs and compared with the saved one:
+all nineteen matched, and only the hand-off views' stamp differed, since
+they had not been built. ``make signoff RECORD=1`` in the same clone with
+an empty HOME then rebuilt no stage and took 119 minutes::
+
+    PASS build_me_core (2 s)
+    PASS build_gumweed_me (3 s)
+    PASS check_xcheck (11 s)
+    PASS check_iso (426 s)
+    PASS check_pass-time (2 s)
+    PASS check_meander-loop (26 s)
+    PASS check_scan-flush (43 s)
+    PASS check_utilization (16 s)
+    PASS signoff_me_core (2393 s)
+    PASS signoff_gumweed_me (4463 s)
+    PASS check_upf (3 s)
+    PASS check_flat-timing (135 s)
+    PASS handoff (79 s)
+    PASS check_handoff (33 s)
+    PASS check_footprint (1 s)
+    PASS handoff_verdicts (3 s)
+    me_core: SIGNOFF PASS me_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    gumweed_me: SIGNOFF PASS gumweed_me: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+``me_core`` (run 83) gave run 81's figures: 104.42 mW, setup +0.239 ns,
+hold +0.074 ns, clock slew 84.2 ps at typical, IR drop 0.38% (VDD_ME) and
+0.39% (VSS), mutants 96.7% and 90%. The top (run 84) gave 110.00 mW, setup
++0.256 ns, hold +0.080 ns, a worst register clock slew of 105.43 ps at
+typical (``u_cur_stage.head_q[18]``), IR drop 0.23% (VDD_AON), 0.26% (VSS)
+and 0.03% (VDD_ME), and mutants 93.3% and 95%. The mutant survivors are the
+six listed in the project history, with the same changes. The own checks::
+
+    flat_timing PASS: func slow: setup WNS 0.239 TNS 0.000, hold WNS 0.271 TNS 0.000 ns; clk_core insertion 2.837 ns (limit 3.0), skew 0.372 ns (limit 0.6) over 5475 sinks, 32 of them SRAM pins; 689 drivers without loads set aside
+    flat_timing PASS: func fast: setup WNS 2.894 TNS 0.000, hold WNS 0.074 TNS 0.000 ns; clk_core insertion 1.223 ns (limit 3.0), skew 0.203 ns (limit 0.6) over 5475 sinks, 32 of them SRAM pins; 689 drivers without loads set aside
+    upf PASS: gumweed_me.upf (UPF 2.1, 23 commands, 4 also by read_upf) on 6_final.v: 49 named clamps (sg13g2_and2_1/sg13g2_and2_2 on clamp_n, 0 while low) take all 49 loaded outputs of u_core; open: u_core/sts_done, u_core/sts_pass[0], u_core/sts_pass[1]; 49 antenna diodes set aside; supplies of 50 instances as the domains give in 6_final.odb
+    handoff PASS: 16 of 16 sessions, views of build/handoff match the netlist, and the netlist and the Liberty model give the signoff figures within 10 ps
+    footprint PASS: gumweed_me in build/handoff/gumweed_me.lef has the footprint of tests/cases/footprint/baseline_gumweed_me.lef (SIZE 3816.96 BY 2385.18, 256 signal pins with 256 shapes, 3 supply pins (VDD_AON, VDD_ME, VSS) with 16 TopMetal1 taps)
+    iso PASS: 714 always-on registers and every output known at 278 register checks in four isolations; random3: 384 of 384 vectors match over three passes in 12979 clk_core cycles (compile 5 s, run 420 s, 6_final)
+    scan_flush PASS: 10 chains of gumweed_me flushed, 5644 flip-flops (compile 5 s, run 36 s, netlist)
+    meander_loop PASS: worst 8 cycles over 13 runs, 9 at most
+
+The port-terms sessions of ``make check-handoff`` came within 6.3 ps of the
+signoff figures at slow, 3.7 ps at typical and 2.7 ps at fast, with the
+models that carry the derates (cd97144), so this is the first
+``make signoff`` in which the check passed end to end on a release 2.0
+build. The record's figures went into ``runs/signoff.csv`` (6173780).
+
+Ranking of release 2.0
+----------------------
+
+``make power-rank-rows`` ranked the 24 block rows on the release build as on
+the baseline: toggles on the RTL, then the six busiest and the quietest
+measured with the signoff command's power check (a configuration copy a row,
+``--only power``, two runs at once with two threads each):
+
+======  ==========  ===============  ==========  ============  ==============
+Rank    Row         ns               toggles/ns  ``me_core``   ``gumweed_me``
+======  ==========  ===============  ==========  ============  ==============
+1       pass 2, 0   47691 to 52661   206.4       104.39 mW     109.96 mW
+2       pass 3, 0   87455 to 92425   205.5       104.42 mW     110.00 mW
+3       pass 1, 5   32779 to 37750   199.6       101.69 mW     107.13 mW
+4       pass 2, 4   67573 to 72543   199.3       100.72 mW     106.20 mW
+5       pass 2, 5   72543 to 77514   199.2       101.63 mW     107.05 mW
+6       pass 1, 4   27809 to 32779   197.8       100.38 mW     105.85 mW
+24      pass 2, 2   57632 to 62602   149.1       92.10 mW      97.55 mW
+======  ==========  ===============  ==========  ============  ==============
+
+Pass 3 row 0 is release 2.0's busiest row at both levels, as it was the
+baseline's, so both levels' ``[power]`` windows stay at 87455 to 92425 ns,
+and the goals hold over each level's own busiest row: 104.42 mW against
+111.87 mW in ``me_core`` and 110.00 mW against 117.85 mW at the top. The
+row with the most toggles (pass 2 row 0) draws 0.03 mW less at both levels.
+
+The SRAM part over that row, from the ranking's ``me_core`` run
+(``make check-macro-access``)::
+
+    total                                                  3641    798       45.670      47.021   1.030
+    macro_access: of the expected 45.670 mW, 44.562 mW are the accesses and 1.108 mW the idle cycles; the signoff figure also holds the address and data pins' energies and leakage, which the expected one leaves out
+    macro_access PASS: macro power 47.021 mW against 45.670 mW from the access and idle counts (+3.0%, 5% at most; +5.5% against the accesses alone)
+
+Against the read and write energies alone the SRAM part is 5.5% above the
+counts (the baseline's 4.2%), so the 5% holds only with the kit's idle-cycle
+energies included. With 27 reads a candidate in place of 36 the banks are
+idle more often, which weighs more in release 2.0.
+
+The top against the baseline
+----------------------------
+
+==========================  =====================  =====================
+Figure                      Baseline (run 73)      Release 2.0 (run 84)
+==========================  =====================  =====================
+``power_mw``                130.95 mW              110.00 mW (-16.0%)
+``me_core`` in it           124.30 mW              104.42 mW
+always-on clock tree        3.44 mW                2.39 mW
+always-on flip-flops        3.03 mW (791)          3.00 mW (791)
+other always-on logic       0.19 mW                0.20 mW
+top setup, hold             +0.278, +0.052 ns      +0.256, +0.080 ns
+flat setup, hold            +0.053, +0.052 ns      +0.239, +0.074 ns
+flat insertion, skew        2.772, 0.397 ns        2.837, 0.372 ns
+clock slew at typical       150.39 ps (miss)       105.43 ps
+IR drop, VSS at the top     0.28%                  0.26%
+logic cells, top            3,228                  3,228
+cell area, top              86,024 um2             83,274 um2
+utilization, flat           52.62%                 52.36%
+==========================  =====================  =====================
+
+The power rows are over pass 3 row 0 from each build's ranking run, split
+by ``make power-breakdown``. The flat rows are ``make check-flat-timing``
+at slow for setup, insertion and skew and at fast for hold. The baseline's
+top failed the signoff command on its clock slew and ``make check-iso`` on
+``scan_out[9]``.
+
+Not run
+-------
+
+- The record judged the build of runs 81 and 82 and did not rebuild it.
+  No second clean build was made to compare its databases byte for byte.
+- The release run follows in ``runs/25_release_2_0.rst``.

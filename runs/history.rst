@@ -54,7 +54,7 @@ arguments were not proved by a tool.
 - At the top: bit 3 of the aligner's bank entry on its wrap branch, and the
   read-data register loading while ``hready`` is low. On release 2.0's RTL
   the entry mutant is bank 9's (``me_win_align``, Bank addresses of one
-  issue): the mutated netlist of run 79's mutant check selects it by
+  issue): the mutated netlists of runs 79 and 84 select it by
   ``9 >= cand_first_bank``. ``cand_first_bank`` is reset to 0, loaded from
   ``slot_bank`` with a word remainder of ``2 * (column mod 5) + vx[4]``, at
   most 9, so at most 9 itself, and stepped by -4 from 4 to 9 or +6 from 0

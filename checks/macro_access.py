@@ -13,6 +13,10 @@ from pass_time import CELL_LIB, CLOCK_GATE, KIT, ROOT, CannotRun, tool  # noqa: 
 
 PROBE = ROOT / "tb" / "tb_access_probe.sv"
 LIMIT_PCT = 5.0
+# Reference reads per accepted candidate at most (plan, M1: each of the 27
+# words of a candidate's window is read once; the baseline read 36)
+MAX_REF_READS = 27.0
+REF_BANK = "u_ref_store.g_bank["
 MACRO_CELL = re.compile(r"RM_IHPSG13_2P_(\d+x\d+)_c2_bm_bist")
 MACRO_INSTANCE = "u_macro"
 
@@ -226,6 +230,18 @@ def probe_counts(text):
     return counts
 
 
+def candidate_counts(text):
+    """[(aligner path, candidates accepted)] from the candidate probe's lines."""
+    found = []
+    for line in text.splitlines():
+        if line.startswith("candidate probe:"):
+            hit = re.fullmatch(r"candidate probe: (\S+)\.u_candidate_probe accepted (\d+)", line.strip())
+            if not hit:
+                raise CannotRun(f"unparsed probe line: {line.strip()}")
+            found.append((hit[1], int(hit[2])))
+    return found
+
+
 def matched(counts, rows):
     """{macro row: (reads, writes)}, each row matched to the one probe whose path ends with it."""
     pairs = {}
@@ -252,6 +268,8 @@ def main():
     parser.add_argument("--log", help="output of an earlier run of the bench with the probes, in place of a run")
     parser.add_argument("--from-ns", type=float, help="window start, if not the report's")
     parser.add_argument("--to-ns", type=float, help="window end, if not the report's")
+    parser.add_argument("--max-ref-reads", type=float, default=MAX_REF_READS,
+                        help=f"reference reads per accepted candidate at most (default {MAX_REF_READS:g})")
     parser.add_argument("--liberty", default=str(KIT / "sg13g2_sram" / "lib"),
                         help="folder of the macros' typical Liberty files")
     args = parser.parse_args()
@@ -291,6 +309,12 @@ def main():
             text = run_bench(work, source, plusargs, "workload.log")
             print(f"macro_access: ran {' '.join(plusargs)} on the RTL of {source}, log in {work / 'workload.log'}")
         counts = matched(probe_counts(text), rows)
+        candidates = candidate_counts(text)
+        ref_rows = [instance for instance in rows if REF_BANK in instance]
+        if ref_rows and len(candidates) != 1:
+            raise CannotRun(f"{len(candidates)} candidate probe lines for the reference banks' reads, one expected")
+        if ref_rows and candidates[0][1] == 0:
+            raise CannotRun(f"no candidate accepted in the window by {candidates[0][0]}")
 
         # The run must be the one that the report's bench figures came from
         run_figures = figures_of(text)
@@ -342,6 +366,15 @@ def main():
           f"{expected_total - access_total:.3f} mW the idle cycles; the signoff figure also holds the address and "
           "data pins' energies and leakage, which the expected one leaves out")
 
+    if ref_rows:
+        ref_reads = sum(counts[instance][0] for instance in ref_rows)
+        per_candidate = ref_reads / candidates[0][1]
+        print(f"macro_access: {ref_reads} reads of {len(ref_rows)} reference banks for {candidates[0][1]} candidates "
+              f"accepted in the window, {per_candidate:.2f} a candidate ({args.max_ref_reads:g} at most)")
+        if per_candidate > args.max_ref_reads:
+            print(f"macro_access FAIL: reference reads {per_candidate:.2f} a candidate, "
+                  f"{args.max_ref_reads:g} at most")
+            return 1
     if abs(signoff_rows - signoff_total) > 1e-3 * signoff_total:
         print(f"macro_access FAIL: the macro rows of instances.tsv give {signoff_rows:.3f} mW, "
               f"the report's macro_power_mw {signoff_total:.3f} mW")

@@ -165,33 +165,35 @@ split as 1.2% inside ``me_core`` and 0.4% at the top level, measured from
 the taps. The chip's drop up to the taps adds to these figures. Power and
 drop were computed at the typical corner on the bench's three-pass
 random-motion run (a 128 x 64 picture pair at 103 MHz), over its busiest
-block row (row 5 of the first pass).
+block row (row 0 of the third pass, 87,455 to 92,425 ns of the bench, the
+busiest at both levels in the ranking of release 2.0's rows).
 
 ===================================  ==========  =======  ===
 Figure                               Value       Limit    Run
 ===================================  ==========  =======  ===
-VDD_ME drop inside ``me_core``       0.38%       1.2%     56
-VSS drop inside ``me_core``          0.41%       1.2%     56
-VDD_AON drop at the top              0.25%       0.4%     57
-VSS drop at the top                  0.28%       0.4%     57
-VDD_ME drop at the top               0.03%       0.4%     57
-``me_core`` power (VDD_ME)           106.8 mW             56
-whole block                          113.3 mW             57
+VDD_ME drop inside ``me_core``       0.38%       1.2%     83
+VSS drop inside ``me_core``          0.39%       1.2%     83
+VDD_AON drop at the top              0.23%       0.4%     84
+VSS drop at the top                  0.26%       0.4%     84
+VDD_ME drop at the top               0.03%       0.4%     84
+``me_core`` power (VDD_ME)           104.4 mW             83
+whole block                          110.0 mW             84
 ===================================  ==========  =======  ===
 
 The top's run feeds the partition's power from its own run through the
 VDD_ME taps, which reach the partition's supply pins on TopMetal1 alone, so
 the top's share of that rail is small.
 
-These power and IR figures were computed with the earlier SRAM wrappers, in
-which one enable drove both MEN and WEN (port A) or MEN and REN (port B) of
-each macro. The kit's Liberty gives an access as a ``when`` condition on
-both pins, and the power check evaluates it from each pin's own
-probability, so an access of probability d was counted at d squared. The
-wrappers now decide each port's access by MEN alone and tie WEN or REN
-high (``rtl/lib/me_sram_2p_*.sv``, commit af85fd6). The macro sees the same
-accesses, and the power check counts each one once. Figures for the new
-wrappers have not been measured yet.
+The SRAM wrappers decide each port's access by MEN alone and tie WEN or
+REN high (``rtl/lib/me_sram_2p_*.sv``), so the power check, which evaluates
+the kit's ``when`` conditions from each pin's own probability, counts each
+access once. Over the same row the SRAM part of ``me_core``'s figure, 47.02
+mW, is 3.0% above the bench's access and idle counts times the kit's
+typical energies, and 5.5% above the accesses alone (``make
+check-macro-access``, runs 83 and 84). Releases 1.0 to 1.2 had wrappers that
+drove MEN and REN (or WEN) from one enable, so their power figures, 106.8
+and 113.3 mW over row 5 of the first pass, counted an access of probability
+d at d squared and are not comparable with these.
 
 Clocks
 ------
@@ -231,14 +233,14 @@ late arrival.
 ============================================  ========  ========  ========  =======
 Figure                                        Slow      Fast      Limit     Run
 ============================================  ========  ========  ========  =======
-insertion, func and shift (latest sink)       2.845 ns  1.273 ns  3.0 ns    60, 61
-insertion, me_off (always-on sinks only)      2.732 ns  1.200 ns  3.0 ns    60, 61
-skew over every clk_core sink                 0.337 ns  0.200 ns  0.6 ns    60, 61
+insertion, func and shift (latest sink)       2.837 ns  1.223 ns  3.0 ns    83, 84
+insertion, me_off (always-on sinks only)      2.714 ns  1.167 ns  3.0 ns    83, 84
+skew over every clk_core sink                 0.372 ns  0.203 ns  0.6 ns    83, 84
 ============================================  ========  ========  ========  =======
 
-The skew is taken over 5,494 sinks in func and shift, 32 of them SRAM clock
-pins. At the slow corner the block's sinks are thus clocked between 2.51 and
-2.85 ns after the edge at the ``clk_core`` pin.
+The skew is taken over 5,475 sinks in func and shift, 32 of them SRAM clock
+pins. At the slow corner the block's sinks are thus clocked between 2.47 and
+2.84 ns after the edge at the ``clk_core`` pin.
 
 Resets
 ------
@@ -397,23 +399,24 @@ boundary or a clock. Chains 0 to 7 leave ``me_core`` through the clamps.
 =======  ================================  ==================================  ====================
 Chains   Flip-flops                        Clock                               Length
 =======  ================================  ==================================  ====================
-0 to 7   ``me_core``                       ``clk_core`` through ``u_me_cg``    615, 615, 615, 614,
-                                                                                615, 615, 615, 614
+0 to 7   ``me_core``                       ``clk_core`` through ``u_me_cg``    612, 612, 612, 612,
+                                                                                612, 612, 612, 611
 8        always-on ``clk_core`` registers  ``clk_core``                        528
 9        ``hclk`` registers                ``hclk``                            221
 =======  ================================  ==================================  ====================
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths, 5,667
-flip-flops in all, are those of release 1.2 (run 67). Release 1.1 had 526
-and 218 flip-flops on chains 8 and 9, and release 1.2 added the five
-ordinary flip-flops of the end-of-pass interrupt to those two chains. Its
-four new synchronizer stages stay off the chains like every other
-synchronizer stage. ``make check-scan-flush`` shifted a pattern through all
-ten chains of release 1.2's final netlists and found each chain intact after
-exactly its length (run 67). The flow stitches the chains at global
-placement, so the folded build of the current sources will give its own
-lengths, which have not been counted yet. Outside ``test_mode`` the scan
-outputs are not specified.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths, 5,644
+flip-flops in all, are those of release 2.0 (runs 83 and 84). The flow
+stitches the chains at global placement, so each build gives its own
+lengths, and the hand-off DEF and netlist are the reference. Release 1.2 had
+5,667 (615 or 614 on chains 0 to 7), since its ``me_core`` had 23 more
+flip-flops. Chains 8 and 9 keep release 1.2's 528 and 221, which include the
+five ordinary flip-flops of the end-of-pass interrupt. Its four synchronizer
+stages stay off the chains like every other synchronizer stage.
+``make check-scan-flush`` shifted a pattern through all ten chains of
+release 2.0's final netlists and found each chain intact after exactly its
+length (runs 83 and 84). Outside ``test_mode`` the scan outputs are not
+specified.
 
 Power intent
 ------------
@@ -530,8 +533,8 @@ exceptions with their reasons, and leave the clock pins undriven, as the
 Liberty models do. In me_off they cut ``scan_out[7:0]``, which the closed
 clamps hold at 0.
 
-The arrivals below were measured on release 1.2's final database (the top of
-run 71) with propagated clocks and each corner's hand-off parasitics, over
+The arrivals below were measured on release 2.0's final database (the top of
+runs 83 and 84, as ``make handoff`` wrote them into the files) with propagated clocks and each corner's hand-off parasitics, over
 the registers that the sign-off command's clock check takes (548 on
 ``clk_core``, 243 on ``hclk``), and are the same in all three modes. They
 count from an ideal edge at the clock pin, where the Liberty models' arcs
@@ -544,9 +547,9 @@ delay up to the pin. Each build writes its own figures into the files.
 Corner  ``clk_core`` (ns),      ``hclk`` (ns),          Sign-off figure (ns),
         mean (early, late)      mean (early, late)      ``clk_core``, ``hclk``
 ======  ======================  ======================  ======================
-slow    2.547 (2.420, 2.674)    0.444 (0.422, 0.466)    2.608, 0.544
-typ     1.605 (1.524, 1.685)    0.287 (0.273, 0.301)    1.641, 0.345
-fast    1.101 (1.046, 1.157)    0.199 (0.189, 0.209)    1.123, 0.231
+slow    2.502 (2.377, 2.627)    0.503 (0.478, 0.528)    2.561, 0.597
+typ     1.557 (1.479, 1.635)    0.324 (0.307, 0.340)    1.592, 0.378
+fast    1.051 (0.998, 1.103)    0.224 (0.213, 0.235)    1.072, 0.255
 ======  ======================  ======================  ======================
 
 Use the netlist SDCs for STA of ``gumweed_me.v`` with its SPEF. Their port
@@ -564,12 +567,13 @@ STA adds with its own driver. A chip must therefore not derate the models'
 check arcs again (``set_timing_derate -cell_check``). The clock-to-output
 arcs are written without the derates and take them from the chip's SDC, as
 from the port-terms SDCs. ``rst_core_n`` also has a removal arc, which shift
-times and func and me_off cut. Timed with these files, the models of the
-power baseline (af85fd6) give the sign-off figures within 6.0 ps at slow,
-3.9 ps at typical and 2.6 ps at fast, inputs and outputs alike. Release 1.2's
-models were written before the derates were added, and their worst input
-setup came out 308 ps (slow), 187 ps (typical) and 120 ps (fast) better than
-sign-off, and their worst input hold at fast 69 ps better.
+times and func and me_off cut. Timed with these files, release 2.0's models
+give the sign-off figures within 6.3 ps at slow, 3.7 ps at typical and
+2.7 ps at fast, inputs and outputs alike (``make check-handoff``, runs 83
+and 84). Release 1.2's models were written before the derates were added,
+and their worst input setup came out 308 ps (slow), 187 ps (typical) and
+120 ps (fast) better than sign-off, and their worst input hold at fast 69 ps
+better.
 
 Some ports are still best checked with the netlist SDCs. Each output has one
 clock-to-output arc, from its latest path, so the hold of ``scan_out[7:0]``,
@@ -577,65 +581,40 @@ which the clamp synchronizer reaches by a shorter path, is up to 1.5 ns
 optimistic. The budgets of ``pwr_me_good`` and ``pwr_me_iso`` are
 ``set_max_delay -ignore_clock_latency``, which leaves out the clock latency
 that the models' checks subtract, so on the power baseline's views they came
-out up to 2.3 ns optimistic at slow. With release 1.2's views, every input
-budget is best checked with the netlist SDCs.
+out up to 2.3 ns optimistic at slow.
 
 Verification status
 -------------------
 
-The figures in this section belong to release 1.2 (commit 5c7e620, runs 68
-to 71) and to release 1.1 (commit 3c342f6, runs 60 to 65), whose layout
-release 1.2 started from. The current sources hold release 1.2's function as
-one design, with the new SRAM wrappers (Supplies), on the way to release
-2.0. Their baseline build (af85fd6, runs 72 and 73,
-``runs/22_power_baseline.rst``) gave SIGNOFF PASS for ``me_core`` and a top
-that missed one clock slew by 0.39 ps and ``make check-iso`` on
-``scan_out[9]``, so it is not signed off. Until release 2.0 is, the
-signed-off views are release 1.2's, which ``make handoff`` writes at its
-commit.
-
-Release 1.2 was judged by runs 70 (``me_core``) and 71 (the top), one
-``make signoff RELEASE=1`` under the signoff command's release bars, on the
-build of the record run before it (runs 68 and 69) in the same folder
-(``runs/21_release_1_2.rst``). Both levels gave SIGNOFF PASS, with 29 and 32
-checks, every figure within 2% of the record, and all of our own checks
-passed, the read-back of its views included. At that commit the interrupt
-was added to release 1.1's routed top, so ``me_core``'s layout, database
-and views are release 1.1's. Its sources differ from release 1.1's in one
-assertion gated by the reset, which was proved not to change the logic.
-Release 1.2's top has release 1.1's timing figures within 5 ps (setup
-+0.552 ns, hold +0.052 ns; flat setup +0.191 ns, hold +0.052 ns, insertion
-2.847 ns, skew 0.331 ns), no DRC marker, and 115 cells added and 18
-removed, none moved.
-
-Release 1.1 (commit 3c342f6) was judged by runs 64 (``me_core``) and 65 (the
-top), one ``make signoff RELEASE=1`` under the signoff command's release
-bars. It reused the build of runs 60 and 61, a clean-checkout ``make
-signoff RECORD=1``, so both pairs judged the same layouts. Both levels gave
-SIGNOFF PASS, with 29 and 31 checks, every figure within 2% of the record,
-and all of our own checks passed, the read-back of these views included. A
-second clean build in another folder gave byte-identical databases at both
-levels (runs 62 and 63), so a rebuild from the release gives these layouts.
-The main figures are below, and the full reports go with the views.
-Release 1.0 (commit 572a051), an earlier build without the related supplies
-in the Liberty models, was judged by runs 58 and 59
-(``runs/17_release_1_0.rst``).
+The figures in this section belong to release 2.0 (commit 6173780). Its
+record run (runs 83 and 84, ``runs/24_release_2_0_record.rst``) and its
+release run (runs 85 and 86, ``runs/25_release_2_0.rst``) judged the same
+build, made from a clean clone with an empty HOME. Both levels gave SIGNOFF
+PASS in both runs, the release run under the signoff command's release bars,
+and all of our own checks passed, the read-back of these views included.
+Release 2.0 has release 1.2's function, clocks, targets and footprint in a
+new layout of both levels that draws 16% less power than the baseline build
+of the same function (af85fd6, runs 72 and 73, ``runs/22_power_baseline.rst``).
+Release 1.2 (commit 5c7e620, runs 70 and 71) added the end-of-pass interrupt
+to release 1.1's routed top as an ECO, and release 1.1 (commit 3c342f6,
+runs 64 and 65) and release 1.0 (commit 572a051, runs 58 and 59) were
+judged the same way at their commits (``runs/21_release_1_2.rst``,
+``runs/19_release_1_1.rst``, ``runs/17_release_1_0.rst``).
 
 =====================================  =====================================  =======
 Item                                   Result                                 Run
 =====================================  =====================================  =======
-setup, ``me_core``, slow               +0.191 ns                              60, 64
-hold, ``me_core``, fast                +0.082 ns                              60, 64
-setup, top, slow                       +0.557 ns (estimate)                   61, 65
-hold, top, fast                        +0.055 ns (estimate)                   61, 65
-flat setup, func, slow                 +0.191 ns                              60, 61, 64, 65
-flat hold, func and shift, fast        +0.081 ns                              60, 61, 64, 65
-flat hold, me_off, fast                +0.055 ns                              60, 61, 64, 65
-LVS                                    12 of 12, 10 of 10                     60, 61, 64, 65
-DRC                                    no marker, the top with the kit's      60, 61, 64, 65
-                                       extra rules
-peak power (busiest block row)         106.8 mW ``me_core``, 113.3 mW block   60, 61, 64, 65
-isolation and 128 x 64 pair            384 of 384 vectors match               60, 64
+setup, ``me_core``, slow               +0.239 ns                              83
+hold, ``me_core``, fast                +0.074 ns                              83
+setup, top, slow                       +0.256 ns (estimate)                   84
+hold, top, fast                        +0.080 ns (estimate)                   84
+flat setup, func, slow                 +0.239 ns                              83, 84
+flat hold, func and shift, fast        +0.074 ns                              83, 84
+flat hold, me_off, fast                +0.080 ns                              83, 84
+LVS                                    12 of 12, 10 of 10                     83, 84
+DRC                                    no marker, 590 and 862 KLayout rules   83, 84
+peak power (busiest block row)         104.4 mW ``me_core``, 110.0 mW block   83, 84
+isolation and 128 x 64 pair            384 of 384 vectors match               83, 84
 =====================================  =====================================  =======
 
 The top's timing run reads ``me_core`` through its abstract and timing
@@ -655,6 +634,8 @@ The following was not checked, or was checked only in part:
   simulator (see Power intent).
 - Scan was checked by shifting only. No test patterns were generated and
   no fault coverage was measured.
-- Neither release run rebuilt the layouts. Release 1.1's judged the build
-  of runs 60 and 61, and release 1.2's that of runs 68 and 69, each in the
-  same folder.
+- The release run judged the build of the record run in the same folder
+  and did not rebuild it. No second clean build of release 2.0 was compared
+  with it byte for byte, as was done for release 1.1.
+- The kit's extra DRC rules were run on the top, not on ``me_core``, whose
+  design is over 10,000 cells; density was not checked at either level.

@@ -505,3 +505,17 @@ row taken from the previous issue comes from the same candidate and the
 issue just before. The window's ranking, the access-count comparison, the
 power breakdown by unit and cell group, and the before-and-after table go
 into each layout's run record.
+
+Result
+~~~~~~
+
+Release 2.0 (runs 83 to 86, ``runs/24_release_2_0_record.rst``) draws
+104.42 mW in ``me_core`` and 110.00 mW at the top over pass 3 row 0, its
+busiest row at both levels, 16.0% below the baseline's 124.30 and
+130.95 mW. In ``me_core`` M1 took the SRAM part from 57.72 to 47.02 mW
+(-10.70 mW, against 11.2 expected) and M2 the clock buffers from 23.63 to
+14.12 mW (-9.51 mW, against 8.7), while the flip-flops, repair and hold
+buffers and other logic changed by +0.34 mW together. At the top the
+always-on clock tree went from 3.44 to 2.39 mW. M3 and M4 were not taken.
+The block still takes 32 cycles a block and 263,616 cycles a full-size
+pass.

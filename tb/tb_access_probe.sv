@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
-// Power probes, bound into the RTL SRAM wrappers and the vector sink. The
-// signoff bench never reaches inside the design, so only checks/macro_access.py
-// and checks/rank_rows.py compile this file, after the bench's own files.
+// Power probes, bound into the RTL SRAM wrappers, the aligner and the vector
+// sink. The signoff bench never reaches inside the design, so only
+// checks/macro_access.py and checks/rank_rows.py compile this file, after the
+// bench's own files.
 
 // Accesses of one SRAM in the window: clock edges with the port's MEN high
 module tb_access_probe (
@@ -38,6 +39,36 @@ module tb_access_probe (
   final begin
     if (to_ns > from_ns)
       $display("access probe: %m reads %0d writes %0d", reads, writes);
+  end
+endmodule
+
+// Candidates that the aligner accepts in the window, counted at the same
+// clock edges as the accesses, so that the check can give reference reads
+// per candidate
+module tb_candidate_probe (
+  input logic clk,
+  input logic accept
+);
+  real    from_ns;
+  real    to_ns;
+  longint accepted;
+
+  initial begin
+    from_ns = 0.0;
+    to_ns = -1.0;
+    accepted = 0;
+    void'($value$plusargs("access_from_ns=%f", from_ns));
+    void'($value$plusargs("access_to_ns=%f", to_ns));
+  end
+
+  always @(posedge clk) begin
+    if ($realtime > from_ns + 0.5 && $realtime <= to_ns + 0.5 && accept)
+      accepted++;
+  end
+
+  final begin
+    if (to_ns > from_ns)
+      $display("candidate probe: %m accepted %0d", accepted);
   end
 endmodule
 
@@ -114,6 +145,11 @@ bind me_sram_2p_256x32 tb_access_probe u_access_probe (
   .clk   (clk),
   .rd_en (rd_en),
   .wr_en (wr_en)
+);
+
+bind me_win_align tb_candidate_probe u_candidate_probe (
+  .clk    (clk),
+  .accept (accept)
 );
 
 bind tb_vector_sink tb_vector_probe u_vector_probe (

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The macro cross-check on a signoff run and on a copy of it whose SRAM power
-# is scaled by 0.81: the first must pass and the second fail.
+# The macro cross-check on a signoff run, which must pass, and on spoiled
+# copies, which must fail: its SRAM power scaled by 0.81, a third of its
+# accepted candidates, and no candidate count.
 #   tests/cases/macro_access/run_cases.sh [SIGNOFF_DIR [LOG [WORK [SOURCE]]]]
 # SIGNOFF_DIR defaults to the small case here, with its LOG. Without a LOG the
 # bench of SOURCE (default: this checkout) is built and run with the probes.
@@ -25,16 +26,23 @@ else
   run=(--work "$work/bench" --source "$source")
 fi
 
-# expect pass|fail NAME REPORT: one run, judged by its exit status and last line
+# expect pass|fail NAME REPORT [FAILURE [ARGS...]]: one run, judged by its exit
+# status and last line, which for a failure must begin with FAILURE (default
+# the power comparison's); ARGS replace the run's bench arguments
 expect() {
   local wanted=$1 name=$2 report=$3
+  local failure=${4:-"macro_access FAIL: macro power"}
+  local args=("${run[@]}")
+  if [ $# -gt 4 ]; then
+    args=("${@:5}")
+  fi
   local output=$work/$name.log
-  python3 checks/macro_access.py "$report" "${run[@]}" > "$output" 2>&1
+  python3 checks/macro_access.py "$report" "${args[@]}" > "$output" 2>&1
   local status=$?
   local verdict
   verdict=$(tail -n 1 "$output")
   if { [ "$wanted" = pass ] && [ $status -eq 0 ] && [[ $verdict == "macro_access PASS"* ]]; } ||
-     { [ "$wanted" = fail ] && [ $status -ne 0 ] && [[ $verdict == "macro_access FAIL: macro power"* ]]; }; then
+     { [ "$wanted" = fail ] && [ $status -ne 0 ] && [[ $verdict == "$failure"* ]]; }; then
     echo "$name: $verdict (as expected)"
   else
     echo "$name: expected to $wanted, got exit $status: $verdict"
@@ -60,5 +68,14 @@ with open(f"{source}/power/instances.tsv") as rows, open(f"{target}/power/instan
         out.write("\t".join(fields) + "\n")
 PY
 expect fail scaled "$work/scaled/report.json"
+
+# The same run's log with a third of its candidates, so that the reference
+# banks read three times as often a candidate, and without the candidate
+# probe's line: both must fail
+ran_log=${log:-$work/bench/workload.log}
+awk '/^candidate probe: .*u_candidate_probe accepted [0-9]+$/ { $NF = int($NF / 3) } { print }' "$ran_log" > "$work/third.log"
+grep -v '^candidate probe:' "$ran_log" > "$work/no_candidates.log"
+expect fail third_of_candidates "$signoff/report.json" "macro_access FAIL: reference reads" --log "$work/third.log"
+expect fail no_candidate_probe "$signoff/report.json" "macro_access FAIL: 0 candidate probe lines" --log "$work/no_candidates.log"
 
 exit $failed

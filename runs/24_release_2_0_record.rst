@@ -324,6 +324,19 @@ counts (the baseline's 4.2%), so the 5% holds only with the kit's idle-cycle
 energies included. With 27 reads a candidate in place of 36 the banks are
 idle more often, which weighs more in release 2.0.
 
+The design review (PR4) asked the comparison to give the reference reads
+per accepted candidate, at most 27, which it did not. 015d17d adds a
+counter of the aligner's accepted candidates to the probes, and the check
+now fails above 27. Run again on the same ranking database::
+
+    macro_access: 3336 reads of 10 reference banks for 128 candidates accepted in the window, 26.06 a candidate (27 at most)
+    macro_access PASS: macro power 47.021 mW against 45.670 mW from the access and idle counts (+3.0%, 5% at most; +5.5% against the accesses alone)
+
+On the baseline's ``me_core`` run and RTL it fails, as it must::
+
+    macro_access: 4539 reads of 10 reference banks for 128 candidates accepted in the window, 35.46 a candidate (27 at most)
+    macro_access FAIL: reference reads 35.46 a candidate, 27 at most
+
 The top against the baseline
 ----------------------------
 

@@ -85,3 +85,5 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 82,gumweed_me,final (the same run's top: ECO met in round 1; own checks on the databases pass with make check-iso 384 of 384; a partial signoff run passes slack clocks power electrical ir corners and parasitics; the full signoff run was stopped),0.256,0.000,0.080,0,,83274,24_release_2_0_record.rst
 83,me_core,final (release 2.0 record: make signoff RECORD=1 of ed9271b in the clone of runs 81 and 82 rebuilt no stage; SIGNOFF PASS with 28 checks; 104.42 mW over pass 3 row 0),0.239,0.000,0.074,0,0,738323,24_release_2_0_record.rst
 84,gumweed_me,final (the same run's top: SIGNOFF PASS with 29 checks; 110.00 mW over pass 3 row 0; every own check passes with check-handoff within 6.3 ps and the footprint check),0.256,0.000,0.080,0,0,83274,24_release_2_0_record.rst
+85,me_core,final (release 2.0 release run: make signoff RELEASE=1 of 6173780 on the build of runs 81 to 84; SIGNOFF PASS with 29 checks under the release bars; record 22 of 22),0.239,0.000,0.074,0,0,738323,25_release_2_0.rst
+86,gumweed_me,final (the same run's top: SIGNOFF PASS with 30 checks under the release bars; record 23 of 23; every own check passes),0.256,0.000,0.080,0,0,83274,25_release_2_0.rst

@@ -91,11 +91,94 @@ proc place_capture_registers { keepout } {
 }
 place_capture_registers 4.0
 
+# Window path in channel A. Left alone, the placer starts every cell at the
+# core's centre, inside row R2, and density pushes the SAD array and the
+# compare-select north into the larger channel B (run 48). A region over
+# channel A, from the west edge of the second macro column to the east edge
+# of the fourth, holds the window path's registers and gates during global
+# placement. It is removed once they are placed, so that later buffers and
+# legalization are not fenced.
+if { $design eq "me_core" } {
+  source $::env(FLOW_DIR)/window_path.tcl
+  set block [ord::get_db_block]
+  set edges [macro_row_edges]
+  set r2_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [centre_y $inst] > [dict get $edges R2_bottom]
+          && [centre_y $inst] < [dict get $edges R2_top] ? [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] : [continue]}
+  }]]
+  set west [lindex $r2_boxes 1 0]
+  set east [lindex $r2_boxes 3 1]
+  set halo [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+  set region [odb::dbRegion_create $block window_path]
+  odb::dbBox_create $region $west [expr {[dict get $edges R1_top] + $halo}] $east [expr {[dict get $edges R2_bottom] - $halo}]
+  set group [odb::dbGroup_create $region window_path]
+  set members [dict keys [window_path_members]]
+
+  # The read and write logic in front of the reference banks that face the
+  # region, and the tie cells of the window path's registers, go with it.
+  # Left out, the region pushes them to its edge, up to 2 mm from their loads.
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [string match *1024x32* [[$inst getMaster] getName]] && [string match *ref* [$inst getName]]
+         && [$box xMin] >= $west && [$box xMax] <= $east } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set members [concat $members [dict keys [fanin_gates $nets]]]
+  set member_set [dict create]
+  foreach name $members {
+    dict set member_set $name 1
+  }
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_tie* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set loads 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load isInputSignal] } {
+          incr loads
+          if { ![dict exists $member_set [[$load getInst] getName]] } {
+            incr outside
+          }
+        }
+      }
+    }
+    if { $loads > 0 && $outside == 0 } {
+      dict set member_set [$inst getName] 1
+    }
+  }
+
+  set count 0
+  foreach name [dict keys $member_set] {
+    set inst [$block findInst $name]
+    if { [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
+      continue
+    }
+    $group addInst $inst
+    incr count
+  }
+  puts "window path region [expr {double($west) / [$block getDbUnitsPerMicron]}] to [expr {double($east) / [$block getDbUnitsPerMicron]}] um: $count cells"
+}
+
 # Wirelength driven; timing-driven mode stays off with scan in the netlist.
 # Routability-driven mode spreads the cells under congested gcells: the window
 # path's nets up the throat left global route 4 gcells over capacity once the
 # aligner took its top line from the issue before.
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven
+if { $design eq "me_core" } {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # Scan chains by location: eight in me_core, and at the top one on the AON
 # clk_core registers and one on the hclk registers

@@ -15,6 +15,8 @@ set keepout 4.0
 set chain_count 8
 set top_signal_layer Metal5
 set grid_layers {Metal5 TopMetal1}
+set window_area_share 95.0
+set window_crossings 10
 
 set failures 0
 proc result { name passed text } {
@@ -330,8 +332,10 @@ foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getWire] eq "NULL" } {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while { [$decoder next] != $odb::dbWireDecoder_END_DECODE } {
+    if { [[$decoder getLayer] getRoutingLevel] > $top_level } {
       incr high_wires
     }
   }
@@ -368,6 +372,60 @@ foreach net {VDD_ME VSS} {
 }
 result grid_layers [expr {$complete && [llength $grid_stray] == 0}] \
   "VDD_ME and VSS straps on [join $grid_layers { and }] ([dict keys $grid_found]), other straps: [lsort -unique $grid_stray]"
+
+# Window path in channel A
+# Gates and repair buffers are given to the units by the registers that
+# their output cones feed (flow/window_path.tcl). A crossing is a net driven
+# by a window-path gate whose load lies on the other side of the line
+# between rows R2 and R3. Repeaters of a register's output carry a
+# registered signal and are not counted.
+source flow/window_path.tcl
+set edges [macro_row_edges]
+set unit_of [window_path_members]
+set outside_a {}
+set area_a 0.0
+set area_all 0.0
+set registers 0
+set crossings {}
+dict for {name unit} $unit_of {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set area_all [expr {$area_all + $area}]
+  set inside [in_channel_a $inst $edges]
+  if { $inside } {
+    set area_a [expr {$area_a + $area}]
+  }
+  if { [is_register $inst] } {
+    incr registers
+    if { !$inside } {
+      lappend outside_a $name
+    }
+    continue
+  }
+  if { [repeats_register $inst] } {
+    continue
+  }
+  set south [expr {[centre_y $inst] < [dict get $edges midline]}]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load isInputSignal] && ([centre_y [$load getInst]] < [dict get $edges midline]) != $south } {
+        lappend crossings [[$iterm getNet] getName]
+        break
+      }
+    }
+  }
+}
+result window_registers [expr {$registers > 0 && [llength $outside_a] == 0}] \
+  "[llength $outside_a] of $registers registers of [join $window_units {, }] outside channel A [lrange $outside_a 0 2]"
+set share [expr {$area_all > 0 ? 100.0 * $area_a / $area_all : 0.0}]
+result window_area [expr {$share >= $window_area_share}] \
+  [format "%.1f%% of the window path's %.0f um2 of cells in channel A, at least %.0f%%" $share $area_all $window_area_share]
+result window_crossings [expr {[llength $crossings] <= $window_crossings}] \
+  "[llength $crossings] window-path gate nets with a load across rows R2 and R3, at most $window_crossings [lrange $crossings 0 2]"
 
 # Scan chains
 # Each chain runs from scan_in[k] to scan_out[k] through the scan-data pins,

@@ -41,13 +41,27 @@ set trunk_x [um [$pin_box xMin]]
 set top_y [um [[$block getDieArea] yMax]]
 
 # Sinks by region: south or north of the R2/R3 seam, and in one of four
-# equal bands across the block. Each region's tap sits at its sinks' centre.
+# bands across the block. Each region's tap sits at its sinks' centre. In
+# channel B the bands are equal. Channel A's window path fills the second to
+# fourth macro columns, so its bands are cut at their outer edges and in
+# their middle. Equal bands put the path's east end under the tap with the
+# longest trunk and took its latency from 2.24 to 2.45 ns.
 set band_width [expr {[um [[$block getDieArea] xMax]] / 4.0}]
+set r1_columns [lsort -real -index 0 [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] && [um [[$inst getBBox] yMax]] < $rows_split / 2
+        ? [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]] : [continue]}
+}]]
+set window_west [lindex $r1_columns 1 0]
+set window_east [lindex $r1_columns 3 1]
+set south_edges [list $window_west [expr {($window_west + $window_east) / 2.0}] $window_east]
 proc clock_region { iterm } {
-  global rows_split band_width
+  global rows_split band_width south_edges
   set box [$iterm getBBox]
-  set band [expr {min(3, int([um [$box xMin]] / $band_width))}]
-  return [expr {[um [$box yMin]] < $rows_split ? "south" : "north"}]_$band
+  set x [um [$box xMin]]
+  if { [um [$box yMin]] < $rows_split } {
+    return south_[llength [lmap edge $south_edges { expr {$x >= $edge ? $edge : [continue]} }]]
+  }
+  return north_[expr {min(3, int($x / $band_width))}]
 }
 set regions {}
 foreach half {south north} {

@@ -393,7 +393,8 @@ def congestion(build, level, work, threads):
             macros.append((inst.getName(), box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu))
     step = (grid_x[1] - grid_x[0]) / dbu
     return {"x": [value / dbu for value in grid_x], "y": [value / dbu for value in grid_y], "step": step,
-            "used": used, "reserved": reserved, "macros": macros, "set_aside": set_aside}
+            "used": used, "reserved": reserved, "macros": macros, "set_aside": set_aside,
+            "horizontal": {layer.getName(): layer.getDirection() == "HORIZONTAL" for layer in layers}}
 
 
 def floorplan_regions(macros, die_top):
@@ -465,16 +466,19 @@ def congestion_tables(data, level):
                 held = reserved[j][i][1]
                 capacity = track - held
                 routed = usage - held
+                # The database repeats the last column of a horizontal layer and the last row of a
+                # vertical one, which have no edge of their own
+                if not (i == columns - 1 if data["horizontal"][layer] else j == rows - 1):
+                    tracks += track
+                    reserved_sum += held
+                    capacity_sum += capacity
                 if routed < 0:
                     # the router gave some reserved tracks back at the pins of the nets that it routed
                     negative += 1
                     negative_inside += region[j][i].startswith("over")
                     capacity -= routed
                     routed = 0
-                tracks += track
-                reserved_sum += track - capacity
                 routed_sum += routed
-                capacity_sum += capacity
                 over += usage > track
                 full += capacity > 0 and routed >= capacity
                 row.append((capacity, routed, usage > track))
@@ -841,9 +845,9 @@ def main():
                            f"{int(capacity):,}", f"{int(routed):,}", f"{100.0 * routed / capacity:.2f}%", f"{full:,}",
                            over])
     lines += [f"Global route of {level}: the first route of {relative(grt_path, build)}, and the gcells of "
-              f"{relative(folder / '5_1_grt.odb', build)} after the stage's repair (tracks, routable tracks left by "
-              f"the layer adjustment, macros and grid, tracks routed, gcells with every routable track used, gcells "
-              f"over their tracks)", "",
+              f"{relative(folder / '5_1_grt.odb', build)} after the stage's repair (tracks, routable tracks that the "
+              f"route without nets leaves after the layer adjustment, macros and grid, tracks routed, gcells with "
+              f"every routable track used, gcells over their tracks)", "",
               table(["Layer", "Log resource", "Log demand", "Log usage", "Log overflow", "Tracks", "Routable",
                      "Routed", "Routed share", "Full gcells", "Over"], layer_rows), ""]
 
@@ -871,8 +875,7 @@ def main():
             notes.append(f"{layer}: {negative} gcells ({inside} of them over macros) use more tracks than the route "
                          f"without nets leaves, since the router gives reserved tracks back at the pins of the nets "
                          f"that it routes, so the routed tracks of this layer are a little low near macro pins")
-    notes.append("the gcell sums count the last column and row twice, as the database keeps them, and the log's "
-                 "figures are the stage's first route, before its repair")
+    notes.append("the log's figures are the stage's first route, before its repair")
     lines += ["Notes: " + "; ".join(notes) + f". Picture: {picture_path}", ""]
     text = "\n".join(lines)
     print(text)

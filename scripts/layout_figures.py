@@ -13,7 +13,10 @@ import zlib
 from collections import Counter, defaultdict
 from pathlib import Path
 
-import odb
+try:
+    import odb
+except ImportError:
+    sys.exit("layout_figures FAIL: no odb module, so run it with openroad -python")
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "checks"))

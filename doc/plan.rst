@@ -255,11 +255,11 @@ central throat, between the second and third macros of R2 and R3, is wider
 than the other gaps. About 250 signals cross it, all registered on both
 sides.
 
-The placer does not yet keep to this plan. It puts the SAD array, the
-compare-select and the interpolator's vertical stage north of R3, in channel
-B, so about 170 interpolator sums cross the gaps from channel A through
-drive-1 gates. Timing closes all the same, and a region that holds the window
-path in channel A failed at global route (``runs/16_closure_and_release.rst``).
+Up to release 2.0 the placer did not keep to this plan. It put the SAD
+array, the compare-select and the interpolator's vertical stage north of R3,
+in channel B, so about 170 interpolator sums crossed the gaps from channel A
+through drive-1 gates. From release 2.1 a region holds the window path in
+channel A during global placement (see the base-layer respin below).
 
 Pins
 ~~~~
@@ -519,3 +519,155 @@ buffers and other logic changed by +0.34 mW together. At the top the
 always-on clock tree went from 3.44 to 2.39 mW. M3 and M4 were not taken.
 The block still takes 32 cycles a block and 263,616 cycles a full-size
 pass.
+
+Base-layer respin (release 2.1)
+-------------------------------
+
+Release 2.1 is a new layout of both levels with release 2.0's function,
+clocks, targets and footprint. It keeps to the floorplan above by holding
+the window path in channel A, it carries spare cells for a later metal-only
+ECO, and it drives the partition's clock pin harder. Nothing that the ports
+show changes, and neither do the RTL, the testbench or the power workload.
+
+Release 2.0 as it stands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are release 2.0's own, from its clean build (runs 81 and
+82) and its record run (runs 83 and 84), printed by
+``scripts/layout_figures.py``. The window path is counted as the
+floorplan check counts it (below), on the placed and the final ``me_core``.
+
+=========================================  ==========================  ====================
+Figure (release 2.0)                       ``me_core``                 ``gumweed_me``
+=========================================  ==========================  ====================
+window path registers in channel A         1,063 of 3,024              
+window path cell area in channel A         48.7% of 408,432 um2
+                                           (48.2% final)
+window path gate nets across R2 and R3     182 (placed and final)
+routed setup before the ECO                -0.606 ns (TNS -2.610)      -0.075 ns
+ECO cells added, resized                   290, 18                     18, 1
+repair buffers                             9,630, 124,637 um2          871, 6,982 um2
+hold buffers, clock-tree buffers           455, 1,115                  52, 186
+wire length, Metal2 to Metal5 (um)         1.02M, 1.49M, 0.32M, 0.66M  0.06M, 0.19M,
+                                                                       0.01M, 0.10M
+global route overflow by iteration         58, 42, 17, 2, 0            2, 0
+power over pass 3 row 0                    104.42 mW                   110.00 mW
+repair buffers' power                      10.96 mW                    0.05 mW
+flat utilization                           52.36%
+=========================================  ==========================  ====================
+
+The worst gcells of release 2.0's global route are not in the throat. They
+are in the 50 um gap between the third and fourth columns of R2 and R3 (x
+2,312 to 2,362 um), beside the interpolator, where Metal2 is 90% and Metal4
+94% used over the full height of both rows. The throat's Metal2 is 39% used
+overall but 81% in its east 36 um, and channel A is busiest from x 1,300 to
+2,700 um. These are the interpolator's sums on their way north to the SAD
+array.
+
+Why the window path left channel A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement starts every cell at the core's centre, which lies inside
+REF7 in R2. Density then pushes the tightly joined SAD array and vertical
+filter out of the macro row in one piece, into channel B, which is the
+larger channel (run 48). Run 53's region over the whole of channel A kept
+the window path there but failed global route with 2,291 gcells of overflow.
+We repeated a region trial on release 2.0's floorplan (trial t1, a region
+over the second to fourth macro columns) and found two causes:
+
+- The placer counts the core's unusable sites (417,209 um2 here, from the
+  macros' keep-outs) as fixed area inside any region, whatever its size. A
+  region then looks full, the placer adds no filler cells to it, and the
+  members spread evenly over the whole region. In run 53, over all of
+  channel A, that strung the window path along 3.8 mm, the SAD array at the
+  west end and the compare-select at the east, which loaded the east-west
+  Metal5.
+- Only the registers and gates of the four units joined the region. Their
+  698 tie cells and the read and write logic in front of the banks stayed
+  outside and were pushed to the region's edge, up to 2 mm from their
+  loads. Half-perimeter wire length rose from 3.85 to 6.97 m.
+
+Both are fixed below. The first one also means that a region's size sets
+its density, so we size the region for the density that we want.
+
+The change
+~~~~~~~~~~
+
+The outline, the pins, the macro rows and the throat stay as they are.
+Channel A has 445.8 um of rows between the keep-outs of R1 and R2, 1.69 mm2
+over its length, and the window path needs about 0.41 mm2 of cells, so
+channel A needs no more height. The region covers channel A from the west
+edge of the second macro column to the east edge of the fourth (x 750.3 to
+3,047.2 um), 1.007 mm2 of rows, centred on the banks. It holds:
+
+- every register of ``u_win_align``, ``u_interp``, ``u_sad`` and
+  ``u_cmp_sel`` apart from the capture registers, which are already fixed
+  under their SRAM pins;
+- every gate of the window path, counted as below;
+- the read and write logic in front of the six reference banks whose pins
+  face the region (REF1 to REF3 and REF6 to REF8);
+- the tie cells whose loads are all members.
+
+In trial t3 (commit 8b43013 on release 2.0's floorplan) that was 26,061
+cells and 541,371 um2 of placement area with the placer's padding, 54% of
+the region against the placer's target of 60% elsewhere. The region lasts
+for global placement only. It is removed before repair and legalization,
+so repair and clock buffers go where their nets need them, and legalization
+moves the members by a few sites at most.
+
+The flat utilization may rise from 52.36% to 53%, which leaves 58,000 um2
+for the longer wires' buffers and the spare cells together.
+
+The SRAM pins of the ten reference banks lie on Metal2 along their edges
+that face channel A, 383 pins over 685 um. Each bank's 32 capture registers
+are fixed on the first row under their pins, outside the 4 um keep-out, as
+before. The region starts at the same keep-out, so the pin edges see the
+same capture rows, and the read and write logic in front of each bank now
+sits behind them. The gaps between R2 and R3 carry only registered signals
+north and south (the candidate, the current block's words from R3's
+capture registers and the control), so the hot gap of release 2.0 carries
+repeaters of registered signals only.
+
+With the window path in channel A, the clock trunk's four bands across
+channel A no longer fit equal quarters of the block: the path's east end
+fell under the tap with the longest trunk, and that region's arrival rose
+from 2.24 to 2.45 ns at the slow corner (trial t2). Channel A's bands are
+now cut at the region's outer edges and in its middle, and channel B keeps
+equal quarters.
+
+Counting the window path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis is flat, so only registers keep their unit's name. A gate belongs
+to the window path when its output cone, followed through gates only,
+feeds registers of the four units and nothing else. Within the path it
+belongs to the unit furthest down the data flow (aligner, interpolator, SAD
+array, compare-select). A gate whose cone also reaches another register, an
+SRAM pin or a port is shared control and stays with the rest of
+``me_core``. There were 47 such gates (633 um2) in release 2.0. Holding
+them in channel A as well made a block-sequencer path run from channel B
+to channel A and back, 0.39 ns short after placement (trial t2). Repair
+buffers are gates and are counted the same way. A crossing is a net driven
+by a window-path gate whose load lies on the other side of the line between
+R2 and R3. A buffer or inverter that repeats a register's output carries a
+registered signal and is not counted. ``flow/window_path.tcl`` holds these
+rules, and both the flow and ``scripts/check_floorplan.tcl`` use it.
+
+Targets and checks
+~~~~~~~~~~~~~~~~~~
+
+=================================================  =================  ===============================
+Target                                             Release 2.0        Checked by
+=================================================  =================  ===============================
+registers of the four units in channel A           1,063 of 3,024     ``check_floorplan.tcl``, CI
+                                                                      (placed) and ``make signoff``
+                                                                      (final)
+window path cell area in channel A, at least 95%   48.7%              the same
+window path gate nets across R2 and R3, at most 10 182                the same
+routed setup before the ECO, at least -0.100 ns    -0.606 ns          the ECO stage's log
+repair buffers, at most 9,630                      9,630              ``scripts/layout_figures.py``
+global route overflow and detailed route           0 and 0            the flow's logs, signoff
+violations
+=================================================  =================  ===============================
+
+No register of the four units is exempt from channel A.

@@ -111,7 +111,7 @@ $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp
 	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
 	  $(OPENROAD) flow/eco.tcl > $$(@D)/logs/5_3_eco.log
 
-$$($(1)_DIR)/.final.stamp: $$($(1)_DIR)/5_3_eco.odb $$($(1)_SDC) flow/final.tcl flow/grid_vias.tcl flow/extract.tcl flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+$$($(1)_DIR)/.final.stamp: $$($(1)_DIR)/5_3_eco.odb $$($(1)_SDC) flow/final.tcl flow/grid_vias.tcl flow/extract.tcl flow/report_timing.tcl $$($(1)_CLOCK) $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/.final.stamp

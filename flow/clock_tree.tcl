@@ -105,3 +105,19 @@ restore_case_analysis
 source $::env(FLOW_DIR)/report_timing.tcl
 report_stage_timing 4_cts
 report_clock_tree_summary 4_cts
+
+# The partition's clock pin at typical, where the level has a check for it,
+# on estimated wires in an OpenROAD of its own. Here it is only reported, and
+# the final stage holds it to its limit.
+set clock_pin_check $::env(FLOW_DIR)/$design/clock_pin_slew.tcl
+if { [file exists $clock_pin_check] } {
+  set report [report_file 4_cts_partition_clock.txt]
+  file delete $report
+  set ::env(CLOCK_PIN_STAGE) 4_cts
+  set ::env(CLOCK_PIN_PARASITICS) placement
+  if { [catch { exec openroad -exit -no_init -threads 1 $clock_pin_check >@ stdout 2>@ stderr }] && ![file exists $report] } {
+    set handle [open $report w]
+    puts $handle "FAIL partition clock pin slew at typical not read on 4_cts: the check's session stopped"
+    close $handle
+  }
+}

@@ -37,3 +37,13 @@ source $::env(FLOW_DIR)/report_timing.tcl
 report_stage_timing 6_final none
 report_clock_tree_summary 6_final
 report_parasitic_annotation
+
+# The partition's clock pin at typical, where the level has a check for it,
+# on the nominal extraction in an OpenROAD of its own. A slew over its limit,
+# or none read, stops the stage.
+set clock_pin_check $::env(FLOW_DIR)/$design/clock_pin_slew.tcl
+if { [file exists $clock_pin_check] } {
+  set ::env(CLOCK_PIN_STAGE) 6_final
+  set ::env(CLOCK_PIN_PARASITICS) $build/6_final.spef
+  exec openroad -exit -no_init -threads 1 $clock_pin_check >@ stdout 2>@ stderr
+}

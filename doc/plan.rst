@@ -169,6 +169,47 @@ the spread does not grow. On run 78's ``me_core`` one step moved the
 interpolator's ``h_values[138]`` 0.112 ns later, whose leaf came 0.33 ns
 before the aligner's ``win_fx[1]`` in the setup check.
 
+The slew at the partition's clock pin is set by the top's cell that drives
+it. The kit's only clock gate, sg13g2_slgcp_1, has a drive of 1. In release
+2.0 placement left ``u_me_cg`` 86 um of Metal3 and Metal4
+from the pin, so the gate drove 15.4 fF of wire and the pin's 18.6 fF, and
+the pin saw 145.2 ps at typical on the flow's extraction (run 82). The
+signoff command's limit of 150 ps names register clock pins only, and we
+hold this pin to 120 ps. The top's trunk step now puts the gate in the
+strip's first row, right above the pin, beside a buf_8 that drives the pin
+over about 5 um of wire. The gate then drives only the buffer's 8.7 fF and
+13 um of wire. A buf_16 would load it with 17 fF, about as much as the pin.
+Both nets are clock nets and are routed with the clock's layers (Metal2 to
+Metal5), as the rest of the tree. The buffer makes the pin 16 ps later at
+slow, and the balance steps take that up, since they read the pin's arrival
+from the timer in every round. The sharper edge also speeds up the
+partition's root buffer (a buf_16, about 86 ps faster at slow by the kit's
+tables), which the partition's views, written with an ideal edge at the
+pin, never counted, so the flat insertion delay fell by 74 ps. The top's
+flow reports the pin's slew at typical after the clock tree stage
+(``4_cts_partition_clock.txt``, estimated wires) and after the final stage
+(``6_final_partition_clock.txt``, nominal extraction), and the final stage
+stops when the slew is over 120 ps or cannot be read. We built the top from
+synthesis with this flow (trial, commit e3eca04) on release 2.0's
+``me_core`` views (run 81), and timed it with a partial run of the signoff
+command and our flat script.
+
+=====================================  =================  =================
+Figure                                 Release 2.0        Trial (e3eca04)
+=====================================  =================  =================
+pin slew, typical                      145.2 ps           24.4 ps
+pin slew, slow and fast                230.0 and 91.9 ps  36.9 and 16.8 ps
+pin clock arrival, slow                0.458 ns           0.474 ns
+gate enable setup (slow), hold (fast)  +5.834, +1.190 ns  +5.788, +1.204 ns
+top setup, hold                        +0.256, +0.080 ns  +0.269, +0.080 ns
+register clock slew, typical           105.4 ps           104.6 ps
+flat insertion, skew, slow             2.837, 0.372 ns    2.763, 0.356 ns
+flat insertion, skew, fast             1.223, 0.203 ns    1.204, 0.181 ns
+=====================================  =================  =================
+
+The release column is from the databases of runs 82 and 84. The gate's
+enable is timed in ``func`` and ``shift``, and ``me_off`` holds it constant.
+
 IR drop
 ~~~~~~~
 

@@ -25,9 +25,11 @@ CHECK_STA := sta -exit -no_init -threads 4
 # between transfers, and is used only with write_q.
 CHECK_UNRESET := 'u_cfg.held_q*' 'u_regs.index_q*'
 
-.PHONY: check-all check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization check-handoff
+.PHONY: check-all check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization check-handoff \
+  check-layout-targets
 
-check-all: check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization
+check-all: check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization \
+  check-layout-targets
 
 check-xcheck:
 	$(CHECK_SIM) xcheck --bench checks/xcheck.sv --top xcheck_tb --view $(CHECK_VIEW) --timeout 600 \
@@ -51,6 +53,10 @@ CHECK_STAGE ?= 6_final
 
 check-scan-flush:
 	$(CHECK_PYTHON) checks/scan_flush.py --level gumweed_me --view $(CHECK_STAGE) $(CHECK_FOLDERS)
+
+# me_core's setup before its ECO, its repair buffers and its window path
+check-layout-targets:
+	$(CHECK_PYTHON) checks/layout_targets.py --core-build $(CHECK_CORE_BUILD)
 
 # Flat timing reads the final netlists and parasitics that the signoff
 # command writes for each level. Each corner's two SPEF files are stitched

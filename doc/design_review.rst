@@ -241,3 +241,55 @@ PR13   The plan's throughput section still planned 36        low       The plan 
                                                                        follows.
 PR14   M1 and M2 may change which row is the busiest.        low       As P4.                                          As P4.
 =====  ====================================================  ========  ==============================================  ==================================
+
+Release 2.1
+-----------
+
+The request for release 2.1 (the window path in channel A, spare cells and
+the partition's clock pin) was reviewed before it was given to us (findings
+S1 to S5). The plan's changes for it (implementation plan, Spare cells, the
+paragraph on the partition's clock pin under Clock tree, and Base-layer
+respin) were then given, with the requirements and the specification and
+nothing else, to a reviewer who had no part in them (findings R1 to R9).
+That review came after the placement trials t1 to t3, which were made to
+find why run 53's region failed, and before the first trial build of the
+release layout.
+
+=====  ====================================================  ========  ==============================================  ==================================
+#      Failing case                                          Severity  Fix                                             Covered by
+=====  ====================================================  ========  ==============================================  ==================================
+S1     Spare flip-flops with clock and reset inactive stay   high      Spare flip-flops hold their reset active. The   make check-iso and make
+       unknown in Icarus, and the isolation and four-state             register lists of check-iso and check-xcheck    check-xcheck on the top's placed
+       checks take every flip-flop of the top as an                    leave the spare prefix out on layout            netlist before the record run, and
+       always-on register.                                             netlists.                                       on the final netlists in make
+                                                                                                                       signoff.
+S2     Spare scan flip-flops with a tied clock stop the      high      The stitcher, check_placed and the floorplan    CI's flow through global placement
+       scan stitcher, the floorplan check's chain count                check's chain count leave the prefix out.       (make ci-flow) and the floorplan
+       and check_placed.                                                                                               check on the placed database.
+S3     Counting by area lets the compare-select or the       medium    The plan gives how gates and repair buffers     scripts/check_floorplan.tcl in CI
+       interpolator's output registers stay in channel B,              are given to units. Every register of the four  on the placed database and in make
+       and pre-ECO setup can be met by more repair.                    units lies in channel A, at most 10             check-layout-targets on the final
+                                                                       unregistered window-path nets cross R2 and R3,  one; both fail on release 2.0's
+                                                                       and the repair buffers stay at most 9,630.      databases. The before-and-after
+                                                                                                                       table.
+S4     Power goals equal to release 2.0's figures leave no   medium    Goals at release 2.0's figures plus 1% (105.5   The signoff goals check; the
+       margin, and the busiest row may change.                         and 111.1 mW), and the rows ranked on a full    ranking table of the trial build.
+                                                                       trial build before the record run.
+S5     A spare gate wired from about 300 um breaks the       medium    Each spare group holds antenna diodes.          The spare-cell check counts them;
+       antenna ratio, and a metal-only ECO cannot place a                                                              the signoff antenna check on a
+       diode.                                                                                                          later metal-only ECO.
+R1     The region's density was derived without the         high      The placer fills a region evenly whatever its   Trial t3 (run 89): placed, global
+       unusable sites that the placer counts inside it, and            reported fixed area, so the region's size is    route with no overflow and routed
+       no trial gave the region's placed, overflow or setup            its density (54% with padding). Trial t3 of     setup before the ECO; the window
+       figures. An evenly spread region may put the SAD                the region was routed and its figures are in    path's wire length in the
+       array 2 mm from the compare-select.                             the run record, with the window path's wire     before-and-after table.
+                                                                       length.
+R2     Routed setup before the ECO and the repair-buffer     medium    make check-layout-targets fails below -0.100    make check-layout-targets in make
+       count had no check that can fail.                               ns before the ECO, above 9,630 repair buffers   signoff; it fails on release 2.0's
+                                                                       or on a window-path item of the final           build (-0.606 ns and the window
+                                                                       database, and a miss stands in signoff/pending. path).
+R3     The power goals of 105.5 and 111.1 mW and the         medium    The plan's targets give both goals, set as      The signoff goals check; the
+       busiest row were missing from the plan.                         [[goal]] entries, and the rows are ranked on    ranking table.
+                                                                       the trial build before the power window is
+                                                                       set.
+=====  ====================================================  ========  ==============================================  ==================================

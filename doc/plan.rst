@@ -705,10 +705,18 @@ registers of the four units in channel A           1,063 of 3,024     ``check_fl
                                                                       (final)
 window path cell area in channel A, at least 95%   48.7%              the same
 window path gate nets across R2 and R3, at most 10 182                the same
-routed setup before the ECO, at least -0.100 ns    -0.606 ns          the ECO stage's log
-repair buffers, at most 9,630                      9,630              ``scripts/layout_figures.py``
+routed setup before the ECO, at least -0.100 ns    -0.606 ns          ``make check-layout-targets``
+repair buffers in the final database, at most      9,630              the same
+9,630
 global route overflow and detailed route           0 and 0            the flow's logs, signoff
 violations
+power over the busiest row, at most 105.5 mW in    104.42 and         signoff ``[[goal]]`` entries
+``me_core`` and 111.1 mW at the top                110.00 mW
 =================================================  =================  ===============================
 
 No register of the four units is exempt from channel A.
+``make check-layout-targets`` runs in ``make signoff`` and fails on release
+2.0's build. The power goals are release 2.0's figures plus 1%, for the
+spare cells and the new placement. The rows are ranked again on a full
+trial build of the final layout, and the power window of both levels moves
+to the busiest row before the record run.

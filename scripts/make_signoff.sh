@@ -77,7 +77,7 @@ upf_check() {
   make check-upf CHECK_UPF_BUILD=$top_build
 }
 
-database_checks="xcheck iso pass-time meander-loop scan-flush utilization"
+database_checks="xcheck iso pass-time meander-loop scan-flush utilization layout-targets"
 
 if step build_me_core make gds-me_core views-me_core; then
   # The partition's run needs only its own build, so it goes beside the

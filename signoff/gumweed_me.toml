@@ -132,11 +132,12 @@ sources.VSS = [
   ["TopMetal1", 656.04, 2.00], ["TopMetal1", 1928.36, 2.00], ["TopMetal1", 3200.68, 2.00],
 ]
 
-# Release 2.0 draws at most 90% of the baseline's peak power (af85fd6, built
-# from a clean checkout, 130.95 mW over pass 3 row 0), at the same block rate
+# Release 2.1 draws at most release 2.0's figure plus 1% (110.00 mW over
+# pass 3 row 0, runs 83 and 84), for the spare cells and the new placement.
+# Release 2.0's own goal was 90% of the baseline's 130.95 mW.
 [[goal]]
 figure = "power_mw"
-max = 117.85
+max = 111.1
 
 [[goal]]
 figure = "bench_block_cycles"

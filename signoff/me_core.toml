@@ -102,11 +102,12 @@ sources.VSS = [
   ["TopMetal1", 646.44, 2.00], ["TopMetal1", 1918.76, 2.00], ["TopMetal1", 3191.08, 2.00],
 ]
 
-# Release 2.0 draws at most 90% of the baseline's peak power (af85fd6, built
-# from a clean checkout, 124.30 mW over pass 3 row 0), at the same block rate
+# Release 2.1 draws at most release 2.0's figure plus 1% (104.42 mW over
+# pass 3 row 0, runs 83 and 84), for the spare cells and the new placement.
+# Release 2.0's own goal was 90% of the baseline's 124.30 mW.
 [[goal]]
 figure = "power_mw"
-max = 111.87
+max = 105.5
 
 [[goal]]
 figure = "bench_block_cycles"

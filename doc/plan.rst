@@ -643,7 +643,7 @@ edge of the second macro column to the east edge of the fourth (x 750.3 to
 
 - every register of ``u_win_align``, ``u_interp``, ``u_sad`` and
   ``u_cmp_sel`` apart from the capture registers, which are already fixed
-  under their SRAM pins;
+  under their SRAM pins, and the aligner's block copy (below);
 - every gate of the window path, counted as below;
 - the read and write logic in front of the six reference banks whose pins
   face the region (REF1 to REF3 and REF6 to REF8);
@@ -714,7 +714,16 @@ power over the busiest row, at most 105.5 mW in    104.42 and         signoff ``
 ``me_core`` and 111.1 mW at the top                110.00 mW
 =================================================  =================  ===============================
 
-No register of the four units is exempt from channel A.
+One group of registers is exempt from channel A. The aligner's block copy
+reads the current store one word a cycle and writes ``copy_word`` into the
+load half of the SAD array's block register. The current banks face channel
+B, so the copy's 112 registers (``copy_*``, the ``fetch``, ``read``,
+``return`` and ``capture`` stages, ``cur_rd_en``, ``cur_rd_addr`` and
+``blk_done``) stay in channel B beside the current store's capture
+registers. Only ``copy_word``'s 32 registered bits then cross to channel
+A, where the four banks' 128 bits and the read address crossed with the
+copy in channel A (trial t3: 786 repeaters between the current store's
+capture registers and the aligner, against 227 in release 2.0).
 ``make check-layout-targets`` runs in ``make signoff`` and fails on release
 2.0's build. The power goals are release 2.0's figures plus 1%, for the
 spare cells and the new placement. The rows are ranked again on a full

@@ -112,7 +112,7 @@ if { $design eq "me_core" } {
   set region [odb::dbRegion_create $block window_path]
   odb::dbBox_create $region $west [expr {[dict get $edges R1_top] + $halo}] $east [expr {[dict get $edges R2_bottom] - $halo}]
   set group [odb::dbGroup_create $region window_path]
-  set members [dict keys [window_path_members]]
+  set members [dict keys [window_path_members 0]]
 
   # The read and write logic in front of the reference banks that face the
   # region, and the tie cells of the window path's registers, go with it.

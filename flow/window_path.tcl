@@ -11,6 +11,18 @@
 
 set window_units {u_win_align u_interp u_sad u_cmp_sel}
 
+# The aligner's block copy reads the current store, whose banks face channel
+# B, one word a cycle into copy_word. Its registers sit in channel B beside
+# the current store's capture registers, so that only copy_word's 32 bits
+# cross to the block register, not the four banks' 128 bits and the read
+# addresses.
+set window_exempt {^u_window_path\.u_win_align\.(copy_(active|count|bx|base|first|limit|en|index|word)|(fetch|read|return|capture)_(valid|slot|index|bank)|cur_rd_(en|addr)|blk_done)(\\?\[|\$)}
+
+proc is_exempt { name } {
+  global window_exempt
+  return [regexp $window_exempt $name]
+}
+
 proc is_register { inst } {
   return [string match sg13g2_*df* [[$inst getMaster] getName]]
 }
@@ -74,8 +86,10 @@ proc shared_gates { } {
   return [fanin_gates $nets]
 }
 
-# Instance name to unit, for every register and gate of the window path
-proc window_path_members { } {
+# Instance name to unit, for every register and gate of the window path.
+# Without the exempt registers, their cones are left out too, and the rest
+# is what the region holds.
+proc window_path_members { {with_exempt 1} } {
   global window_units
   set block [ord::get_db_block]
   set shared [shared_gates]
@@ -83,7 +97,8 @@ proc window_path_members { } {
   foreach unit $window_units {
     set nets {}
     foreach inst [$block getInsts] {
-      if { [string match "u_window_path.$unit.*" [$inst getName]] && [is_register $inst] } {
+      if { [string match "u_window_path.$unit.*" [$inst getName]] && [is_register $inst]
+           && ($with_exempt || ![is_exempt [$inst getName]]) } {
         dict set unit_of [$inst getName] $unit
         set data [$inst findITerm D]
         if { $data ne "NULL" && [$data getNet] ne "NULL" } {

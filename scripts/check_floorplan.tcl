@@ -386,6 +386,7 @@ set outside_a {}
 set area_a 0.0
 set area_all 0.0
 set registers 0
+set exempt 0
 set crossings {}
 dict for {name unit} $unit_of {
   set inst [$block findInst $name]
@@ -397,9 +398,13 @@ dict for {name unit} $unit_of {
     set area_a [expr {$area_a + $area}]
   }
   if { [is_register $inst] } {
-    incr registers
-    if { !$inside } {
-      lappend outside_a $name
+    if { [is_exempt $name] } {
+      incr exempt
+    } else {
+      incr registers
+      if { !$inside } {
+        lappend outside_a $name
+      }
     }
     continue
   }
@@ -420,7 +425,7 @@ dict for {name unit} $unit_of {
   }
 }
 result window_registers [expr {$registers > 0 && [llength $outside_a] == 0}] \
-  "[llength $outside_a] of $registers registers of [join $window_units {, }] outside channel A [lrange $outside_a 0 2]"
+  "[llength $outside_a] of $registers registers of [join $window_units {, }] outside channel A, $exempt of the block copy exempt [lrange $outside_a 0 2]"
 set share [expr {$area_all > 0 ? 100.0 * $area_a / $area_all : 0.0}]
 result window_area [expr {$share >= $window_area_share}] \
   [format "%.1f%% of the window path's %.0f um2 of cells in channel A, at least %.0f%%" $share $area_all $window_area_share]

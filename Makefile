@@ -69,7 +69,14 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/.floorplan.stamp
 	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
 	  $(OPENROAD) flow/floorplan.tcl > $$(@D)/logs/2_floorplan.log
 
-$$($(1)_DIR)/.gpl.stamp: $$($(1)_DIR)/2_floorplan.odb $$($(1)_SDC) flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+$$($(1)_DIR)/.spares.stamp: $$($(1)_DIR)/2_floorplan.odb flow/spare_cells.tcl flow/$(1)/spares.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+	$$(update_stamp)
+
+$$($(1)_DIR)/2_spares.odb: $$($(1)_DIR)/.spares.stamp
+	DESIGN=$(1) BUILD_DIR=$$(@D) $$($(1)_ENV) \
+	  $(OPENROAD) flow/spare_cells.tcl > $$(@D)/logs/2_spares.log
+
+$$($(1)_DIR)/.gpl.stamp: $$($(1)_DIR)/2_spares.odb $$($(1)_SDC) flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
 
 $$($(1)_DIR)/3_1_gpl.odb: $$($(1)_DIR)/.gpl.stamp
@@ -124,9 +131,10 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/stream_gds.py $$($(1)_GD
 	  -rd lefs="$(KIT_LEFS) $$($(1)_LEFS)" -rd gds_files="$(KIT_GDS) $$($(1)_GDS)" \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$$@ > $$($(1)_DIR)/logs/6_gds.log
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) spares-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 synth-$(1): $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
+spares-$(1): $$($(1)_DIR)/2_spares.odb
 place-$(1): $$($(1)_DIR)/3_place.odb
 cts-$(1): $$($(1)_DIR)/4_cts.odb
 grt-$(1): $$($(1)_DIR)/5_1_grt.odb
@@ -181,6 +189,7 @@ HANDOFF_SPEF_BUILD_gumweed_me := $(HANDOFF_BUILD)
 HANDOFF_SPEF_SUFFIX_slow := _slow
 HANDOFF_SPEF_SUFFIX_typ :=
 HANDOFF_SPEF_SUFFIX_fast := _fast
+HANDOFF_SPARE_LISTS := $(foreach level,me_core gumweed_me,$(HANDOFF_DIR)/spares/$(level)_spares.csv)
 HANDOFF_REPORTS := $(foreach run,me_core $(HANDOFF_CONFIG),$(HANDOFF_DIR)/reports/$(run)_report.json)
 HANDOFF_PORT_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/gumweed_me_$(mode)_$(corner)_ports.sdc))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,gumweed_me.gds gumweed_me.v gumweed_me_pg.v gumweed_me.lef gumweed_me.upf) \
@@ -188,6 +197,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,gumweed_me.gds gumweed_me.v gumweed
   $(foreach level,$(HANDOFF_SPEF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/gumweed_me_$(mode).sdc) \
   $(HANDOFF_PORT_SDC) \
+  $(HANDOFF_SPARE_LISTS) \
   $(HANDOFF_REPORTS)
 HANDOFF_TOP_SPEF := $(foreach suffix,_slow _fast,$(HANDOFF_BUILD)/6_final$(suffix).spef) $(HANDOFF_BUILD)/6_final.spef
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),constraints/gumweed_me_$(mode).sdc)
@@ -221,6 +231,11 @@ $(HANDOFF_PORT_SDC): $(HANDOFF_DIR)/sdc/gumweed_me_%_ports.sdc: $(HANDOFF_BUILD)
 	  MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) CORNER=$(lastword $(subst _, ,$*)) $(gumweed_me_ENV) \
 	  $(OPENROAD) flow/handoff_sdc_ports.tcl > $(HANDOFF_BUILD)/logs/handoff_sdc_$*_ports.log
 
+# Spare cells of each level, for a later metal-only ECO
+$(HANDOFF_SPARE_LISTS): $(HANDOFF_DIR)/spares/%_spares.csv: $(BUILD)/%/6_final.odb flow/spare_list.tcl
+	@mkdir -p $(@D)
+	SPARE_DB=$< SPARE_LIST=$@ $(OPENROAD) flow/spare_list.tcl > $(BUILD)/$*/logs/handoff_spares.log
+
 # Copies
 $(HANDOFF_DIR)/gumweed_me.gds: $(HANDOFF_BUILD)/6_final.gds
 $(HANDOFF_DIR)/gumweed_me.v: $(HANDOFF_BUILD)/6_final.v
@@ -229,7 +244,7 @@ $(HANDOFF_DIR)/gumweed_me.upf: flow/upf/gumweed_me.upf
 $(foreach level,$(HANDOFF_SPEF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(HANDOFF_DIR)/spef/$(level)_$(corner).spef: $(HANDOFF_SPEF_BUILD_$(level))/6_final$(HANDOFF_SPEF_SUFFIX_$(corner)).spef)))
 $(foreach run,me_core $(HANDOFF_CONFIG),$(eval $(HANDOFF_DIR)/reports/$(run)_report.json: $(BUILD)/signoff/$(run)/report.json))
-$(filter-out %.lef %.lib %.sdc,$(HANDOFF_VIEWS)):
+$(filter-out %.lef %.lib %.sdc %.csv,$(HANDOFF_VIEWS)):
 	@mkdir -p $(@D)
 	cp $< $@
 

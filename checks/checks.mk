@@ -25,18 +25,23 @@ CHECK_STA := sta -exit -no_init -threads 4
 # between transfers, and is used only with write_q.
 CHECK_UNRESET := 'u_cfg.held_q*' 'u_regs.index_q*'
 
-.PHONY: check-all check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization check-handoff
+# Spare flip-flops, which only the layout has, are not registers of the
+# design: their reset is tied active until an ECO uses them, and the
+# spare-cell check holds their ties.
+CHECK_SPARES := $(if $(filter rtl mixed synth,$(CHECK_VIEW)),,'spare_*')
+
+.PHONY: check-all check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization check-handoff check-spares
 
 check-all: check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization
 
 check-xcheck:
 	$(CHECK_SIM) xcheck --bench checks/xcheck.sv --top xcheck_tb --view $(CHECK_VIEW) --timeout 600 \
-	  --registers --exclude $(CHECK_UNRESET)
+	  --registers --exclude $(CHECK_UNRESET) $(CHECK_SPARES)
 
 # The isolation run takes about ten minutes on the placed netlists.
 check-iso:
 	$(CHECK_SIM) iso --bench checks/iso.sv --top iso_tb --view $(CHECK_VIEW) --timeout 36000 \
-	  --registers --exclude $(CHECK_UNRESET) +case=random3
+	  --registers --exclude $(CHECK_UNRESET) $(CHECK_SPARES) +case=random3
 
 # Without CHECK_WORKLOAD_LOG the workload run is built and run here
 CHECK_WORKLOAD_LOG ?=
@@ -87,6 +92,28 @@ check-flat-timing:
 	    grep -h '^flat_timing ' $$log || echo "flat_timing FAIL: $$mode $$corner gave no verdict, see $$log"; \
 	    if [ $$status -ne 0 ] || ! grep -q '^flat_timing PASS' $$log; then failed=1; fi; \
 	  done; \
+	done; \
+	exit $$failed
+
+# Spare cells of each level's database of this stage against the plan of
+# the level's spare stage
+CHECK_SPARE_LEVELS ?= me_core gumweed_me
+
+check-spares:
+	@mkdir -p $(CHECK_WORK)/spares
+	@failed=0; \
+	for level in $(CHECK_SPARE_LEVELS); do \
+	  build=$$([ $$level = me_core ] && echo $(CHECK_CORE_BUILD) || echo $(CHECK_TOP_BUILD)); \
+	  log=$(CHECK_WORK)/spares/$${level}_$(CHECK_STAGE).log; \
+	  CHECK_SPARE_LEVEL=$$level CHECK_SPARE_DB=$$build/$(CHECK_STAGE).odb CHECK_SPARE_PLAN=$$build/2_spares.csv \
+	    $(CHECK_OPENROAD) checks/spare_cells.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^\(PASS\|FAIL\)  ' $$log | sed "s/^/$$level $(CHECK_STAGE) /"; \
+	  if [ $$status -eq 0 ] && grep -q '^SPARE CHECK PASS' $$log; then \
+	    echo "spares PASS: $$level $(CHECK_STAGE)"; \
+	  else \
+	    echo "spares FAIL: $$level $(CHECK_STAGE), see $$log"; failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
 

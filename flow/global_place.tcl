@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/scan_chains.tcl
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 
-load_stage $build/2_floorplan.odb
+load_stage $build/2_spares.odb
 read_flow_constraints
 
 # Capture registers at the SRAM pins: a macro's read data has about 1.2 ns

@@ -137,10 +137,12 @@ proc stitch_scan_chains { domains report } {
   set enable [[port_net scan_en] getNet]
   set first_stages [synchronizer_first_stages]
 
+  # Spare flip-flops (spare_*) stay off the chains until an ECO uses them:
+  # their clock is tied, so they belong to no clock's chain
   set by_root [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if { ![string match sg13g2_sdf* $master] || [is_rtl_kit_cell $inst] } {
+    if { ![string match sg13g2_sdf* $master] || [is_rtl_kit_cell $inst] || [string match spare_* [$inst getName]] } {
       continue
     }
     set root [clock_root [$inst findITerm CLK]]

@@ -443,9 +443,10 @@ proc clock_root { inst } {
   return "too deep"
 }
 
+# Spare flip-flops (spare_*) stay off the chains until an ECO uses them
 set scan_flops {}
 foreach inst $cells {
-  if { [$inst findITerm SCD] ne "NULL" } {
+  if { [$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]] } {
     lappend scan_flops $inst
   }
 }

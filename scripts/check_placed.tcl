@@ -53,8 +53,16 @@ foreach {name file} [list "unconstrained endpoint" $report_dir/check_unconstrain
   set handle [open $file]
   set lines [lsearch -all -inline -not [split [read $handle] "\n"] {}]
   close $handle
+
+  # Spare cells (spare_*) wait for an ECO with their clock tied, so their
+  # pins are left out here; the spare-cell check holds them to their ties.
+  # The report's count line goes too, since it counts them.
+  set spares [llength [lsearch -all $lines "  spare_*"]]
+  set lines [lsearch -all -inline -not -regexp $lines {^(  spare_|Warning: There are \d+ )}]
   if { [llength $lines] > 0 } {
-    fail "$name: [llength $lines] lines in [file tail $file], first: [lindex $lines 0]"
+    fail "$name: [llength $lines] lines in [file tail $file] besides $spares spare pins, first: [lindex $lines 0]"
+  } elseif { $spares > 0 } {
+    puts "$name: only the $spares spare pins in [file tail $file]"
   }
 }
 

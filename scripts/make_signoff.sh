@@ -77,7 +77,7 @@ upf_check() {
   make check-upf CHECK_UPF_BUILD=$top_build
 }
 
-database_checks="xcheck iso pass-time meander-loop scan-flush utilization"
+database_checks="xcheck iso pass-time meander-loop scan-flush utilization spares"
 
 if step build_me_core make gds-me_core views-me_core; then
   # The partition's run needs only its own build, so it goes beside the
@@ -86,6 +86,10 @@ if step build_me_core make gds-me_core views-me_core; then
   core_signoff=$!
 
   step build_gumweed_me make gds-gumweed_me
+
+  # The top's spare cells as placed; the final databases of both levels
+  # follow among the own checks
+  step check_spares_placed make check-spares CHECK_SPARE_LEVELS=gumweed_me CHECK_STAGE=3_place
 
   # These own checks read only the built databases, so they run beside the
   # signoff runs, which take hours.

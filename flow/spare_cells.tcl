@@ -27,7 +27,8 @@ source $::env(FLOW_DIR)/$design/spares.tcl
 
 # Free row spans by row bottom, in dbu. Blockages, hard or soft, are left
 # free for what they keep room for. So is the first row outside a macro's
-# keep-out, where the capture registers go at the SRAM pins.
+# keep-out: in me_core the capture registers go there at the SRAM pins, and
+# at the top the clamps at the partition's pins.
 set keepout [expr {round(4.0 * $dbu)}]
 set keepout_row [expr {$keepout + round(3.78 * $dbu)}]
 set taken {}
@@ -86,8 +87,7 @@ foreach row [$block getRows] {
 proc group_cells { mix } {
   global db
   set cells {}
-  set ties {}
-  set loads 0
+  set loads 8
   foreach {master count} $mix {
     if { $master eq "sg13g2_antennanp" } {
       continue
@@ -99,8 +99,7 @@ proc group_cells { mix } {
       }
     }
     for { set i 0 } { $i < $count } { incr i } {
-      if { [llength $ties] == 0 || $loads + $inputs > 8 } {
-        lappend ties [llength $cells]
+      if { $loads + $inputs > 8 } {
         lappend cells sg13g2_tielo
         set loads 0
       }
@@ -233,8 +232,8 @@ foreach grid $grids {
   lassign $grid name x0 y0 x1 y1 rows columns
   for { set j 0 } { $j < $rows } { incr j } {
     for { set i 0 } { $i < $columns } { incr i } {
-      set group [format "%s%02d" $name [expr {[dict exists $numbers $name] ? [dict get $numbers $name] : 0}]]
       dict incr numbers $name
+      set group [format "%s%02d" $name [expr {[dict get $numbers $name] - 1}]]
       set cx [expr {round($x0 + ($i + 0.5) * ($x1 - $x0) / double($columns))}]
       set cy [expr {round($y0 + ($j + 0.5) * ($y1 - $y0) / double($rows))}]
       set place [find_place $cx $cy $widths]

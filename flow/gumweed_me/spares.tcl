@@ -3,7 +3,7 @@
 set spare_supply VDD_AON
 
 # The strip: the rows north of me_core
-set partition [[ord::get_db_block] findInst u_core]
+set partition [$block findInst u_core]
 if { $partition eq "NULL" } {
   error "no me_core instance u_core"
 }

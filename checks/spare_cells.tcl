@@ -1,10 +1,6 @@
 # Spare cells of a level against their plan (openroad): CHECK_SPARE_LEVEL,
 # CHECK_SPARE_DB and CHECK_SPARE_PLAN, the plan that the spare stage wrote
 
-set level $::env(CHECK_SPARE_LEVEL)
-set database $::env(CHECK_SPARE_DB)
-set plan_file $::env(CHECK_SPARE_PLAN)
-
 # Targets: release 1.2's change in each region of a level, and every row
 # site within 300 um of a complete group
 set change {
@@ -33,6 +29,9 @@ proc result { name passed text } {
 # A script error fails the check, as openroad -exit would still return 0
 if { [catch {
 
+set level $::env(CHECK_SPARE_LEVEL)
+set database $::env(CHECK_SPARE_DB)
+set plan_file $::env(CHECK_SPARE_PLAN)
 foreach file [list $database $plan_file] {
   if { ![file exists $file] } {
     error "$file does not exist"

@@ -490,6 +490,8 @@ View                                          Contents and use
 ``sdc/gumweed_me_MODE_CORNER_ports.sdc``      each mode's constraints at each corner in port terms,
                                               for timing the block from its Liberty model
 ``gumweed_me.upf``                            power intent, loaded for the instance by the chip's UPF
+``spares/me_core_spares.csv``,                each level's spare cells (name, cell, origin in um,
+``spares/gumweed_me_spares.csv``              orientation, supply), for a later metal-only ECO
 ``reports/``                                  each level's sign-off ``report.json`` and the verdicts of
                                               our own checks
 ============================================  ==========================================================

@@ -367,6 +367,216 @@ just met the target would have left 0.6% for the buffers that longer wires
 need. The TopMetal1 pitch became a 48th of the die width (79.52 um), so
 that a supply pair still lands on each tap.
 
+Spare cells
+-----------
+
+Release 2.1 is a new base-layer layout of release 2.0 with spare cells, so
+that the next change to the design can be made as a metal-only ECO. Both
+levels get groups of unused gates, scan flip-flops, buffers and antenna
+diodes, spread on a regular grid over their standard-cell rows and fixed
+there before global placement. A later change is then built from the
+spares by wiring alone.
+
+Mix and count
+~~~~~~~~~~~~~
+
+We size the spares for a change as large as release 1.2's end-of-pass
+interrupt, the only functional change so far. Its gate kinds come from a
+rebuild of that ECO's cone extraction at 5c7e620: both tops synthesized
+(release 1.1's RTL and the patched copy), then ``eco/eco_cones.py`` of that
+commit, with the base netlist's net names standing in for those of the
+routed database, which we did not rebuild. It found the same 9 new
+flip-flops, 2 changed registers and 101 cone gates as the ECO's record, and
+70 gate inputs fed from nets outside the change. The release 1.2 record
+adds 5 buffers, three clock leaves and two on ``haddr``. The table gives the
+change by kind and the mix of a group at each level, derived below.
+
+======================  ======  ==============  ==============
+Kind                    Change  ``me_core``     ``gumweed_me``
+                                group           group
+======================  ======  ==============  ==============
+``nand2_1``             26      2               4
+``nor2_1``              21      1               3
+``inv_1``               21      1               3
+``a21oi_1``             8       1               1
+``o21ai_1``             7       1               1
+``nor2b_1``             5       1               1
+``nand3_1``             3       1               1
+``nand3b_1``            3       1               1
+``nand2b_1``            2       1               1
+``nor2_2``              2       1               1
+``nor3_1``              1       1               1
+``nor3_2``              1       1               1
+``inv_2``               1       1               1
+``sdfrbpq_1``           9       1               2
+``buf_4``               5       1               1
+``antennanp``           70      4               9
+``tielo``                       5               8
+======================  ======  ==============  ==============
+
+Each gate kind gets spares of its own cell. The flip-flops are
+``sdfrbpq_1``, the scan flip-flop that scan replacement uses, so that an ECO
+can put them on a chain, and the buffers ``buf_4``, the clock tree's leaf
+cell. The diodes count one for each gate input that the change fed from
+outside (Antenna diodes, below).
+
+A metal-only ECO can neither resize nor add a cell, so the drive-2 kinds
+keep their own spares. Each region of a level must hold the whole change:
+the always-on strip at the top, and each channel of ``me_core``, since a
+change there may land in either channel and the two meet only through the
+gaps between the macros. Every group of a level has the same mix, with
+ceil(n / G) of each kind, where n is the change's count and G the number of
+groups in the level's smallest region.
+
+================  ======================  ==========  ======  ===========
+Level             Regions                 Groups      Cells   Area (um2)
+================  ======================  ==========  ======  ===========
+``me_core``       channels A and B        22 and 34   1,400   14,835
+``gumweed_me``    always-on strip         8           320     3,338
+================  ======================  ==========  ======  ===========
+
+Each group ties every input through ``tielo`` cells of its own, at most
+eight loads each, the kit's fanout limit. A flip-flop's clock is tied low,
+off the tree, and its reset is held active, so its output is 0 in every
+four-state run. Outputs and diodes are left open. The flip-flops are the
+only spares left free of ``dont_touch``, since the tree builder stops on a
+held flip-flop (ODB-0370).
+
+Grid and distance
+~~~~~~~~~~~~~~~~~
+
+Every row site outside a blockage lies within 300 um, measured in x plus y,
+of the centre of a complete group. For a region of height h with n rows of
+groups, the column pitch is 2 (300 - 10 - h / 2n), with 10 um for the
+group's snap to rows and sites, and we take the n that gives the fewest
+groups. The farthest sites below are from the spare-cell check on the placed
+databases of the trial build. The regions are found from the macros: channel
+A between the tops of R1 and the bottoms of R2, channel B from the top of R3
+to the top of the core, and the rows over the vector band, which is shorter
+than the current banks and whose rows lie more than 300 um from channel B's
+groups. At the top the strip is the rows north of ``u_core``.
+
+========================  ====================  ======  ==========================
+Region                    Size (um)             Groups  Farthest row site
+========================  ====================  ======  ==========================
+channel A                 3,786.24 x 453.79     2 x 11  286.5 um over ``me_core``,
+channel B                 3,786.24 x 673.03     2 x 16  at the east end of
+over the vector band      685.49 x 165.60       1 x 2   channel B
+always-on strip           3,816.96 x 90.72      1 x 8   280.1 um
+========================  ====================  ======  ==========================
+
+A group takes two rows of about 35 um in ``me_core`` and three at the top.
+No group sits on a blockage, nor on the first row outside a macro's
+keep-out, where ``flow/global_place.tcl`` fixes the capture registers under
+the SRAM pins and the top puts the clamps at the partition's pins. All 446
+capture registers still land there.
+
+Antenna diodes
+~~~~~~~~~~~~~~
+
+A drive-1 input takes only about 240 um of Metal2 before the kit's antenna
+ratio is broken, and a spare may be wired to logic 300 um away, further when
+its own group is used up. The flow's ECO adds a diode wherever
+``check_antennas`` finds a violation, but a metal-only ECO cannot place one,
+and the kit allows no antenna waiver. Each group therefore holds diodes, one
+for each input that release 1.2 fed from outside the change: 4 a group in
+``me_core`` (88 and 136 in the channels) and 9 at the top (72). The ECO
+joins a diode to each long net at the spare's input.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The spares take 18,173 um2, 0.20% of the die. Placed with and without them
+(a trial build of commit 1634789 from release 2.0's synthesized netlists,
+and release 2.0's build of runs 81 and 82), flat utilization is 51.87%
+against 51.67%, so release 2.0's final 52.36% becomes about 52.56%, within
+the 53% limit. The spares are not in the synthesized netlists, which the locked cell
+ceilings count, and even counted they would leave ``me_core`` at about
+30,200 logic cells against 54,000.
+
+Where the spares are left out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells are named ``spare_GROUP_CELL_N``, with groups ``a00`` to
+``a21`` and ``b00`` to ``b33`` in ``me_core`` and ``aon00`` to ``aon07`` at
+the top, and their tie nets ``spare_GROUP_low_N``. Each check that would
+take a spare for part of the design leaves the prefix out, with its reason
+beside it:
+
+===============================  ================================================
+Script                           Leaves out
+===============================  ================================================
+``flow/scan_chains.tcl``         spare flip-flops, whose tied clock has no chain
+``scripts/check_placed.tcl``     their clock pins in the unclocked-register report
+``scripts/check_floorplan.tcl``  spare flip-flops in the chain count
+``checks/checks.mk``             spare flip-flops in the register lists of
+                                 ``check-xcheck`` and ``check-iso``, on layout
+                                 netlists only
+===============================  ================================================
+
+The signoff command's own ``constrained`` check passed ``me_core``'s early
+run with the spares in (``clock/func``: 0 register clock pins have no
+clock). ``check-xcheck`` and ``check-iso`` run on the top's placed netlist
+before any record run. On the trial build ``check-xcheck`` also passed with
+the 16 spare flip-flops left in the list, since their reset holds them at
+0.
+
+Repair, the ECO and fill
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are FIRM, so global and detailed placement and the flow's
+mirroring leave them where they are, and odb refuses to move them. Every
+spare but the flip-flops is ``dont_touch``, so repair neither resizes nor
+removes it, and odb refuses to delete it. The flip-flops lie on no timed
+path, so repair has nothing to change there. ``remove_buffers`` runs only
+in the floorplan stage, before the spares exist. The ECO's rounds lock and
+unlock only cells that are PLACED, so they leave FIRM cells alone. Fill
+goes only into empty sites, and ``remove_fillers`` takes out only the
+fill cells. The spare-cell check (``checks/spare_cells.tcl``) holds every
+spare to its planned cell, place, orientation and status, each input to its
+own group's tie cell and each output open, and counts each group and each
+region. It runs on ``me_core``'s placed database in CI, and in ``make
+signoff`` on the top's placed database and on both levels' final ones.
+``make handoff`` writes each level's list of spares into
+``build/handoff/spares/``.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+The base layers stay as they are: NWell, Activ, pSD, GatPoly, Cont and
+Metal1, which hold the cells, their pins and the rails, and the fill cells
+with them. The flow routes signals on Metal2 to Metal5 and reaches the
+cells' pins through Via1, so an ECO changes only Via1, Metal2, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5, and keeps every supply shape on them. The
+grid's TopVia1 and TopMetal1 stay, and TopVia2 and TopMetal2 belong to the
+chip. The ECO's sign-off configuration keeps ``base_layers`` in its
+``[frozen]`` table, with Metal1, TopVia1 and TopMetal1 among its layers.
+
+The ECO is a script on the final database of the level, as ``signoff help
+closing`` describes: an incremental global route opened,
+the spares rewired, the wires of every touched net removed, the incremental
+route closed, detailed route, an antenna check, then the final stage. A
+spare gate's input leaves its tie cell's net and joins the logic's net,
+which only removes wire from the tie net. A spare flip-flop is connected as
+follows:
+
+1. Clock. Its ``CLK`` leaves the tie net and joins the nearest leaf net of
+   its clock that has fewer than eight sinks. Where every leaf near it has
+   eight, a spare ``buf_4`` of the group becomes a new leaf under the same
+   parent, as release 1.2 added three leaves, and the flat timing check
+   then confirms insertion and skew.
+2. Reset. ``RESET_B`` leaves the tie net and joins the reset net of the
+   nearest register of its domain.
+3. Scan. The chain of its clock is broken between two neighbouring
+   flip-flops near the spare: the spare's ``SCD`` takes the first one's
+   ``Q`` and the second one's ``SCD`` takes the spare's ``Q``, and ``SCE``
+   joins ``scan_en``. A spare that serves as a synchronizer stage keeps
+   ``SCD`` and ``SCE`` tied and stays off the chains, as the synchronizers
+   do. ``make check-scan-flush`` and the chain count then run on the result.
+
+Where a new net runs longer than the antenna allowance, one of the group's
+diodes joins it next to the spare's input.
+
 Power recovery (release 2.0)
 ----------------------------
 

@@ -86,8 +86,9 @@ through global placement. CI runs `.ci/run`, which installs what it needs,
 runs the test command and also the signoff command's functional checks
 (`--only lock,design,bench,mutants,coverage`), its early checks on both
 levels, the model's test, `make check-meander-loop`, `make
-check-issue-kinds`, the floorplan check on the placed partition, and our
-checks' own test cases (logic proof, footprint, power scripts). It ends with
+check-issue-kinds`, the floorplan and spare-cell checks on the placed
+partition, and our checks' own test cases (logic proof, footprint, power
+scripts, spare cells). It ends with
 a count of the steps that passed and failed.
 
 `make signoff` rebuilds both levels from RTL to GDS, runs the signoff
@@ -99,15 +100,17 @@ check passing is signed off. A clean run takes about four hours on 15 cores
 (238 minutes for runs 78 and 79), so it runs outside CI. `RECORD=1` writes
 each level's main figures to `runs/signoff.csv`, and `RELEASE=1` adds the
 signoff command's release bars. The flow stages of each level are `synth`,
-`floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` and `gds` (for
-example `make gds-me_core`). A stage is redone when the content of its
-inputs changes.
+`floorplan`, `spares`, `place`, `cts`, `grt`, `route`, `eco`, `final` and
+`gds` (for example `make gds-me_core`). The `spares` stage places the spare
+cells for a later metal-only ECO (implementation plan, Spare cells). A stage
+is redone when the content of its inputs changes.
 
 `make handoff` builds the views for the chip into `build/handoff/`: the GDS,
 the routed netlist with and without supply pins, the LEF abstract, Liberty at
 three corners, SPEF of both levels at three corners, the SDC of each mode on
-the netlist and of each mode and corner in port terms, the UPF and the
-sign-off reports. `doc/integration.rst` says which view is for what.
+the netlist and of each mode and corner in port terms, the UPF, each level's
+list of spare cells and the sign-off reports. `doc/integration.rst` says
+which view is for what.
 
 The power scripts (`checks/README.rst`, Power) break a signoff power figure
 down by unit and cell group (`make power-breakdown`), compare its SRAM part

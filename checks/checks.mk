@@ -32,7 +32,7 @@ CHECK_SPARES := $(if $(filter rtl mixed synth,$(CHECK_VIEW)),,'spare_*')
 
 .PHONY: check-all check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization check-handoff check-spares
 
-check-all: check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization
+check-all: check-xcheck check-iso check-pass-time check-meander-loop check-scan-flush check-flat-timing check-utilization check-spares
 
 check-xcheck:
 	$(CHECK_SIM) xcheck --bench checks/xcheck.sv --top xcheck_tb --view $(CHECK_VIEW) --timeout 600 \

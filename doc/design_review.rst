@@ -292,4 +292,28 @@ R3     The power goals of 105.5 and 111.1 mW and the         medium    The plan'
        busiest row were missing from the plan.                         [[goal]] entries, and the rows are ranked on    ranking table.
                                                                        the trial build before the power window is
                                                                        set.
+R4     The metal-only ECO must rewire spares that are held  medium    The ECO lifts dont_touch on exactly the spares  The plan's metal-only ECO; the
+       with dont_touch, and the plan gave no step that                 that it uses and leaves the rest held.          spare-cell check on the ECO's
+       lifts it.                                                                                                       database, with its list of used
+                                                                                                                       spares.
+R5     Spares are left out of checks by name, and a used     medium    The ECO renames each spare that it uses,        The same; make check-iso and make
+       spare keeps its name, so a used spare flip-flop                 dropping the prefix, so a used spare is         check-xcheck on the ECO's netlist.
+       stays out of the register lists, and the spare-cell             checked as the design's own cell, and the
+       check would fail every used spare.                              spare-cell check reads the list of used
+                                                                       spares.
+R6     The top's 9 diodes a group do not cover a change      medium    The ECO uses the group's diodes first and       The signoff antenna check on the
+       spread over seven or eight groups 477 um apart,                 otherwise breaks a long net with a jumper to a  ECO's database.
+       whose nets between groups also need them.                       higher metal (repair_antennas -jumper_only),
+                                                                       which changes metal only.
+R7     The 300 um distance does not hold in the gaps         low       The distance is stated for rows outside         Open: the gap rows' distance is
+       between the macros, which have rows.                            blockages. The gap rows lie under soft          not measured.
+                                                                       blockages that keep logic out and hold only
+                                                                       repair and clock buffers.
+R8     The plan let signals use Metal1, which a metal-only   low       Signals are routed on Metal2 to Metal5, as the  check_floorplan.tcl's
+       ECO keeps.                                                      flow always set, and the plan now says so.      routing_layers item now fails
+                                                                       The floorplan check fails a lower signal or     unless both start at Metal2; the
+                                                                       clock layer than Metal2.                        wire length by layer (Metal1 0 um
+                                                                                                                       in release 2.0).
+R9     446 capture registers against 14 banks of 32 bits.    low       The plan says how the 446 are counted: every    The placement log's count.
+                                                                       SRAM output that drives one register alone.
 =====  ====================================================  ========  ==============================================  ==================================

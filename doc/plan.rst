@@ -307,7 +307,8 @@ Pins
 
 The streams enter on the west edge and the vectors leave on the east edge.
 AHB-Lite, power control, test and both clocks are on the north edge.
-Signals use Metal1 to Metal5, the grid uses Metal5 and TopMetal1, and
+Signals are routed on Metal2 to Metal5 and reach the cells' pins on
+Metal1 through Via1, the grid uses Metal1 rails, Metal5 and TopMetal1, and
 TopMetal2 is left to the chip.
 
 Power grid
@@ -510,7 +511,8 @@ A group takes two rows of about 35 um in ``me_core`` and three at the top.
 No group sits on a blockage, nor on the first row outside a macro's
 keep-out, where ``flow/global_place.tcl`` fixes the capture registers under
 the SRAM pins and the top puts the clamps at the partition's pins. All 446
-capture registers still land there.
+capture registers still land there (every SRAM output that drives one
+register alone, as the placement log counts them).
 
 Antenna diodes
 ~~~~~~~~~~~~~~
@@ -616,7 +618,26 @@ follows:
    do. ``make check-scan-flush`` and the chain count then run on the result.
 
 Where a new net runs longer than the antenna allowance, one of the group's
-diodes joins it next to the spare's input.
+diodes joins it next to the spare's input. Where the group has no diode
+left, for example on the nets between groups of a change spread over the
+whole strip, the ECO breaks the net with a jumper to a higher metal next to
+the input (``repair_antennas -jumper_only``), which changes metal only.
+
+The spares are held with ``dont_touch`` and placed FIRM, so the ECO first
+lifts ``dont_touch`` on exactly the spares that it uses and leaves the
+others held. It also renames each spare that it uses, dropping the
+``spare_`` prefix. Every check that leaves the prefix out then takes a used
+spare as the design's own cell (a used spare flip-flop joins the register
+lists of ``check-iso`` and ``check-xcheck`` and the unclocked-register
+report), and the spare-cell check, run with the ECO's list of used spares,
+judges only those that are left.
+
+The 300 um distance holds for every row site outside a blockage. The rows
+in the gaps between the R2 and R3 macros and at their ends lie under soft
+blockages that keep logic out, and hold only repair and clock buffers.
+They are not covered by the stated distance, and we have not measured
+theirs. A site in the throat on the line between R2 and R3 is about 500 um
+from the nearest group by the grid's own figures.
 
 Power recovery (release 2.0)
 ----------------------------

@@ -312,8 +312,9 @@ result supply_pins [expr {[llength $misplaced] == 0 && [llength $stray] == 0 && 
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set limits [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [$block getMinLayerForClock] [$block getMaxLayerForClock]]
-result routing_layers [expr {[lindex $limits 1] <= $top_level && [lindex $limits 3] <= $top_level && [lindex $limits 1] > 0}] \
-  "signal and clock routing levels $limits, $top_signal_layer is $top_level"
+result routing_layers [expr {[lindex $limits 1] <= $top_level && [lindex $limits 3] <= $top_level && [lindex $limits 1] > 0
+                              && [lindex $limits 0] == 2 && [lindex $limits 2] == 2}] \
+  "signal and clock routing levels $limits, from Metal2 so that Metal1 stays a base layer, $top_signal_layer is $top_level"
 set high_pins {}
 foreach bterm [$block getBTerms] {
   if { [[$bterm getNet] getSigType] in {POWER GROUND} } {

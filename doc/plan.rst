@@ -486,11 +486,11 @@ joins a diode to each long net at the spare's input.
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-The spares take 18,173 um2, 0.20% of the die. Placed with and without them
-(a trial build of commit 1634789 from release 2.0's synthesized netlists,
-and release 2.0's build of runs 81 and 82), flat utilization is 51.87%
-against 51.67%, so release 2.0's final 52.36% becomes about 52.56%, within
-the 53% limit. The spares are not in the synthesized netlists, which the locked cell
+The spares take 18,173 um2, 0.20% of the die. A trial build of commit
+1634789 from release 2.0's synthesized netlists, with the top read against
+release 2.0's views of ``me_core``, measured 51.87% flat when placed and
+52.55% final, against 51.67% and 52.36% for release 2.0 (runs 81 and 82),
+within the 53% limit. The spares are not in the synthesized netlists, which the locked cell
 ceilings count, and even counted they would leave ``me_core`` at about
 30,200 logic cells against 54,000.
 
@@ -537,8 +537,9 @@ spare to its planned cell, place, orientation and status, each input to its
 own group's tie cell and each output open, and counts each group and each
 region. It runs on ``me_core``'s placed database in CI, and in ``make
 signoff`` on the top's placed database and on both levels' final ones.
-``make handoff`` writes each level's list of spares into
-``build/handoff/spares/``.
+In the trial build every spare of both levels was still in place and tied
+as planned on the final databases. ``make handoff`` writes each level's list
+of spares into ``build/handoff/spares/``.
 
 The metal-only ECO
 ~~~~~~~~~~~~~~~~~~

@@ -100,7 +100,7 @@ global route overflow at the end   0             0          0          0
 setup after global route           -0.016 ns     -0.021 ns  -0.059 ns  +0.033 ns
 repair buffers after global route  9,533         10,366     10,370     9,550
 global route wire length           4.27 m        4.56 m     4.55 m     4.42 m
-routed setup before the ECO        -0.606 ns                +0.004 ns  TBD
+routed setup before the ECO        -0.606 ns                +0.004 ns  -0.572 ns
 =================================  ============  =========  =========  =========
 
 Window path after placement, as ``scripts/check_floorplan.tcl`` counts it:
@@ -118,5 +118,14 @@ The floorplan check fails all three items on release 2.0's placed and final
 databases, and ``make check-layout-targets`` fails on release 2.0's build
 at -0.606 ns before the ECO and on the same three items.
 
+Trial t5 routed with no violation but gave -0.572 ns before the ECO, where
+t3 had +0.004 ns. The misses are inside the aligner, from
+``cand_first_bank`` to the reference read addresses (``ref_rd_addr``) and
+from ``issue_q`` to the row words, through the bank-rotation decode and
+chains of ``buf_1`` fanout buffers (nine on the worst path), which the
+placement estimate had passed. Neither path crosses the rows, and the same
+paths met timing in t3, so the figure moves with the placement of the
+aligner's decode from one trial to the next.
+
 Not done in these trials: the top level, spare cells, signoff, and the
-ECO and final stages of t5.
+final stage of t3 and t5.

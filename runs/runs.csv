@@ -87,3 +87,8 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 84,gumweed_me,final (the same run's top: SIGNOFF PASS with 29 checks; 110.00 mW over pass 3 row 0; every own check passes with check-handoff within 6.3 ps and the footprint check),0.256,0.000,0.080,0,0,83274,24_release_2_0_record.rst
 85,me_core,final (release 2.0 release run: make signoff RELEASE=1 of 6173780 on the build of runs 81 to 84; SIGNOFF PASS with 29 checks under the release bars; record 22 of 22),0.239,0.000,0.074,0,0,738323,25_release_2_0.rst
 86,gumweed_me,final (the same run's top: SIGNOFF PASS with 30 checks under the release bars; record 23 of 23; every own check passes),0.256,0.000,0.080,0,0,83274,25_release_2_0.rst
+87,me_core,grt (release 2.1 trial t1 of 8b43013's region without its ties and bank logic: wire length 6.97 m after global placement; global route stopped in its extra iterations),-0.287,-0.287,0.033,,,730800,26_release_2_1_trials.rst
+88,me_core,grt (trial t2: ties and bank logic in the region; no overflow after 8 extra iterations; 10366 repair buffers; a sequencer path through shared gates 0.393 ns short after placement),-0.021,-0.021,0.051,0,,743645,26_release_2_1_trials.rst
+89,me_core,eco (trial t3 of 8b43013: shared gates free; routed with no violation; setup +0.004 ns before the ECO; 10370 repair buffers),0.004,0.000,-0.054,0,0,744960,26_release_2_1_trials.rst
+90,me_core,gpl (trial t4: one region a unit stops with GPL-0305; start positions seeded by unit give t3's order),,,,,,,26_release_2_1_trials.rst
+91,me_core,route (trial t5 of 7b94ea9: the block copy exempt from channel A; no overflow after 6 extra iterations and 9550 repair buffers after global route; routed with no violation; setup -0.572 ns before the ECO inside the aligner),-0.572,,-0.062,0,0,,26_release_2_1_trials.rst

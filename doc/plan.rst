@@ -961,3 +961,20 @@ capture registers and the aligner, against 227 in release 2.0).
 spare cells and the new placement. The rows are ranked again on a full
 trial build of the final layout, and the power window of both levels moves
 to the busiest row before the record run.
+
+Trials so far
+~~~~~~~~~~~~~
+
+The placement trials t1 to t5 (runs 87 to 91) and a trial build of both
+levels (runs 92 and 93) meet the window path's three placement targets:
+every register of the four units in channel A, 96% of their cell area there
+and one crossing net, where release 2.0 has 182. Global route ends with no
+overflow, and with the block copy in channel B the repair buffers after
+global route are release 2.0's (9,537 in the trial build against 9,533).
+Routed setup before the ECO met its target in t3 (+0.004 ns) but not in t5
+or the trial build (-0.572 and -0.635 ns). Those misses lie inside the
+window path, on high-fanout selects whose ``buf_1`` fanout trees run at 0.5
+to 0.7 ns of slew and read worse on extracted wires than on the global-route
+estimate, so the figure moves with the placement from one trial to the
+next. The cure is in the repair of those trees rather than in the channel,
+and it stands open with its figure.

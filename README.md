@@ -39,6 +39,16 @@ scan chains end on flip-flops with a reset (`doc/plan.rst`,
 `doc/design_review.rst`). Its record run and release run are in
 `runs/24_release_2_0_record.rst` and `runs/25_release_2_0.rst`.
 
+Release 2.1 is in progress and is not signed off. It is a new base-layer
+layout of release 2.0 with the same function, clocks, targets and footprint:
+a placement region holds the window path in channel A (plan, Base-layer
+respin), both levels carry spare cells for a later metal-only ECO (plan,
+Spare cells), and the partition's clock pin is driven by a buffer beside it
+(plan, Clock tree). Main holds its flow. Its placement trials are in
+`runs/26_release_2_1_trials.rst`, and its record and release runs have not
+been made. Until they are, release 2.0 (6173780) is the signed-off release,
+and the table below is release 2.0's.
+
 ## Targets
 
 Release 2.0's figures are from its release run (`make signoff RELEASE=1`
@@ -123,16 +133,28 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
 
 `signoff/pending` is empty.
 
-- **The window path's long wires.** In release 2.0 the window path still
-  lies partly in channel B, and some interpolator sums are formed about
-  900 um from both their launching and capturing registers. The ECO meets
-  them with repair buffers. Moving the window path into channel A (plan, M4)
-  would remove the cause and was not taken.
-- **The partition's clock pin at the top** reads 145.2 ps at typical on the
-  flow's extraction (run 82), within the 150 ps limit but close to it. The
-  signoff command's slew item names register pins only, and the top's ECO
-  sizes up leaves that drive registers, not the partition's pin. The flat
-  timing check times the partition behind this slew.
+- **Release 2.1 is not signed off.** No record or release run has been
+  made of it, the rows have not been ranked on its layout, and the power
+  window and IR window are still release 2.0's (pass 3 row 0). A trial
+  build of both levels (runs 92 and 93) is the only full layout so far.
+- **Routed setup before `me_core`'s ECO** is -0.635 ns in the trial build
+  (run 92), against at most -0.100 ns (`make check-layout-targets`). The
+  misses are inside the window path, on the aligner's row-select and the
+  interpolator's valid, through chains of `buf_1` fanout buffers whose slew
+  reaches 0.5 to 0.7 ns. Trial t3 met the target at +0.004 ns with the same
+  region. A slew limit of 0.4 ns for repair was tried and stopped, since
+  the placement repair had not finished its first pass after 15 minutes.
+  The item stands in `signoff/pending`.
+- **Release 2.0's window path and clock pin.** In release 2.0 the window
+  path lies partly in channel B (182 gate nets cross rows R2 and R3) and the
+  partition's clock pin reads 145.2 ps at typical (run 82). Release 2.1's
+  flow answers both, and its trial build gives 1 crossing, every register of
+  the four units in channel A, and 24.4 ps at the pin on a trial top of
+  e3eca04, but neither is signed off yet.
+- **Spare-cell distance in the gaps.** Every row site outside a blockage
+  lies within 300 um of a complete spare group. The rows under the gaps'
+  soft blockages between R2 and R3 are not covered, and their distance was
+  not measured.
 - **SRAM power against the counts.** With the kit's idle-cycle energies the
   SRAM part is 3.0% above the bench's counts; against the read and write
   energies alone it is 5.5% above, over the 5%. The check counts the idle

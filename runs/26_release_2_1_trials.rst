@@ -129,3 +129,119 @@ aligner's decode from one trial to the next.
 
 Not done in these trials: the top level, spare cells, signoff, and the
 final stage of t3 and t5.
+
+Trial build of both levels
+--------------------------
+
+Runs 92 and 93 built both levels from RTL to GDS in a clean clone of
+87edfa0, with an empty build folder and HOME (``make gds-me_core
+views-me_core gds-gumweed_me``, 154 minutes at the flow's eight threads).
+This is the first layout with every part of release 2.1: the region with
+the block copy left out, the spare cells, channel A's clock bands and the
+partition's clock pin driver. It is a trial, not a record run, and the
+signoff command was not run on it.
+
+=================================  ==============  ==============
+Figure                             Release 2.0     Trial build
+                                   (runs 81, 82)   (runs 92, 93)
+=================================  ==============  ==============
+``me_core`` spare cells            none            1,400 in 56
+                                                   groups, 14,835
+                                                   um2
+top spare cells                    none            320 in 8 groups,
+                                                   3,338 um2
+window path registers outside      1,961 of 3,024  0 of 2,912 (112
+channel A (final)                                  exempt)
+window path cell area in           48.2%           95.0%
+channel A (final)
+window path gate nets across R2    182             1
+and R3 (final)
+global route extra iterations,     5, 0            7, 0
+overflow at the end
+``me_core`` repair buffers after   9,533           9,537
+global route
+``me_core`` routed setup before    -0.606 ns       -0.635 ns
+the ECO
+``me_core`` ECO rounds             1               2 (+0.122, then
+                                                   +0.217 ns)
+``me_core`` repair buffers, final  9,630           9,662
+``me_core`` hold buffers, final    455             477
+``me_core`` setup, hold (final     +0.239,         +0.217,
+stage)                             +0.074 ns       +0.085 ns
+``me_core`` cell area              738,323 um2     754,339 um2
+top setup, hold (final stage)      +0.214,         +0.349,
+                                   +0.080 ns       +0.080 ns
+top repair buffers                 871             879
+partition clock pin at typical     145.2 ps        24.4 ps
+=================================  ==============  ==============
+
+``make check-layout-targets`` on the trial build::
+
+    setup before the ECO -0.635 ns, at least -0.100 ns
+    repair buffers 9,662, at most 9,630
+    PASS  window_registers: 0 of 2912 registers of u_win_align, u_interp, u_sad, u_cmp_sel outside channel A, 112 of the block copy exempt
+    PASS  window_area: 95.0% of the window path's 411540 um2 of cells in channel A, at least 95%
+    PASS  window_crossings: 1 window-path gate nets with a load across rows R2 and R3, at most 10 net16643
+    layout-targets FAIL: setup before the ECO -0.635 ns, 9,662 repair buffers
+
+The window path keeps to channel A on the final database, but its area
+share sits at the 95% limit, down from 96.0% after placement. We have not
+broken that difference down by cell. The setup before the ECO
+misses on the same kind of paths as t5, inside the aligner::
+
+    -0.635 u_window_path.u_win_align.issue_q[87] -> u_window_path.u_win_align.rows[22]
+    -0.200 u_window_path.u_interp.m_valid -> u_window_path.u_sad.active[491]
+
+The first runs through twelve fanout buffers, ten of them ``buf_1`` with
+0.3 to 0.7 ns of slew, and the global-route estimate had passed it at
+-0.034 ns. The ECO, which bars ``buf_1``, closed it in two rounds, and the
+ECO's repair took the count 32 over release 2.0's. These two misses stand
+in ``signoff/pending``.
+
+Trial t7 (run 95) took the trial build's global placement and barred
+``buf_1`` from placement on, as the ECO does. After global route its setup
+was +0.070 ns with 9,629 repair buffers, and it routed to +0.408 ns before
+the ECO, so the cause is confirmed. But the standard-cell area grew by
+40,653 um2 (789,215 against 748,562 um2 after global route), which would
+take the trial build's flat utilization from 52.57% to about 53.02%, over
+the 53% limit, and its ECO would add to the 9,629 repair buffers. We
+stopped it in its ECO. Trial t6 (run 94) also showed that a slew limit of
+0.4 ns on ``me_core``'s repair is no cure in this flow: the placement
+repair had not finished its first pass after 15 minutes, and we stopped it.
+
+The ranking of the two busiest rows on the trial build (``checks/rank_rows.py
+--rows 8 16``, the signoff power check over each row, 6 minutes):
+
+======  ==========  ===============  ==========  ============  ==============
+Rank    Row         ns               toggles/ns  ``me_core``   ``gumweed_me``
+======  ==========  ===============  ==========  ============  ==============
+1       pass 2, 0   47691 to 52661   206.4       104.50 mW     110.04 mW
+2       pass 3, 0   87455 to 92425   205.5       104.54 mW     110.10 mW
+======  ==========  ===============  ==========  ============  ==============
+
+Pass 3 row 0 stays the busiest row of the two at both levels, so the power
+windows stay at 87455 to 92425 ns. The trial build draws 104.54 mW in
+``me_core`` and 110.10 mW at the top, within the goals of 105.5 and 111.1
+mW. The RTL toggles are release 2.0's, since the RTL did not change, and
+only these two rows were measured. While the ranking ran, a ``make -B`` of
+the placement picture began to rebuild the trial clone and was stopped. It
+deleted the top's synthesized netlist and rewrote ``me_core``'s, but the
+power runs read only the final databases, views and GDS, whose dates are
+from before it. The trial clone is not reused.
+
+Own checks on the trial build:
+
+=====================================  ==========================================================
+Check                                  Result
+=====================================  ==========================================================
+``make check-spares`` (both levels,    PASS on both levels' placed and final databases, farthest
+placed and final)                      row site 286.5 um in ``me_core`` and 280.1 um at the top
+``make check-xcheck CHECK_VIEW=        PASS, control outputs known at 233 samples, 714 always-on
+3_place``                              registers known (16 spare flip-flops left out)
+``make check-iso CHECK_VIEW=3_place``  PASS, 384 of 384 vectors over three passes
+``make check-utilization``             PASS, 52.57% flat (release 2.0: 52.36%)
+``make check-layout-targets``          FAIL on setup before the ECO and repair buffers (above)
+=====================================  ==========================================================
+
+Not run on the trial build: the signoff command, flat timing, the scan
+flush, the UPF check and the hand-off views.

@@ -134,17 +134,25 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
 `signoff/pending` is empty.
 
 - **Release 2.1 is not signed off.** No record or release run has been
-  made of it, the rows have not been ranked on its layout, and the power
-  window and IR window are still release 2.0's (pass 3 row 0). A trial
-  build of both levels (runs 92 and 93) is the only full layout so far.
-- **Routed setup before `me_core`'s ECO** is -0.635 ns in the trial build
-  (run 92), against at most -0.100 ns (`make check-layout-targets`). The
-  misses are inside the window path, on the aligner's row-select and the
-  interpolator's valid, through chains of `buf_1` fanout buffers whose slew
-  reaches 0.5 to 0.7 ns. Trial t3 met the target at +0.004 ns with the same
-  region. A slew limit of 0.4 ns for repair was tried and stopped, since
-  the placement repair had not finished its first pass after 15 minutes.
-  The item stands in `signoff/pending`.
+  made of it, and the signoff command has not run on its layout. A trial
+  build of both levels from a clean clone (runs 92 and 93,
+  `runs/26_release_2_1_trials.rst`) is its only full layout so far. On it
+  the window path keeps to channel A (every register, 95.0% of the area,
+  one crossing net), the spare cells pass their check on both levels,
+  `make check-iso` and `make check-xcheck` pass on the top's placed netlist,
+  flat utilization is 52.57%, and pass 3 row 0 is still the busiest of the
+  two leading rows, at 104.54 mW in `me_core` and 110.10 mW at the top
+  (goals 105.5 and 111.1 mW).
+- **Routed setup before `me_core`'s ECO** is -0.635 ns in the trial build,
+  against at most -0.100 ns, and its final database holds 9,662 repair
+  buffers against at most 9,630 (`make check-layout-targets`, both in
+  `signoff/pending`). The misses are inside the window path, on high-fanout
+  selects whose `buf_1` fanout trees run at 0.5 to 0.7 ns of slew, and the
+  ECO's second round that they need adds the extra buffers. Trial t3 met the
+  setup at +0.004 ns with the same region. Barring `buf_1` from placement on
+  (trial t7) gave +0.408 ns but 40,653 um2 more cells, over the 53%
+  utilization limit. A slew limit for repair (t6) did not finish its first
+  pass.
 - **Release 2.0's window path and clock pin.** In release 2.0 the window
   path lies partly in channel B (182 gate nets cross rows R2 and R3) and the
   partition's clock pin reads 145.2 ps at typical (run 82). Release 2.1's

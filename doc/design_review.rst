@@ -278,7 +278,7 @@ S4     Power goals equal to release 2.0's figures leave no   medium    Goals at 
 S5     A spare gate wired from about 300 um breaks the       medium    Each spare group holds antenna diodes.          The spare-cell check counts them;
        antenna ratio, and a metal-only ECO cannot place a                                                              the signoff antenna check on a
        diode.                                                                                                          later metal-only ECO.
-R1     The region's density was derived without the         high      The placer fills a region evenly whatever its   Trial t3 (run 89): placed, global
+R1     The region's density was derived without the          high      The placer fills a region evenly whatever its   Trial t3 (run 89): placed, global
        unusable sites that the placer counts inside it, and            reported fixed area, so the region's size is    route with no overflow and routed
        no trial gave the region's placed, overflow or setup            its density (54% with padding). Trial t3 of     setup before the ECO; the window
        figures. An evenly spread region may put the SAD                the region was routed and its figures are in    path's wire length in the
@@ -287,12 +287,13 @@ R1     The region's density was derived without the         high      The placer
 R2     Routed setup before the ECO and the repair-buffer     medium    make check-layout-targets fails below -0.100    make check-layout-targets in make
        count had no check that can fail.                               ns before the ECO, above 9,630 repair buffers   signoff; it fails on release 2.0's
                                                                        or on a window-path item of the final           build (-0.606 ns and the window
-                                                                       database, and a miss stands in signoff/pending. path).
+                                                                       database, and a miss stands in                  path).
+                                                                       signoff/pending.
 R3     The power goals of 105.5 and 111.1 mW and the         medium    The plan's targets give both goals, set as      The signoff goals check; the
        busiest row were missing from the plan.                         [[goal]] entries, and the rows are ranked on    ranking table.
                                                                        the trial build before the power window is
                                                                        set.
-R4     The metal-only ECO must rewire spares that are held  medium    The ECO lifts dont_touch on exactly the spares  The plan's metal-only ECO; the
+R4     The metal-only ECO must rewire spares that are held   medium    The ECO lifts dont_touch on exactly the spares  The plan's metal-only ECO; the
        with dont_touch, and the plan gave no step that                 that it uses and leaves the rest held.          spare-cell check on the ECO's
        lifts it.                                                                                                       database, with its list of used
                                                                                                                        spares.

@@ -936,7 +936,7 @@ registers of the four units in channel A           1,063 of 3,024     ``check_fl
                                                                       (placed) and ``make signoff``
                                                                       (final)
 window path cell area in channel A, at least 95%   48.7%              the same
-window path gate nets across R2 and R3, at most 10 182                the same
+window path nets across R2 and R3, at most 10      182                the same
 routed setup before the ECO, at least -0.100 ns    -0.606 ns          ``make check-layout-targets``
 repair buffers in the final database, at most      9,630              the same
 9,630

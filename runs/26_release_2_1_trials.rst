@@ -234,11 +234,12 @@ Own checks on the trial build:
 =====================================  ==========================================================
 Check                                  Result
 =====================================  ==========================================================
-``make check-spares`` (both levels,    PASS on both levels' placed and final databases, farthest
-placed and final)                      row site 286.5 um in ``me_core`` and 280.1 um at the top
-``make check-xcheck CHECK_VIEW=        PASS, control outputs known at 233 samples, 714 always-on
-3_place``                              registers known (16 spare flip-flops left out)
-``make check-iso CHECK_VIEW=3_place``  PASS, 384 of 384 vectors over three passes
+spare cells (``make check-spares``,    PASS on both levels' placed and final databases, farthest
+both levels, placed and final)         row site 286.5 um in ``me_core`` and 280.1 um at the top
+four-state reset                       PASS, control outputs known at 233 samples, 714 always-on
+(``make check-xcheck``, placed top)    registers known (16 spare flip-flops left out)
+isolation (``make check-iso``, placed  PASS, 384 of 384 vectors over three passes
+top)
 ``make check-utilization``             PASS, 52.57% flat (release 2.0: 52.36%)
 ``make check-layout-targets``          FAIL on setup before the ECO and repair buffers (above)
 =====================================  ==========================================================

@@ -244,5 +244,19 @@ top)
 ``make check-layout-targets``          FAIL on setup before the ECO and repair buffers (above)
 =====================================  ==========================================================
 
-Not run on the trial build: the signoff command, flat timing, the scan
-flush, the UPF check and the hand-off views.
+The signoff command then ran on the trial build's ``me_core`` (``signoff
+run signoff/me_core.toml``, 30 minutes)::
+
+    FAIL  record       20 of 22 items passed, 0 s
+            fail cell_area_um2: 7.5434e+05, recorded as 7.3832e+05 (within 1.48e+04)
+            fail wire_length_um: 3.6334e+06, recorded as 3.4996e+06 (within 7e+04)
+    SIGNOFF FAIL me_core (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check passed but ``record``, which holds a build to release 2.0's
+figures in ``runs/signoff.csv``: the cells are 2.2% more (the spare cells
+and the new placement) and the wire 3.8% longer. Release 2.1's record run
+will write its own figures there. Setup and hold were +0.217 and +0.085 ns
+and the power 104.54 mW.
+
+Not run on the trial build: the signoff command at the top, flat timing,
+the scan flush, the UPF check and the hand-off views.

@@ -142,7 +142,9 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
   `make check-iso` and `make check-xcheck` pass on the top's placed netlist,
   flat utilization is 52.57%, and pass 3 row 0 is still the busiest of the
   two leading rows, at 104.54 mW in `me_core` and 110.10 mW at the top
-  (goals 105.5 and 111.1 mW).
+  (goals 105.5 and 111.1 mW). The signoff command passed 28 checks on the
+  trial `me_core` and failed only `record`, which still holds release
+  2.0's cell area and wire length; it was not run on the trial top.
 - **Routed setup before `me_core`'s ECO** is -0.635 ns in the trial build,
   against at most -0.100 ns, and its final database holds 9,662 repair
   buffers against at most 9,630 (`make check-layout-targets`, both in

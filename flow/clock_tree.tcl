@@ -92,6 +92,7 @@ detailed_placement
 # extracted wires. Hold is repaired with the scan enable free, so the shift
 # paths get their buffers too.
 repair_design -max_wire_length 400
+size_up_weak_buffers
 repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 detailed_placement

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 # tree.
 buffer_ports -inputs -outputs
 repair_design -max_wire_length 400
+size_up_weak_buffers
 repair_timing -setup -repair_tns 50 -max_passes 50 -skip_last_gasp
 
 detailed_placement

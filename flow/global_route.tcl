@@ -24,6 +24,7 @@ global_route -congestion_iterations 100 -congestion_report_file [report_file 5_1
 # Repair
 estimate_parasitics -global_routing
 repair_design -max_wire_length 400
+size_up_weak_buffers
 repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 detailed_placement

@@ -150,6 +150,56 @@ proc set_layer_settings { } {
   set_global_routing_layer_adjustment Metal5 0.15
 }
 
+# Repair buffers of drive 1 on heavy nets, sized up after each repair_design
+#
+# repair_design builds its fanout trees of buf_1 wherever the kit's limits
+# allow, and a buf_1 on 0.1 pF makes 0.5 to 0.7 ns of slew at the slow
+# corner. There its delay follows the wire's capacitance steeply, and the
+# estimates before detailed routing are not close enough for it: on release
+# 2.1's trial build (run 92) the extracted slow-corner wire capacitance of a
+# net was 0.73 to 1.47 times the placement estimate (10th to 90th
+# percentile, 47,831 nets), and a chain of ten such buffers inside the
+# aligner (issue_q to the row words) went from -0.006 ns of setup on the
+# estimate to -0.557 ns on the extracted wires. Barring buf_1 from every
+# repair met that path but cost 40,653 um2 of cells (trial t7, run 95),
+# since repair then built every tree of larger buffers. Here only the
+# repair's own buf_1s on heavy nets are sized up, at the stage's own
+# estimate: from 40 fF to buf_2 and from 80 fF to buf_4. About 2,700 of
+# the trial build's 4,050 buf_1s are over 40 fF, and the change costs about
+# 5,000 um2. Only repair buffers are sized, by the names that repair gives
+# them; hold buffers and the cells marked dont_touch (the spare cells among
+# them) keep their size.
+proc size_up_weak_buffers { } {
+  set scene_keys(-scene) slow
+  set scene [sta::parse_scene scene_keys]
+  set masters [dict create]
+  foreach name {sg13g2_buf_2 sg13g2_buf_4} {
+    dict set masters $name [lindex [get_lib_cells */$name] 0]
+  }
+  set sized [dict create sg13g2_buf_2 0 sg13g2_buf_4 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "sg13g2_buf_1" || [$inst isDoNotTouch]
+         || ![regexp {^(fanout|wire|max_length|load_slew|input|output|split|rebuffer)\d} [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set load [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e15}]
+    if { $load >= 80.0 } {
+      set target sg13g2_buf_4
+    } elseif { $load >= 40.0 } {
+      set target sg13g2_buf_2
+    } else {
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] [dict get $masters $target]
+    dict incr sized $target
+  }
+  puts "weak buffers sized up: [dict get $sized sg13g2_buf_2] to buf_2, [dict get $sized sg13g2_buf_4] to buf_4"
+}
+
 proc load_stage { odb } {
   read_views
   read_db $odb

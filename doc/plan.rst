@@ -976,5 +976,17 @@ or the trial build (-0.572 and -0.635 ns). Those misses lie inside the
 window path, on high-fanout selects whose ``buf_1`` fanout trees run at 0.5
 to 0.7 ns of slew and read worse on extracted wires than on the global-route
 estimate, so the figure moves with the placement from one trial to the
-next. The cure is in the repair of those trees rather than in the channel,
-and it stands open with its figure.
+next. The cure is in the repair of those trees rather than in the channel.
+
+Repair now sizes its own ``buf_1`` cells up where they drive 40 fF or more
+on the stage's estimate (``buf_2``, and ``buf_4`` from 80 fF), after each
+``repair_design`` before routing. On the trial build's routed ``me_core``
+the slow-corner extracted wire capacitance of a net was 0.73 to 1.47 times
+its placement estimate (10th to 90th percentile), and a ``buf_1`` at 0.1 pF
+turns that spread into large delay errors. Barring ``buf_1`` altogether
+(trial t7) met the target but cost 40,653 um2 of cells; the sizing costs
+6,665 um2 after global route (trial t8, run 96), and setup before the ECO
+is -0.024 ns there. The worst path is then a candidate-generator path
+(``cand_valid`` to ``vx_hi``) whose shared gates sit beside the window path
+in channel A, and the ECO needs a second round for it. The figures of the
+release are in its record run.

@@ -260,3 +260,72 @@ and the power 104.54 mW.
 
 Not run on the trial build: the signoff command at the top, flat timing,
 the scan flush, the UPF check and the hand-off views.
+
+Trial t8: repair's own buffers sized up on heavy nets
+-----------------------------------------------------
+
+Before trial t8 we measured how far the estimates are from the extracted
+wires, on the trial build's routed ``me_core`` (``5_2_route.odb`` with the
+``5_3_eco_before`` extraction at the slow corner, which is the nominal
+extraction times 1.12). Over the 47,831 nets that have a wire in both, the
+slow-corner extracted wire capacitance is 1.096 times the placement
+estimate in total, but 0.73 to 1.47 times it from the 10th to the 90th
+percentile net. The aligner path ``issue_q[87]`` to ``rows[22]`` had
+-0.006 ns of setup on the placement estimate and -0.557 ns on the
+extracted wires of the same database. A ``buf_1`` that drives 0.1 pF runs
+at 0.5 to 0.7 ns of slew, where its delay follows its load steeply, so a
+chain of ten of them turns the spread of the estimate into half a
+nanosecond. Trial t7 had removed them by barring ``buf_1`` everywhere and
+paid 40,653 um2 for it.
+
+Of the 4,051 ``buf_1`` cells in the trial build's database after global
+route, 2,694 drive 40 fF or more and 814 drive 60 fF or more on the
+placement estimate. Sizing only those up costs 1.81 um2 each for
+``buf_2``. Commit 3d7059f adds ``size_up_weak_buffers`` to
+``flow/platform.tcl``, run after every ``repair_design`` of the placement,
+clock-tree and global-route stages. It sizes a ``buf_1`` that repair
+itself inserted (by its instance name) to ``buf_2`` from 40 fF of load at
+the slow corner on the stage's own estimate, and to ``buf_4`` from 80 fF.
+Hold buffers and dont_touch cells (the spare cells) are left alone.
+
+Trial t8 (run 96) ran the placement, clock-tree, global-route, detailed
+route and ECO stages of commit 3d7059f from the trial build's global
+placement, in a scratch folder. The stages printed::
+
+    weak buffers sized up: 1770 to buf_2, 98 to buf_4      (placement)
+    weak buffers sized up: 640 to buf_2, 67 to buf_4       (clock tree)
+    weak buffers sized up: 415 to buf_2, 31 to buf_4       (global route)
+    ECO 5_3_eco_before: setup -0.024 ns, hold -0.006 ns, hold with scan free -0.006 ns
+    ECO 5_3_eco_round1: setup 0.039 ns, hold 0.068 ns, hold with scan free 0.068 ns
+
+=================================  ============  ============  ============
+Figure (``me_core``)               Release 2.0   Trial build   t8
+                                   (run 81)      (run 92)      (run 96)
+=================================  ============  ============  ============
+setup after the clock tree         +0.053 ns     +0.019 ns     +0.052 ns
+setup after global route           -0.016 ns     -0.034 ns     -0.090 ns
+repair buffers after global route  9,533         9,537         9,547
+standard-cell area after global    (not read)    748,562 um2   755,226 um2
+route
+global route extra iterations      5             7             7
+detailed route violations          0             0             0
+routed setup before the ECO        -0.606 ns     -0.635 ns     -0.024 ns
+=================================  ============  ============  ============
+
+Setup before the ECO now meets its target of -0.100 ns. The aligner's
+fanout trees are off the worst paths, and the worst path is
+``u_cand_gen.cand_valid`` to ``u_cand_gen.vx_hi[5]``, which the
+global-route estimate also showed (-0.090 ns there). That path runs
+between channel A and channel B three times: ``cand_valid`` sits at x
+3,051 um in the column gap beside R2, the gates that it feeds first sit in
+channel A at y 798 um beside the window path that they also feed, and the
+path then goes to channel B at y 1,850 um and back, through 20 wire
+buffers. Those gates feed both the candidate generator and the window
+path, so they are shared control and stay out of the region (trial t2).
+
+The ECO's first round added 297 cells: 53 buffers of ``repair_design``
+for long wires, 22 and 19 SRAM output and input buffers, 2 weak-driver
+buffers, 183 hold buffers and the clock edits. It left +0.039 ns on the
+``cand_gen`` path, short of the 0.15 ns that a round must leave, so a
+second round follows. We stopped t8 there, since the record run of the
+same commit had reached the same figures (below).

@@ -42,7 +42,7 @@ Run    Tree                                        Mean (ns)  Max (ns)   Spread
 23     stock, 250 um                               2.576      3.231      1.203
 24     two taps (channel A, channel B)             2.214      2.757      1.271
 25     four taps, balanced                         2.413      2.832      0.667
-26     eight taps, balance target following       2.623      2.758      0.378
+26     eight taps, balance target following        2.623      2.758      0.378
        the latest tap
 27     eight taps, fixed balance target            2.226      2.383      0.407
 =====  ==========================================  =========  =========  =========

@@ -51,14 +51,14 @@ copied 101 cone gates, reused 4 nets proven equal, and swept 18 gates of
 the old cones. Against release 1.1's top (runs 60, 61 and 65), as the
 ``frozen`` check and the signoff figures give them:
 
-==============================  ===================  ===================  ======
-Figure                          release 1.1          release 1.2 (run 67)  Goal
-==============================  ===================  ===================  ======
-cells added                     -                    115                  9-250
-cells removed                   -                    18                   120
-cells resized                   -                    0                    0
-cells moved                     -                    0                    0
-nets rerouted                   -                    301                  400
+==============================  ===================  =====================  ======
+Figure                          release 1.1          release 1.2 (run 67)   Goal
+==============================  ===================  =====================  ======
+cells added                     -                    115                    9-250
+cells removed                   -                    18                     120
+cells resized                   -                    0                      0
+cells moved                     -                    0                      0
+nets rerouted                   -                    301                    400
 logic cells (top)               3,184                3,228
 cell area, top                  85,500 um2           86,786 um2
 top setup, slow                 +0.557 ns            +0.552 ns
@@ -71,7 +71,7 @@ scan flip-flops, chains 8 / 9   526 / 218            528 / 221
 utilization, flat               52.57%               52.59%
 mutants, all / control          93.3 / 95%           93.3 / 95%
 coverage, lines / branches      99.6 / 99.2%         99.6 / 99.2%
-==============================  ===================  ===================  ======
+==============================  ===================  =====================  ======
 
 The 115 added cells are the 101 gates, the 9 flip-flops (5 of them scan
 flip-flops on chains 8 and 9), 3 clock leaf buffers where a leaf net was at

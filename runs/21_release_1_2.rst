@@ -71,14 +71,14 @@ Both levels give SIGNOFF PASS. The ECO's top passed ``gatesim`` with 24 of
 24 items and ``drc`` with no marker (3,288 s into its run), and ``levels``
 found ``me_core``'s run a PASS. The ECO's figures equal run 67's:
 
-==============================  ===================  ===================  ======
-Figure                          release 1.1          release 1.2 (run 69)  Goal
-==============================  ===================  ===================  ======
-cells added                     -                    115                  9-250
-cells removed                   -                    18                   120
-cells resized                   -                    0                    0
-cells moved                     -                    0                    0
-nets rerouted                   -                    301                  400
+==============================  ===================  =====================  ======
+Figure                          release 1.1          release 1.2 (run 69)   Goal
+==============================  ===================  =====================  ======
+cells added                     -                    115                    9-250
+cells removed                   -                    18                     120
+cells resized                   -                    0                      0
+cells moved                     -                    0                      0
+nets rerouted                   -                    301                    400
 logic cells (top)               3,184                3,228
 cell area, top                  85,500 um2           86,786 um2
 top setup, slow                 +0.557 ns            +0.552 ns
@@ -92,7 +92,7 @@ utilization, flat               52.57%               52.59%
 mutants, all / control          93.3 / 95%           93.3 / 95%
 coverage, lines / branches      99.6 / 99.2%         99.6 / 99.2%
 DRC markers                     0                    0
-==============================  ===================  ===================  ======
+==============================  ===================  =====================  ======
 
 ``me_core``'s layout figures are release 1.1's (setup +0.191 ns, hold
 +0.082 ns, 106.8 mW). Its bench figures are now those of the patched bench,

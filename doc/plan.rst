@@ -636,9 +636,29 @@ judges only those that are left.
 The 300 um distance holds for every row site outside a blockage. The rows
 in the gaps between the R2 and R3 macros and at their ends lie under soft
 blockages that keep logic out, and hold only repair and clock buffers.
-They are not covered by the stated distance, and we have not measured
-theirs. A site in the throat on the line between R2 and R3 is about 500 um
-from the nearest group by the grid's own figures.
+They are not covered by the stated distance. ``scripts/spare_gap_distance.tcl``
+reports theirs (a point every 4 um, Manhattan to a group's centre; it
+judges nothing and stops on a database without spare cells). On trial t8's
+placed ``me_core`` (run 96, whose spare cells are those of every release
+2.1 build, since they are placed before global placement) the farthest
+point of each gap's rows is:
+
+=====================================  ==============================
+Rows under a soft blockage (x)         Farthest from a spare group
+=====================================  ==============================
+west end, 0 to 15 um                   671.9 um
+gap 700.4 to 750.2 um                  660.1 um
+throat, 1,435.7 to 1,626.2 um          629.0 um
+gap 2,311.7 to 2,361.6 um              639.2 um
+gap 3,047.1 to 3,097.0 um              573.9 um
+east end, 3,782.4 to 3,797.8 um        248.9 um
+=====================================  ==============================
+
+The worst points lie midway between R2 and R3, where a group in channel A
+and one in channel B are both far. A change there takes its spares from
+either channel at up to 672 um, more than twice the stated distance, and
+needs repeaters or metal jumpers on the longer nets. This is a known
+limit of the grid, and it is listed in README.
 
 Power recovery (release 2.0)
 ----------------------------

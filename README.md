@@ -163,8 +163,9 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
   e3eca04, but neither is signed off yet.
 - **Spare-cell distance in the gaps.** Every row site outside a blockage
   lies within 300 um of a complete spare group. The rows under the gaps'
-  soft blockages between R2 and R3 are not covered, and their distance was
-  not measured.
+  soft blockages between R2 and R3 are not covered: their farthest points
+  are 574 to 672 um from a group (`scripts/spare_gap_distance.tcl` on trial
+  t8's placed `me_core`, run 96; plan, Spare cells).
 - **SRAM power against the counts.** With the kit's idle-cycle energies the
   SRAM part is 3.0% above the bench's counts; against the read and write
   energies alone it is 5.5% above, over the 5%. The check counts the idle

@@ -97,3 +97,5 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 94,me_core,place (trial t6: a 0.4 ns slew limit for repair; stopped when placement repair had not ended its first pass after 15 minutes),,,,,,,26_release_2_1_trials.rst
 95,me_core,eco (trial t7: buf_1 barred from placement on; setup +0.408 ns before the ECO but 40653 um2 more cells after global route; stopped in the ECO),0.408,,-0.028,0,0,789215,26_release_2_1_trials.rst
 96,me_core,eco (trial t8 of 3d7059f: repair buf_1s sized up on heavy nets; 9547 repair buffers and 6665 um2 more cells after global route; no overflow after 7 extra iterations; routed with no violation; setup -0.024 ns before the ECO and +0.039 ns after its first round; stopped before the second round),-0.024,-0.024,-0.006,0,0,755226,26_release_2_1_trials.rst
+97,me_core,final (release 2.1 record run: make signoff RECORD=1 of 3d7059f in a clean clone with an empty HOME and build folder; setup -0.024 ns before the ECO and two ECO rounds; SIGNOFF PASS with 28 checks; 104.83 mW over pass 3 row 0; 9660 repair buffers against at most 9630),0.213,0.000,0.081,0,0,760780,27_release_2_1_record.rst
+98,gumweed_me,final (the same run's top: SIGNOFF PASS with 29 checks; 110.40 mW over pass 3 row 0; partition clock pin 24.4 ps at typical; every own check passes but layout-targets),0.284,0.000,0.054,0,0,87383,27_release_2_1_record.rst

@@ -9,78 +9,72 @@ matching datapath and all SRAMs form the partition `me_core` on the
 switchable supply VDD_ME, and the top level `gumweed_me` keeps the registers,
 stream stages, sequencer and clamps on VDD_AON.
 
-![Placement of release 2.0, gumweed_me with me_core inside](runs/gumweed_me_placement.png)
+![Placement of release 2.1, gumweed_me with me_core inside](runs/gumweed_me_placement.png)
 
-The picture shows the placed cells of release 2.0 (the databases of runs 81
-and 82) on the 3,816.96 x 2,385.18 um die that every release keeps: the
+The picture shows the placed cells of release 2.1's record build (runs 97
+and 98) on the 3,816.96 x 2,385.18 um die that every release keeps: the
 always-on strip along the north edge (orange), the row-above SRAM below it,
 rows R3 and R2 back to back across the middle with the central throat, and
 the reference row R1 on the south edge. In `me_core` the window path's
-registers are green, the other cells blue and the clock buffers red.
+registers are green, the other cells blue and the clock buffers red. The
+window path now lies in channel A, between R1 and R2.
 
 ## Releases
 
 Release 1.0 is commit 572a051, release 1.1 is 3c342f6 and release 1.2 is
 5c7e620 (records `runs/17_release_1_0.rst`, `runs/19_release_1_1.rst` and
 `runs/21_release_1_2.rst`). Release 1.2 added the end-of-pass interrupt
-`PASS_DONE` to release 1.1's top as an ECO. Each is rebuilt from its own
-commit with `make signoff`, which at 5c7e620 rebuilds release 1.1's layout
-and then release 1.2's top as the ECO.
+`PASS_DONE` to release 1.1's top as an ECO.
 
-Release 2.0 is commit 6173780. It has release 1.2's function, clocks, targets
-and footprint in a new layout of both levels that draws 16% less power than
-the baseline (implementation plan, Power recovery). The baseline is release
-1.2's function with SRAM wrappers that let the power check count every access
-once, built from a clean checkout by the same flow (af85fd6, runs 72 and 73,
-`runs/22_power_baseline.rst`). Release 2.0's measures: the aligner reads each
-reference word once a candidate (27 reads instead of 36), the clock trees
-take buf_4 leaves, global placement is routability driven, and the top's
-scan chains end on flip-flops with a reset (`doc/plan.rst`,
-`doc/design_review.rst`). Its record run and release run are in
-`runs/24_release_2_0_record.rst` and `runs/25_release_2_0.rst`.
+Release 2.0 is commit 6173780, signed off under the release bars (runs 83
+to 86, `runs/24_release_2_0_record.rst`, `runs/25_release_2_0.rst`). It has
+release 1.2's function in a new layout that draws 16% less power than the
+baseline (af85fd6, runs 72 and 73; plan, Power recovery).
 
-Release 2.1 is in progress and is not signed off. It is a new base-layer
-layout of release 2.0 with the same function, clocks, targets and footprint:
-a placement region holds the window path in channel A (plan, Base-layer
-respin), both levels carry spare cells for a later metal-only ECO (plan,
-Spare cells), and the partition's clock pin is driven by a buffer beside it
-(plan, Clock tree). Main holds its flow. Its placement trials are in
-`runs/26_release_2_1_trials.rst`, and its record and release runs have not
-been made. Until they are, release 2.0 (6173780) is the signed-off release,
-and the table below is release 2.0's.
+Release 2.1 is a new base-layer layout of release 2.0 with the same
+function, clocks, targets and footprint (plan, Base-layer respin): a
+placement region holds the window path in channel A, repair sizes up its
+heavy `buf_1` cells, both levels carry spare cells for a later metal-only
+ECO (plan, Spare cells), and a buffer beside the partition's clock pin
+drives it. Its trials are in `runs/26_release_2_1_trials.rst`, and its
+record run is `make signoff RECORD=1` of 3d7059f in a clean clone (runs 97
+and 98, `runs/27_release_2_1_record.rst`): SIGNOFF PASS at both levels and
+every own check but one, the repair-buffer count below. Its release run
+(`make signoff RELEASE=1`) has not been made, so release 2.0 stays the
+release signed off under the release bars.
 
 ## Targets
 
-Release 2.0's figures are from its release run (`make signoff RELEASE=1`
-of 6173780, runs 85 and 86), which judged the build of its record run (runs
-83 and 84), and from the ranking of its rows and its own checks; the
-baseline's power is from runs 72 and 73. Power is over pass 3 row 0 (87,455
-to 92,425 ns of the bench), the busiest row at both levels in both builds.
-Timing is the signoff command's, at the slow corner for setup and the fast
-one for hold.
+Release 2.0's figures are from its release run (runs 85 and 86), release
+2.1's from its record run (runs 97 and 98) and its own checks. Power is
+over pass 3 row 0 (87,455 to 92,425 ns of the bench). Timing is the signoff
+command's, at the slow corner for setup and the fast one for hold.
 
-| Target | Required | Release 2.0 |
-| --- | --- | --- |
-| Sign-off | SIGNOFF PASS at both levels, release bars | PASS at both levels under the release bars, 29 and 30 checks |
-| Peak power, `me_core` | at most 111.87 mW, 90% of the baseline's 124.30 mW | 104.42 mW (-16.0%) |
-| Peak power, whole block | at most 117.85 mW, 90% of the baseline's 130.95 mW | 110.00 mW (-16.0%) |
-| SRAM power against access counts | within 5% | +3.0% with idle cycles, +5.5% against accesses alone (baseline +2.3%, +4.2%) |
-| Reference reads a candidate | at most 27 (design review, PR4; baseline 35.46) | 26.06 |
-| `me_core` setup and hold | 103 MHz, 50 ps hold uncertainty | +0.239 ns, +0.074 ns |
-| Top setup and hold | 103 MHz, 50 MHz, 50 ps hold uncertainty | +0.256 ns, +0.080 ns |
-| Flat timing | 3.0 ns insertion, 0.6 ns skew | setup +0.239 ns, hold +0.074 ns, insertion 2.837 ns, skew 0.372 ns |
-| Utilization, flat | at most 53% | 52.36% |
-| Static IR drop | 1.2% `me_core`, 0.4% top | 0.39%, 0.26% |
-| Clock slew at typical | 150 ps | 84.2 ps `me_core`, 105.4 ps top |
-| Block time | at most 32 cycles | 32 |
-| Meander loop | 9 cycles | 8 |
-| Full-size pass time | at most 263,616 cycles | 263,616 |
-| Isolation and four-state reset | every vector known and right | 384 of 384 vectors |
-| UPF | clamps named, nothing in front | all 49 clamps |
-| Hand-off models in port terms | within 10 ps of sign-off | 16 of 16 sessions, within 6.3 ps |
-| Cells, `me_core` | ceiling 54,000 | 28,839 logic cells |
-| Mutants, coverage | 85% and 70%, 90% | `me_core` 96.7% and 90%, top 93.3% and 95%; lines and branches above 99% |
-| Footprint | release 1.2's | outline, 256 pins and 16 TopMetal1 taps as the baseline's hand-off LEF, which has release 1.2's |
+| Target | Required | Release 2.0 | Release 2.1 (record run) |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS at both levels, release bars | PASS, release bars, 29 and 30 checks | PASS at both levels, 28 and 29 checks; release run not made |
+| Peak power, `me_core` | at most 105.5 mW (release 2.1's goal) | 104.42 mW | 104.83 mW |
+| Peak power, whole block | at most 111.1 mW (release 2.1's goal) | 110.00 mW | 110.40 mW |
+| SRAM power against access counts | within 5% | +3.0% (+5.5% against accesses alone) | +3.0% (+5.5%) |
+| Reference reads a candidate | at most 27 | 26.06 | 26.06 |
+| `me_core` setup and hold | 103 MHz, 50 ps hold uncertainty | +0.239 ns, +0.074 ns | +0.213 ns, +0.081 ns |
+| Top setup and hold | 103 MHz, 50 MHz, 50 ps hold uncertainty | +0.256 ns, +0.080 ns | +0.284 ns, +0.054 ns |
+| Flat timing | 3.0 ns insertion, 0.6 ns skew | 2.837 ns, 0.372 ns | 2.729 ns, 0.358 ns |
+| Utilization, flat | at most 53% | 52.36% | 52.65% |
+| Static IR drop | 1.2% `me_core`, 0.4% top | 0.39%, 0.26% | 0.42%, 0.25% |
+| Clock slew at typical | 150 ps | 84.2 ps `me_core`, 105.4 ps top | 89.9 ps `me_core`, 113.9 ps top |
+| Partition clock pin at typical | at most 120 ps | 145.2 ps | 24.4 ps |
+| Window path in channel A (`me_core` final) | every register, 95% of the area, at most 10 crossing nets | 1,961 registers outside, 48.2%, 182 nets | 0 registers outside (112 exempt), 95.1%, 1 net |
+| Setup before `me_core`'s ECO | at least -0.100 ns | -0.606 ns | -0.024 ns |
+| Repair buffers, `me_core` | at most 9,630 | 9,630 | **9,660 (missed)** |
+| Spare cells | release 1.2's change at the top, the same anywhere in `me_core`; 300 um | none | 1,400 in 56 groups (`me_core`), 320 in 8 groups (top); 286.5 and 280.1 um |
+| Cells, `me_core` after synthesis | ceiling 54,000 | 37,915 | 37,915 |
+| Block time, pass time | 32 cycles, 263,616 cycles | 32, 263,616 | 32, 263,616 |
+| Meander loop | 9 cycles | 8 | 8 |
+| Isolation and four-state reset | every vector known and right | 384 of 384 vectors | 384 of 384 vectors |
+| UPF | clamps named, nothing in front | all 49 clamps | all 49 clamps |
+| Hand-off models in port terms | within 10 ps of sign-off | 16 of 16, within 6.3 ps | 16 of 16, within 6.1 ps |
+| Footprint | release 1.2's | as the baseline's hand-off LEF | as the baseline's hand-off LEF |
 
 ## Build, test and sign-off
 
@@ -107,7 +101,7 @@ command on `me_core` and then on the top (`signoff/me_core.toml`,
 builds and reads back the hand-off views. `scripts/make_signoff.sh` prints
 each step's verdict, and only SIGNOFF PASS at both levels with every own
 check passing is signed off. A clean run takes about four hours on 15 cores
-(238 minutes for runs 78 and 79), so it runs outside CI. `RECORD=1` writes
+(290 minutes for runs 97 and 98), so it runs outside CI. `RECORD=1` writes
 each level's main figures to `runs/signoff.csv`, and `RELEASE=1` adds the
 signoff command's release bars. The flow stages of each level are `synth`,
 `floorplan`, `spares`, `place`, `cts`, `grt`, `route`, `eco`, `final` and
@@ -131,36 +125,14 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
 
 ## Open items
 
-`signoff/pending` is empty.
-
-- **Release 2.1 is not signed off.** No record or release run has been
-  made of it, and the signoff command has not run on its layout. A trial
-  build of both levels from a clean clone (runs 92 and 93,
-  `runs/26_release_2_1_trials.rst`) is its only full layout so far. On it
-  the window path keeps to channel A (every register, 95.0% of the area,
-  one crossing net), the spare cells pass their check on both levels,
-  `make check-iso` and `make check-xcheck` pass on the top's placed netlist,
-  flat utilization is 52.57%, and pass 3 row 0 is still the busiest of the
-  two leading rows, at 104.54 mW in `me_core` and 110.10 mW at the top
-  (goals 105.5 and 111.1 mW). The signoff command passed 28 checks on the
-  trial `me_core` and failed only `record`, which still holds release
-  2.0's cell area and wire length; it was not run on the trial top.
-- **Routed setup before `me_core`'s ECO** is -0.635 ns in the trial build,
-  against at most -0.100 ns, and its final database holds 9,662 repair
-  buffers against at most 9,630 (`make check-layout-targets`, both in
-  `signoff/pending`). The misses are inside the window path, on high-fanout
-  selects whose `buf_1` fanout trees run at 0.5 to 0.7 ns of slew, and the
-  ECO's second round that they need adds the extra buffers. Trial t3 met the
-  setup at +0.004 ns with the same region. Barring `buf_1` from placement on
-  (trial t7) gave +0.408 ns but 40,653 um2 more cells, over the 53%
-  utilization limit. A slew limit for repair (t6) did not finish its first
-  pass.
-- **Release 2.0's window path and clock pin.** In release 2.0 the window
-  path lies partly in channel B (182 gate nets cross rows R2 and R3) and the
-  partition's clock pin reads 145.2 ps at typical (run 82). Release 2.1's
-  flow answers both, and its trial build gives 1 crossing, every register of
-  the four units in channel A, and 24.4 ps at the pin on a trial top of
-  e3eca04, but neither is signed off yet.
+- **Release 2.1's release run** (`make signoff RELEASE=1` of the record's
+  commit) has not been made. Until it passes, release 2.0 is the release
+  signed off under the release bars.
+- **Repair buffers in `me_core`** (`signoff/pending`): 9,660 in release
+  2.1's record build against at most 9,630. Global route leaves 9,547; the
+  ECO's first round adds 96 as in release 2.0, and a second round, needed
+  for a candidate-generator path whose shared gates sit beside the window
+  path, adds 17. Setup before the ECO meets its target (-0.024 ns).
 - **Spare-cell distance in the gaps.** Every row site outside a blockage
   lies within 300 um of a complete spare group. The rows under the gaps'
   soft blockages between R2 and R3 are not covered: their farthest points
@@ -169,18 +141,14 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
 - **SRAM power against the counts.** With the kit's idle-cycle energies the
   SRAM part is 3.0% above the bench's counts; against the read and write
   energies alone it is 5.5% above, over the 5%. The check counts the idle
-  cycles (design review, PR12), and release 2.0's banks idle more often.
-- **What the release run did not do.** It judged the record run's build in
-  the same folder and rebuilt nothing, and no second clean build of release
-  2.0 was compared byte for byte. Its `lock` check was not applicable, since
-  the clone had no locked copy beside it; `signoff lock` passed in the
-  project's checkout. The kit's extra DRC rules ran on the top only, and
-  density was not checked. The reads per candidate were counted after the
-  release commit (015d17d).
+  cycles (design review, PR12).
+- **Not checked.** The kit's extra DRC rules run on the top only, and
+  density is not checked. No second clean build of a release has been
+  compared byte for byte. The record run's `lock` check is not applicable
+  in a clone, which has no locked copy beside it.
 - **Four-state checks.** Only `make check-iso` compares vectors on the
   netlists with unknown starting values. `make check-xcheck` checks control
-  outputs and registers only, and passed on run 79's netlists while the
-  vectors there were unknown.
+  outputs and registers only.
 - **Power-aware views.** The kit's cell Liberty has no `pg_pin` groups and
   marks no cell as an isolation cell. The UPF names the 49 clamp instances,
   and `make check-upf` reads it with OpenROAD's `read_upf` and a reader of
@@ -198,3 +166,6 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
   which takes only the flow's flat netlists.
 - **Make's stamps hold absolute paths**, so a build copied to another folder
   is rebuilt from synthesis.
+- **Flow threads.** `read_views` in `flow/platform.tcl` sets eight threads
+  whatever a stage is given, so every build runs its OpenROAD stages at
+  eight threads.

@@ -306,10 +306,10 @@ R6     The top's 9 diodes a group do not cover a change      medium    The ECO u
        spread over seven or eight groups 477 um apart,                 otherwise breaks a long net with a jumper to a  ECO's database.
        whose nets between groups also need them.                       higher metal (repair_antennas -jumper_only),
                                                                        which changes metal only.
-R7     The 300 um distance does not hold in the gaps         low       The distance is stated for rows outside         Open: the gap rows' distance is
-       between the macros, which have rows.                            blockages. The gap rows lie under soft          not measured.
-                                                                       blockages that keep logic out and hold only
-                                                                       repair and clock buffers.
+R7     The 300 um distance does not hold in the gaps         low       The distance is stated for rows outside         Open: scripts/spare_gap_distance.tcl
+       between the macros, which have rows.                            blockages. The gap rows lie under soft          gives 574 to 672 um on trial t8's
+                                                                       blockages that keep logic out and hold only     placed me_core (run 96); README
+                                                                       repair and clock buffers.                       lists it.
 R8     The plan let signals use Metal1, which a metal-only   low       Signals are routed on Metal2 to Metal5, as the  check_floorplan.tcl's
        ECO keeps.                                                      flow always set, and the plan now says so.      routing_layers item now fails
                                                                        The floorplan check fails a lower signal or     unless both start at Metal2; the

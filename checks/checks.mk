@@ -264,3 +264,19 @@ check-power-cases:
 .PHONY: check-issue-kinds
 check-issue-kinds:
 	@$(CHECK_PYTHON) checks/issue_kinds.py --design $(CHECK_DESIGN) --work $(CHECK_WORK)/issue_kinds
+
+# Antenna ratios with a stricter copy of the kit's antenna deck, in which a
+# diode protects a gate only from the layer that joins it. It takes about 41
+# minutes on the top.
+CHECK_ANTENNA_GDS ?= $(CHECK_TOP_BUILD)/6_final.gds
+CHECK_ANTENNA_TOP ?= gumweed_me
+CHECK_ANTENNA_WORK ?= build/checks/antenna_strict/$(CHECK_ANTENNA_TOP)
+CHECK_ANTENNA_TIMEOUT ?= 10800
+
+.PHONY: check-antenna-strict check-antenna-cases
+check-antenna-strict:
+	@$(CHECK_PYTHON) checks/antenna_strict.py --gds $(CHECK_ANTENNA_GDS) --top $(CHECK_ANTENNA_TOP) \
+	  --work $(CHECK_ANTENNA_WORK) --threads 4 --timeout $(CHECK_ANTENNA_TIMEOUT)
+
+check-antenna-cases:
+	@tests/cases/antenna_strict/run_cases.sh

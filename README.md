@@ -92,8 +92,8 @@ runs the test command and also the signoff command's functional checks
 levels, the model's test, `make check-meander-loop`, `make
 check-issue-kinds`, the floorplan and spare-cell checks on the placed
 partition, and our checks' own test cases (logic proof, footprint, power
-scripts, spare cells). It ends with
-a count of the steps that passed and failed.
+scripts, antenna reports, spare cells). It ends with a count of the steps
+that passed and failed.
 
 `make signoff` rebuilds both levels from RTL to GDS, runs the signoff
 command on `me_core` and then on the top (`signoff/me_core.toml`,

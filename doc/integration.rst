@@ -166,18 +166,19 @@ the taps. The chip's drop up to the taps adds to these figures. Power and
 drop were computed at the typical corner on the bench's three-pass
 random-motion run (a 128 x 64 picture pair at 103 MHz), over its busiest
 block row (row 0 of the third pass, 87,455 to 92,425 ns of the bench, the
-busiest at both levels in the ranking of release 2.0's rows).
+busiest at both levels of the rows measured on release 2.1's record
+build).
 
 ===================================  ==========  =======  ===
 Figure                               Value       Limit    Run
 ===================================  ==========  =======  ===
-VDD_ME drop inside ``me_core``       0.38%       1.2%     83
-VSS drop inside ``me_core``          0.39%       1.2%     83
-VDD_AON drop at the top              0.23%       0.4%     84
-VSS drop at the top                  0.26%       0.4%     84
-VDD_ME drop at the top               0.03%       0.4%     84
-``me_core`` power (VDD_ME)           104.4 mW             83
-whole block                          110.0 mW             84
+VDD_ME drop inside ``me_core``       0.42%       1.2%     99
+VSS drop inside ``me_core``          0.39%       1.2%     99
+VDD_AON drop at the top              0.21%       0.4%     100
+VSS drop at the top                  0.25%       0.4%     100
+VDD_ME drop at the top               0.03%       0.4%     100
+``me_core`` power (VDD_ME)           104.8 mW             99
+whole block                          110.4 mW             100
 ===================================  ==========  =======  ===
 
 The top's run feeds the partition's power from its own run through the
@@ -190,7 +191,7 @@ the kit's ``when`` conditions from each pin's own probability, counts each
 access once. Over the same row the SRAM part of ``me_core``'s figure, 47.02
 mW, is 3.0% above the bench's access and idle counts times the kit's
 typical energies, and 5.5% above the accesses alone (``make
-check-macro-access``, runs 83 and 84). Releases 1.0 to 1.2 had wrappers that
+check-macro-access``, runs 97 and 98). Releases 1.0 to 1.2 had wrappers that
 drove MEN and REN (or WEN) from one enable, so their power figures, 106.8
 and 113.3 mW over row 5 of the first pass, counted an access of probability
 d at d squared and are not comparable with these.
@@ -406,16 +407,18 @@ Chains   Flip-flops                        Clock                               L
 =======  ================================  ==================================  ====================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths, 5,644
-flip-flops in all, are those of release 2.0 (runs 83 and 84). The flow
-stitches the chains at global placement, so each build gives its own
-lengths, and the hand-off DEF and netlist are the reference. Release 1.2 had
-5,667 (615 or 614 on chains 0 to 7), since its ``me_core`` had 23 more
-flip-flops. Chains 8 and 9 keep release 1.2's 528 and 221, which include the
-five ordinary flip-flops of the end-of-pass interrupt. Its four synchronizer
-stages stay off the chains like every other synchronizer stage.
-``make check-scan-flush`` shifted a pattern through all ten chains of
-release 2.0's final netlists and found each chain intact after exactly its
-length (runs 83 and 84). Outside ``test_mode`` the scan outputs are not
+flip-flops in all, are those of release 2.1 (runs 99 and 100) and of
+release 2.0. The flow stitches the chains at global placement, so each
+build gives its own lengths, and the hand-off DEF and netlist are the
+reference. Release 1.2 had 5,667 (615 or 614 on chains 0 to 7), since its
+``me_core`` had 23 more flip-flops. Chains 8 and 9 keep release 1.2's 528
+and 221, which include the five ordinary flip-flops of the end-of-pass
+interrupt. Its four synchronizer stages stay off the chains like every
+other synchronizer stage. The 72 spare scan flip-flops (56 in ``me_core``
+and 16 at the top) are on no chain until an ECO puts them on one. ``make
+check-scan-flush`` shifted a pattern through all ten chains of release
+2.1's final netlists and found each chain intact after exactly its length
+(runs 99 and 100). Outside ``test_mode`` the scan outputs are not
 specified.
 
 Power intent
@@ -535,13 +538,13 @@ exceptions with their reasons, and leave the clock pins undriven, as the
 Liberty models do. In me_off they cut ``scan_out[7:0]``, which the closed
 clamps hold at 0.
 
-The arrivals below were measured on release 2.0's final database (the top of
-runs 83 and 84, as ``make handoff`` wrote them into the files) with propagated clocks and each corner's hand-off parasitics, over
+The arrivals below were measured on release 2.1's final database (the top of
+runs 99 and 100, as ``make handoff`` wrote them into the files) with propagated clocks and each corner's hand-off parasitics, over
 the registers that the sign-off command's clock check takes (548 on
 ``clk_core``, 243 on ``hclk``), and are the same in all three modes. They
 count from an ideal edge at the clock pin, where the Liberty models' arcs
 start. The sign-off figures count from the ``sg13g2_buf_4`` that the block's
-SDC puts on every input, clock pins included, and are 22 to 100 ps later. A
+SDC puts on every input, clock pins included, and are 20 to 89 ps later. A
 chip that times the models behind its own clock tree adds its insertion
 delay up to the pin. Each build writes its own figures into the files.
 
@@ -549,9 +552,9 @@ delay up to the pin. Each build writes its own figures into the files.
 Corner  ``clk_core`` (ns),      ``hclk`` (ns),          Sign-off figure (ns),
         mean (early, late)      mean (early, late)      ``clk_core``, ``hclk``
 ======  ======================  ======================  ======================
-slow    2.502 (2.377, 2.627)    0.503 (0.478, 0.528)    2.561, 0.597
-typ     1.557 (1.479, 1.635)    0.324 (0.307, 0.340)    1.592, 0.378
-fast    1.051 (0.998, 1.103)    0.224 (0.213, 0.235)    1.072, 0.255
+slow    2.431 (2.309, 2.552)    0.491 (0.467, 0.516)    2.487, 0.580
+typ     1.512 (1.436, 1.588)    0.314 (0.298, 0.330)    1.546, 0.365
+fast    1.017 (0.966, 1.068)    0.216 (0.205, 0.227)    1.037, 0.245
 ======  ======================  ======================  ======================
 
 Use the netlist SDCs for STA of ``gumweed_me.v`` with its SPEF. Their port
@@ -569,10 +572,10 @@ STA adds with its own driver. A chip must therefore not derate the models'
 check arcs again (``set_timing_derate -cell_check``). The clock-to-output
 arcs are written without the derates and take them from the chip's SDC, as
 from the port-terms SDCs. ``rst_core_n`` also has a removal arc, which shift
-times and func and me_off cut. Timed with these files, release 2.0's models
-give the sign-off figures within 6.3 ps at slow, 3.7 ps at typical and
-2.7 ps at fast, inputs and outputs alike (``make check-handoff``, runs 83
-and 84). Release 1.2's models were written before the derates were added,
+times and func and me_off cut. Timed with these files, release 2.1's models
+give the sign-off figures within 6.1 ps at slow, 3.9 ps at typical and
+2.3 ps at fast, inputs and outputs alike (``make check-handoff``, runs 99
+and 100). Release 1.2's models were written before the derates were added,
 and their worst input setup came out 308 ps (slow), 187 ps (typical) and
 120 ps (fast) better than sign-off, and their worst input hold at fast 69 ps
 better.
@@ -588,35 +591,41 @@ out up to 2.3 ns optimistic at slow.
 Verification status
 -------------------
 
-The figures in this section belong to release 2.0 (commit 6173780). Its
-record run (runs 83 and 84, ``runs/24_release_2_0_record.rst``) and its
-release run (runs 85 and 86, ``runs/25_release_2_0.rst``) judged the same
+The figures in this section belong to release 2.1 (commit 2a86bc0). Its
+record run (runs 97 and 98, ``runs/27_release_2_1_record.rst``) and its
+release run (runs 99 and 100, ``runs/28_release_2_1.rst``) judged the same
 build, made from a clean clone with an empty HOME. Both levels gave SIGNOFF
-PASS in both runs, the release run under the signoff command's release bars,
-and all of our own checks passed, the read-back of these views included.
-Release 2.0 has release 1.2's function, clocks, targets and footprint in a
-new layout of both levels that draws 16% less power than the baseline build
-of the same function (af85fd6, runs 72 and 73, ``runs/22_power_baseline.rst``).
-Release 1.2 (commit 5c7e620, runs 70 and 71) added the end-of-pass interrupt
-to release 1.1's routed top as an ECO, and release 1.1 (commit 3c342f6,
-runs 64 and 65) and release 1.0 (commit 572a051, runs 58 and 59) were
-judged the same way at their commits (``runs/21_release_1_2.rst``,
+PASS in both runs, the release run under the signoff command's release
+bars, and all of our own checks passed, the read-back of these views
+included, but one. That check counts ``me_core``'s repair buffers, 9,660
+against the 9,630 of release 2.0, a target of the layout's respin and not
+of the block's function or timing. Release 2.1 has release 2.0's function,
+clocks, targets and footprint in a new base-layer layout that holds the
+window path in channel A and carries spare cells for a metal-only ECO.
+Release 2.0 (commit 6173780, runs 83 to 86) drew 16% less power than the
+baseline build of the same function (af85fd6, runs 72 and 73,
+``runs/22_power_baseline.rst``). Release 1.2 (commit 5c7e620, runs 70 and
+71) added the end-of-pass interrupt to release 1.1's routed top as an ECO,
+and release 1.1 (commit 3c342f6, runs 64 and 65) and release 1.0 (commit
+572a051, runs 58 and 59) were judged the same way at their commits
+(``runs/25_release_2_0.rst``, ``runs/21_release_1_2.rst``,
 ``runs/19_release_1_1.rst``, ``runs/17_release_1_0.rst``).
 
 =====================================  =====================================  =======
 Item                                   Result                                 Run
 =====================================  =====================================  =======
-setup, ``me_core``, slow               +0.239 ns                              83
-hold, ``me_core``, fast                +0.074 ns                              83
-setup, top, slow                       +0.256 ns (estimate)                   84
-hold, top, fast                        +0.080 ns (estimate)                   84
-flat setup, func, slow                 +0.239 ns                              83, 84
-flat hold, func and shift, fast        +0.074 ns                              83, 84
-flat hold, me_off, fast                +0.080 ns                              83, 84
-LVS                                    12 of 12, 10 of 10                     83, 84
-DRC                                    no marker, 590 and 862 KLayout rules   83, 84
-peak power (busiest block row)         104.4 mW ``me_core``, 110.0 mW block   83, 84
-isolation and 128 x 64 pair            384 of 384 vectors match               83, 84
+setup, ``me_core``, slow               +0.213 ns                              99
+hold, ``me_core``, fast                +0.081 ns                              99
+setup, top, slow                       +0.284 ns (estimate)                   100
+hold, top, fast                        +0.081 ns, removal +0.054 ns           100
+                                       (estimate)
+flat setup, func, slow                 +0.213 ns                              99, 100
+flat hold, func and shift, fast        +0.081 ns                              99, 100
+flat hold, me_off, fast                +0.081 ns                              99, 100
+LVS                                    12 of 12, 10 of 10                     99, 100
+DRC                                    no marker, 590 and 862 KLayout rules   99, 100
+peak power (busiest block row)         104.8 mW ``me_core``, 110.4 mW block   99, 100
+isolation and 128 x 64 pair            384 of 384 vectors match               99, 100
 =====================================  =====================================  =======
 
 The top's timing run reads ``me_core`` through its abstract and timing
@@ -637,7 +646,14 @@ The following was not checked, or was checked only in part:
 - Scan was checked by shifting only. No test patterns were generated and
   no fault coverage was measured.
 - The release run judged the build of the record run in the same folder
-  and did not rebuild it. No second clean build of release 2.0 was compared
+  and did not rebuild it. No second clean build of release 2.1 was compared
   with it byte for byte, as was done for release 1.1.
 - The kit's extra DRC rules were run on the top, not on ``me_core``, whose
-  design is over 10,000 cells; density was not checked at either level.
+  design is over 10,000 cells, and density was not checked at either level.
+- The signoff command's antenna check passes both levels, but a stricter
+  copy of the kit's antenna deck, in which a diffusion protects a gate only
+  from the layer that joins it, marks 8 gates inside ``me_core`` at
+  cumulative ratios of 201.01 to 257.27 against 200, most of them probably
+  on SRAM data inputs fed over long single-layer wires. This is an open
+  item of the release, not fixed in it (``checks/README.rst``, Strict
+  antenna ratios).

@@ -92,10 +92,12 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 89,me_core,eco (trial t3 of 8b43013: shared gates free; routed with no violation; setup +0.004 ns before the ECO; 10370 repair buffers),0.004,0.000,-0.054,0,0,744960,26_release_2_1_trials.rst
 90,me_core,gpl (trial t4: one region a unit stops with GPL-0305; start positions seeded by unit give t3's order),,,,,,,26_release_2_1_trials.rst
 91,me_core,route (trial t5 of 7b94ea9: the block copy exempt from channel A; no overflow after 6 extra iterations and 9550 repair buffers after global route; routed with no violation; setup -0.572 ns before the ECO inside the aligner),-0.572,,-0.062,0,0,,26_release_2_1_trials.rst
-92,me_core,final (release 2.1 trial build of 87edfa0 in a clean clone: spares, region and block copy; no overflow; setup -0.635 ns before the ECO and +0.217 ns after two rounds; 9662 repair buffers; 104.54 mW over pass 3 row 0),0.217,0.000,0.085,0,0,754339,26_release_2_1_trials.rst
+92,me_core,"final (release 2.1 trial build of 87edfa0 in a clean clone: spares, region and block copy; no overflow; setup -0.635 ns before the ECO and +0.217 ns after two rounds; 9662 repair buffers; 104.54 mW over pass 3 row 0)",0.217,0.000,0.085,0,0,754339,26_release_2_1_trials.rst
 93,gumweed_me,final (the same build's top: partition clock pin 24.4 ps at typical; ECO met in one round; 110.10 mW over pass 3 row 0; check-iso 384 of 384 and check-xcheck on its placed netlist),0.349,0.000,0.080,0,,86792,26_release_2_1_trials.rst
 94,me_core,place (trial t6: a 0.4 ns slew limit for repair; stopped when placement repair had not ended its first pass after 15 minutes),,,,,,,26_release_2_1_trials.rst
 95,me_core,eco (trial t7: buf_1 barred from placement on; setup +0.408 ns before the ECO but 40653 um2 more cells after global route; stopped in the ECO),0.408,,-0.028,0,0,789215,26_release_2_1_trials.rst
 96,me_core,eco (trial t8 of 3d7059f: repair buf_1s sized up on heavy nets; 9547 repair buffers and 6665 um2 more cells after global route; no overflow after 7 extra iterations; routed with no violation; setup -0.024 ns before the ECO and +0.039 ns after its first round; stopped before the second round),-0.024,-0.024,-0.006,0,0,755226,26_release_2_1_trials.rst
 97,me_core,final (release 2.1 record run: make signoff RECORD=1 of 3d7059f in a clean clone with an empty HOME and build folder; setup -0.024 ns before the ECO and two ECO rounds; SIGNOFF PASS with 28 checks; 104.83 mW over pass 3 row 0; 9660 repair buffers against at most 9630),0.213,0.000,0.081,0,0,760780,27_release_2_1_record.rst
 98,gumweed_me,final (the same run's top: SIGNOFF PASS with 29 checks; 110.40 mW over pass 3 row 0; partition clock pin 24.4 ps at typical; every own check passes but layout-targets),0.284,0.000,0.054,0,0,87383,27_release_2_1_record.rst
+99,me_core,final (release 2.1 release run: make signoff RELEASE=1 of 2a86bc0 on the build of runs 97 and 98; SIGNOFF PASS with 30 checks under the release bars; record 22 of 22; lock passed),0.213,0.000,0.081,0,0,760780,28_release_2_1.rst
+100,gumweed_me,final (the same run's top: SIGNOFF PASS with 31 checks under the release bars; record 23 of 23; every own check passes but layout-targets),0.284,0.000,0.054,0,0,87383,28_release_2_1.rst

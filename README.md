@@ -36,23 +36,27 @@ function, clocks, targets and footprint (plan, Base-layer respin): a
 placement region holds the window path in channel A, repair sizes up its
 heavy `buf_1` cells, both levels carry spare cells for a later metal-only
 ECO (plan, Spare cells), and a buffer beside the partition's clock pin
-drives it. Its trials are in `runs/26_release_2_1_trials.rst`, and its
-record run is `make signoff RECORD=1` of 3d7059f in a clean clone (runs 97
-and 98, `runs/27_release_2_1_record.rst`): SIGNOFF PASS at both levels and
-every own check but one, the repair-buffer count below. Its release run
-(`make signoff RELEASE=1`) has not been made, so release 2.0 stays the
-release signed off under the release bars.
+drives it. Release 2.1 is commit 2a86bc0. Its trials are in
+`runs/26_release_2_1_trials.rst`, its record run is `make signoff
+RECORD=1` of 3d7059f in a clean clone (runs 97 and 98,
+`runs/27_release_2_1_record.rst`), and its release run is `make signoff
+RELEASE=1` of 2a86bc0 on the same build (runs 99 and 100,
+`runs/28_release_2_1.rst`). Both levels give SIGNOFF PASS under the
+release bars, and every own check passes but one, the repair-buffer count
+below, which the respin's rule for a target missed after three attempts
+leaves open. The stricter antenna check, written after the release run,
+fails on both releases (Open items).
 
 ## Targets
 
 Release 2.0's figures are from its release run (runs 85 and 86), release
-2.1's from its record run (runs 97 and 98) and its own checks. Power is
+2.1's from its release run (runs 99 and 100) and its own checks. Power is
 over pass 3 row 0 (87,455 to 92,425 ns of the bench). Timing is the signoff
 command's, at the slow corner for setup and the fast one for hold.
 
-| Target | Required | Release 2.0 | Release 2.1 (record run) |
+| Target | Required | Release 2.0 | Release 2.1 |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS at both levels, release bars | PASS, release bars, 29 and 30 checks | PASS at both levels, 28 and 29 checks; release run not made |
+| Sign-off | SIGNOFF PASS at both levels, release bars | PASS, release bars, 29 and 30 checks | PASS, release bars, 30 and 31 checks |
 | Peak power, `me_core` | at most 105.5 mW (release 2.1's goal) | 104.42 mW | 104.83 mW |
 | Peak power, whole block | at most 111.1 mW (release 2.1's goal) | 110.00 mW | 110.40 mW |
 | SRAM power against access counts | within 5% | +3.0% (+5.5% against accesses alone) | +3.0% (+5.5%) |
@@ -125,9 +129,15 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
 
 ## Open items
 
-- **Release 2.1's release run** (`make signoff RELEASE=1` of the record's
-  commit) has not been made. Until it passes, release 2.0 is the release
-  signed off under the release bars.
+- **Strict antenna ratios** (`signoff/pending`). With the kit's antenna
+  deck made stricter, so that a diffusion protects a gate only from the
+  layer that joins it, `make check-antenna-strict` marks 8 gates inside
+  `me_core` at cumulative ratios of 201.01 to 257.27 against 200 in release
+  2.1's top GDS, and 7 gates at 203.48 to 227.97 in release 2.0's. Five of
+  release 2.1's probably lie on SRAM data inputs and a scan input fed by
+  long-wire buffers over 141 to 347 um of one metal. The signoff command's
+  antenna check passes them, and the nets were not traced
+  (`checks/README.rst`, Strict antenna ratios).
 - **Repair buffers in `me_core`** (`signoff/pending`): 9,660 in release
   2.1's record build against at most 9,630. Global route leaves 9,547; the
   ECO's first round adds 96 as in release 2.0, and a second round, needed
@@ -144,8 +154,7 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
   cycles (design review, PR12).
 - **Not checked.** The kit's extra DRC rules run on the top only, and
   density is not checked. No second clean build of a release has been
-  compared byte for byte. The record run's `lock` check is not applicable
-  in a clone, which has no locked copy beside it.
+  compared byte for byte.
 - **Four-state checks.** Only `make check-iso` compares vectors on the
   netlists with unknown starting values. `make check-xcheck` checks control
   outputs and registers only.

@@ -1010,3 +1010,24 @@ is -0.024 ns there. The worst path is then a candidate-generator path
 (``cand_valid`` to ``vx_hi``) whose shared gates sit beside the window path
 in channel A, and the ECO needs a second round for it. The figures of the
 release are in its record run.
+
+Result
+~~~~~~
+
+Release 2.1 is commit 2a86bc0, whose record run (runs 97 and 98) and
+release run (runs 99 and 100) give SIGNOFF PASS at both levels, the
+release run under the release bars. The window path lies in channel A on
+the final ``me_core`` (no register outside, 95.1% of the area, 1 crossing
+net), setup before the ECO is -0.024 ns, the partition's clock pin reads
+24.4 ps at typical, both levels carry their spare cells, and the power is
+104.83 and 110.40 mW within the goals. Two items stay open. The repair
+buffers, 9,660 against 9,630, missed after four attempts (t3, t5, t7, t8),
+and the release went on from the best routed database, as this respin
+allows. A stricter reading of the kit's antenna rule, written after the
+release run as ``make check-antenna-strict``, marks 8 gates inside
+``me_core``, most probably on SRAM data inputs fed by long-wire buffers
+over one metal for 140 to 350 um. Release 2.0 shows 7 such gates, so they
+come from the flow and not from this respin. A later layout would run that
+check on ``me_core``'s routed database before the ECO and repair what it
+marks, with a diode beside the input or a jumper to a higher metal near it,
+as the ECO does for its own long nets.

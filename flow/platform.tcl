@@ -165,8 +165,8 @@ proc set_layer_settings { } {
 # since repair then built every tree of larger buffers. Here only the
 # repair's own buf_1s on heavy nets are sized up, at the stage's own
 # estimate: from 40 fF to buf_2 and from 80 fF to buf_4. About 2,700 of
-# the trial build's 4,050 buf_1s are over 40 fF, and the change costs about
-# 5,000 um2. Only repair buffers are sized, by the names that repair gives
+# the trial build's 4,050 buf_1s are over 40 fF, and the change cost
+# 6,665 um2 after global route (trial t8, run 96). Only repair buffers are sized, by the names that repair gives
 # them; hold buffers and the cells marked dont_touch (the spare cells among
 # them) keep their size.
 proc size_up_weak_buffers { } {

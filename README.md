@@ -31,12 +31,12 @@ to 86, `runs/24_release_2_0_record.rst`, `runs/25_release_2_0.rst`). It has
 release 1.2's function in a new layout that draws 16% less power than the
 baseline (af85fd6, runs 72 and 73; plan, Power recovery).
 
-Release 2.1 is a new base-layer layout of release 2.0 with the same
-function, clocks, targets and footprint (plan, Base-layer respin): a
-placement region holds the window path in channel A, repair sizes up its
-heavy `buf_1` cells, both levels carry spare cells for a later metal-only
-ECO (plan, Spare cells), and a buffer beside the partition's clock pin
-drives it. Release 2.1 is commit 2a86bc0. Its trials are in
+Release 2.1 is commit 2a86bc0, a new base-layer layout of release 2.0 with
+the same function, clocks, targets and footprint (plan, Base-layer
+respin). A placement region holds the window path in channel A, repair
+sizes up its heavy `buf_1` cells, both levels carry spare cells for a
+later metal-only ECO (plan, Spare cells), and a buffer beside the
+partition's clock pin drives it. Its trials are in
 `runs/26_release_2_1_trials.rst`, its record run is `make signoff
 RECORD=1` of 3d7059f in a clean clone (runs 97 and 98,
 `runs/27_release_2_1_record.rst`), and its release run is `make signoff

@@ -282,7 +282,7 @@ Offset   Name            Access  Reset           Fields
 =======  ==============  ======  ==============  ==========================================
 0x000    ``ID``          RO      ``0x474D4501``  identification
 0x004    ``CTRL``        RW      0               ``START``
-0x008    ``STATUS``      RO      see spec        ``BUSY``, ``PASS``, ``ME_READY``,
+0x008    ``STATUS``      RO      0               ``BUSY``, ``PASS``, ``ME_READY``,
                                                  ``ISOLATED``
 0x00C    ``IRQ_STATUS``  W1C     0               ``DONE``, ``REF_ERR``, ``CUR_ERR``,
                                                  ``PVEC_ERR``, ``PASS_DONE`` (bit 4)
@@ -327,11 +327,12 @@ stream back until another is accepted. Each store takes only the lines that
 fit in its window, and the window of each stream is given in the interface
 specification under Streams. For example, while block row 5 runs, the
 block accepts reference lines up to line 67, current lines up to line 55
-and field rows up to row 8. A source that sends reference and current
-lines in step therefore stops at the first block. Before row 0 starts the
-current store takes lines 0 to 15 only, while row 0 waits for reference
-line 19. All ``*_ready`` outputs are low while no pair runs and after each
-stream's third ``*_last`` of a pair.
+and field rows up to row 8, and up to six words beyond each. A source that
+sends reference and current lines in step therefore stops at the first
+block. Before row 0 starts the current store takes lines 0 to 15 only, and
+up to six words beyond them, while row 0 waits for reference line 19. All
+``*_ready`` outputs are low while no pair runs and after each stream's third
+``*_last`` of a pair.
 
 Switching ME off and on
 -----------------------
@@ -643,6 +644,13 @@ The following was not checked, or was checked only in part:
   nothing around it.
 - The UPF was read by OpenROAD and our own check, not by a power-aware
   simulator (see Power intent).
+- Some rules of the interface specification are stated from the RTL, and
+  the bench does not check them: the six words that each stream takes
+  beyond its window, rows running up to five blocks ahead of the vector
+  offered, clock ratios other than the rated one, the latency of ``DONE``,
+  ``PAIRS`` and the error bits, ``STATUS`` just after ``hresetn``,
+  ``ISOLATED`` during ``rst_core_n``, sources after an abandon, and
+  ``START`` against the clamps closing.
 - Scan was checked by shifting only. No test patterns were generated and
   no fault coverage was measured.
 - The release run judged the build of the record run in the same folder

@@ -55,6 +55,11 @@ Port                 Dir   Width  Clock     Use
 ``vec_last``         out   1      clk_core  last vector of a pass
 ===================  ====  =====  ========  =====================================================
 
+Either clock may run at or below its rated frequency (103 MHz for
+``clk_core``, 50 MHz for ``hclk``), at any ratio to the other. Every figure
+on this page that is counted in clock cycles holds at any such ratio, except
+the few that say they hold at the rated clocks.
+
 Scan chains 0 to 7 run in ME, chain 8 on the AON ``clk_core`` registers and
 chain 9 on the ``hclk`` registers. Outside ``test_mode`` the scan outputs are
 not specified.
@@ -70,7 +75,7 @@ Offset   Name            Access  Reset           Fields
 =======  ==============  ======  ==============  ===============================================
 0x000    ``ID``          RO      ``0x474D4501``  identification
 0x004    ``CTRL``        RW      0               bit 0 ``START``
-0x008    ``STATUS``      RO      see below       bit 0 ``BUSY``, bits 2:1 ``PASS``, bit 3
+0x008    ``STATUS``      RO      0               bit 0 ``BUSY``, bits 2:1 ``PASS``, bit 3
                                                  ``ME_READY``, bit 4 ``ISOLATED``
 0x00C    ``IRQ_STATUS``  W1C     0               bit 0 ``DONE``, bit 1 ``REF_ERR``, bit 2
                                                  ``CUR_ERR``, bit 3 ``PVEC_ERR``, bit 4
@@ -101,8 +106,11 @@ Offset   Name            Access  Reset           Fields
 ``IRQ_STATUS``
     ``DONE`` is set when a pair ends (see Picture pairs): its last vector
     has left on ``vec_*`` and every input stream has taken its third
-    ``*_last``. An error
-    bit is set when its stream's ``*_last`` came early or late (see Framing).
+    ``*_last``. An error bit is set when its stream's ``*_last`` came early
+    or late (see Framing), at the latest 4 ``hclk`` cycles after the end of
+    the pass that the stream feeds, or after its late ``*_last`` if that
+    comes later. The bit is set when the word that shows the error is written
+    to its store, so it may come long after an early ``*_last`` is accepted.
     ``PASS_DONE`` is set when a pass of a running pair ends, so that software
     can hand on a finished field without polling ``STATUS.PASS`` (see Pass
     ends). Writing 1 to a bit clears it. A set and a clear in the same cycle
@@ -128,35 +136,38 @@ later abandoned or, in pass 3, still waits for a late ``*_last``.
 
 Each pass end crosses to ``hclk`` on a flag with a request and acknowledge
 handshake and sets ``PASS_DONE``. With the handshake idle, ``PASS_DONE`` and
-``irq`` rise within 4 ``hclk`` cycles after the ``clk_core`` edge that
-follows the pass end. The handshake is idle again at most 6 ``hclk`` and
-6 ``clk_core`` cycles after the pass end. A pass end that
-comes while it is busy waits and is sent when it is idle again, and every
-pass end that waits behind the same handshake is sent as one. Such pass ends
-are merged into one setting of ``PASS_DONE``, and none is lost. In practice
-this happens only when ``vec_ready`` holds the output back: in a one-block
-picture (``WB = 1``, ``HL`` at most 8) with ``vec_ready`` held low until all
-three vectors are queued, the three passes end within about 10 ``clk_core``
-cycles once ``vec_ready`` rises, since the output stage takes the next
-vector from ME only when it is empty. They set ``PASS_DONE`` twice, once
-for pass 1 and once for passes 2 and 3.
-Because at most one vector leaves per cycle, two pass ends are at least as
-many ``clk_core`` cycles apart as a pass has blocks, so in a picture of 20
-blocks or more every pass sets ``PASS_DONE`` on its own.
+``irq`` rise within 4 ``hclk`` cycles after the ``clk_core`` edge that follows
+the pass end. The handshake is idle again at most 6 ``hclk`` and 6
+``clk_core`` cycles after the pass end. A pass end that comes while it is busy
+waits and is sent when it is idle again, and every pass end that waits behind
+the same handshake is sent as one. Such pass ends are merged into one setting
+of ``PASS_DONE``, and none is lost. At the rated clocks this happens only when
+``vec_ready`` holds the output back: in a one-block picture (``WB = 1``,
+``HL`` at most 8) with ``vec_ready`` held low until all three vectors are
+queued, the three passes end within about 10 ``clk_core`` cycles once
+``vec_ready`` rises, since the output stage takes the next vector from ME only
+when it is empty. They set ``PASS_DONE`` twice, once for pass 1 and once for
+passes 2 and 3. Because at most one vector leaves per cycle, two pass ends are
+at least as many ``clk_core`` cycles apart as a pass has blocks. Every pass
+therefore sets ``PASS_DONE`` on its own when a pass has more blocks than there
+are ``clk_core`` cycles in the handshake's 6 ``hclk`` and 6 ``clk_core``
+cycles, which at the rated clocks holds in a picture of 20 blocks or more.
 
-``DONE`` and ``PASS_DONE`` cross on handshakes of their own, so at the end
-of a pair either may be seen first. When pass 3's end is merged with pass 2's
-(above), ``PASS_DONE`` may come up to 10 ``hclk`` cycles after ``DONE``.
-Software that needs the number of finished passes reads ``STATUS.PASS``
-and ``DONE`` with it.
+``DONE`` and ``PASS_DONE`` cross on handshakes of their own, so at the end of
+a pair either may be seen first. When pass 3's end is merged with pass 2's
+(above), ``PASS_DONE`` may come up to 10 ``hclk`` cycles after ``DONE`` at the
+rated clocks. Software that needs the number of finished passes reads
+``STATUS.PASS`` and ``DONE`` with it.
 
 A pair that the clamps or ``rst_core_n`` abandon ends no more passes. The
-close reaches the sequencer through a two-stage synchronizer, so a pass end
-at the first ``clk_core`` edge after the clamps close still counts, one at
-the third edge or later does not, and one at the second edge may go either
-way. The last vector of an abandoned pair that is still held in the output
-stage leaves later, before the next pair can start, but it ends no pass and
-does not set ``PASS_DONE``.
+close reaches the sequencer through a two-stage synchronizer, so a pass end at
+the first ``clk_core`` edge after the clamps close still counts, one at the
+third edge or later does not, and one at the second edge may go either way. If
+a pass end that counts is pass 3's and every stream has taken its third
+``*_last``, the pair ends as well: ``DONE`` is set and ``PAIRS`` counts. The
+last vector of an abandoned pair that is still held in the output stage leaves
+later, before the next pair can start, but it ends no pass and does not set
+``PASS_DONE``.
 
 AHB-Lite
 --------
@@ -164,9 +175,10 @@ AHB-Lite
 The slave has no wait states. It gives an OKAY response to a read or write of
 a register with ``hsize`` = word and ``haddr[1:0]`` = 0, and a two-cycle ERROR
 response to any other transfer (an unmapped address, a byte or halfword size,
-or a misaligned address). A write to a read-only register is ignored with an
-OKAY response. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY. Read data
-is that of the register in the address phase's cycle.
+or a misaligned address). A transfer that gets ERROR has no effect. A write
+to a read-only register is ignored with an OKAY response. ``IDLE`` and
+``BUSY`` transfers get a zero-wait OKAY. Read data is that of the register
+in the address phase's cycle.
 
 Streams
 -------
@@ -175,7 +187,11 @@ Each stream transfers a word on a rising ``clk_core`` edge at which its
 ``*_valid`` and ``*_ready`` are both high. A source must hold ``*_data`` and
 ``*_last`` steady while ``*_valid`` is high and ``*_ready`` low, and must not
 drop ``*_valid`` before the transfer. Gumweed-ME does the same on
-``vec_*``, and its ``*_ready`` outputs never wait for ``*_valid``.
+``vec_*``, and its ``*_ready`` outputs never wait for ``*_valid``. After a
+pair is abandoned a source may drop ``*_valid`` without a transfer. It offers
+the new pair's first word no sooner than 8 ``clk_core`` cycles after the
+clamps close, since a word taken until then is dropped with the abandoned
+pair (Power sequence).
 
 For every pass the sources send the whole previous picture on ``ref_*``, the
 whole current picture on ``cur_*`` and a whole field on ``pvec_*``, each in
@@ -194,8 +210,22 @@ Stream      Words accepted while block row ``by`` of a pass runs
 
 Counted across passes means that the next pass's lines follow the last line
 of this pass in the same ring, so the next pass's first lines are taken while
-this pass's last rows run. The windows above are upper bounds. A stream may
-also be held back for a few cycles by the pipeline into the stores.
+this pass's last rows run. The windows above are upper bounds on what the
+stores hold. Each stream can also take up to six words beyond its window,
+which wait in the pipeline into its store: two in the input stage and four
+in ME's input queue. A stream may also be held back for a few cycles by the
+pipeline into the stores.
+
+A row runs, in the sense of the table, before its vectors leave. The row
+that runs begins at most five blocks, in processing order, after the vector
+offered on ``vec_*``, or after the next one to be offered while none is. Up
+to two vectors wait in the output stage, the offered one among them, up to
+two more blocks are in ME or its output queue, and ME may already have
+copied the next block from the current store. The current store frees a
+row's lines once the row's last block has been copied, before that block is
+matched, so the next row's window opens then. With ``vec_ready`` held low, a
+source can therefore still fill the windows of rows that begin up to five
+blocks after the vector offered.
 
 All three ``*_ready`` are low while no pair runs. Within a pair, a stream's
 ``*_ready`` goes low after the word that carries its third ``*_last`` (the
@@ -223,13 +253,16 @@ Picture pairs
 
 Software writes ``SIZE``, ``PEN0``, ``PEN1`` and ``SEED``, then sets
 ``CTRL.START``. The request crosses to ``clk_core`` with a request and
-acknowledge handshake. The core takes it when no pair runs and ``ME_READY``
-is set, loads its configuration shadows from the held copy, and starts pass
-1. Register writes made after the ``START`` write, during any pass, change
-only later pairs. When the third pass's last vector has left and every input
-stream has taken its third ``*_last``, the pair ends, ``DONE`` is set and
-``PAIRS`` counts up. A late ``*_last`` in pass 3 therefore holds the pair
-open until it arrives.
+acknowledge handshake. The core takes it when no pair runs and ``ME_READY`` is
+set, loads its configuration shadows from the held copy, and starts pass 1.
+Register writes made after the ``START`` write, during any pass, change only
+later pairs. When the third pass's last vector has left and every input stream
+has taken its third ``*_last``, the pair ends, ``DONE`` is set and ``PAIRS``
+counts up. A late ``*_last`` in pass 3 therefore holds the pair open until it
+arrives. The pair end is the ``clk_core`` edge of the last of these transfers.
+``DONE``'s flag rises at the second ``clk_core`` edge after the pair end, one
+edge later than a pass end's flag, and ``DONE`` is set, and ``PAIRS`` counts,
+within 4 ``hclk`` cycles after that second edge.
 
 Power sequence
 --------------
@@ -266,28 +299,31 @@ still offered on ``vec_*``, and no new pair starts until they have left.
 ``pwr_me_idle`` does not wait for them, so it may rise while vectors of the
 abandoned pair are still offered. For the same reason it may be high for a
 cycle while a word taken just after the clamps closed is still held, since
-that word is dropped too. In ``test_mode`` the clamps stay open and
+that word is dropped too. Nor does it wait for a ``START`` request on its way
+to ``clk_core``, and Where requests meet gives how such a request meets the
+close. In ``test_mode`` the clamps stay open and
 ME's clock runs.
 
 Resets
 ------
 
 ``hresetn`` (at least 4 ``hclk`` cycles)
-    Resets every ``hclk`` register to the values above, clears
-    ``IRQ_STATUS`` and lowers ``irq``. During it ``hreadyout`` is high and
-    ``hresp`` OKAY. A transfer in the first cycle after it ends is taken. The
-    held copy is not reset. A request that was already raised is either taken
-    by the core with the complete configuration that it carried or not taken
-    at all, and a running pair is not disturbed. An event that occurs during
-    ``hresetn``, or in the first ``hclk`` cycle after it, is lost. For a pass
-    end this counts from the ``clk_core`` edge after it, when its flag rises,
-    and near the first ``hclk`` edge after the reset it may go either way. A
-    pass end whose flag was already up when the reset came is lost too,
-    whether or not it had set ``PASS_DONE``, and is not sent again. A pass
-    end waiting behind a busy handshake is raised when the handshake is
-    over. That happens after the reset, and the pass end is sent, if the
-    earlier flag was still up when the reset came. If the earlier flag had
-    already been taken, the reset ends the handshake, the waiting pass end
+    Resets every ``hclk`` register to the values above, clears ``IRQ_STATUS``
+    and lowers ``irq``. During it ``hreadyout`` is high and ``hresp`` OKAY. A
+    transfer in the first cycle after it ends is taken. ``STATUS`` reads 0 in
+    the first two ``hclk`` cycles after it, since its synchronizers start
+    again from 0. The held copy is not reset. A request that was already
+    raised is either taken by the core with the complete configuration that it
+    carried or not taken at all, and a running pair is not disturbed. An event
+    that occurs during ``hresetn``, or in the first ``hclk`` cycle after it,
+    is lost. For a pass end this counts from the ``clk_core`` edge after it,
+    when its flag rises, and near the first ``hclk`` edge after the reset it
+    may go either way. A pass end whose flag was already up when the reset
+    came is lost too, whether or not it had set ``PASS_DONE``, and is not sent
+    again. A pass end waiting behind a busy handshake is raised when the
+    handshake is over. That happens after the reset, and the pass end is sent,
+    if the earlier flag was still up when the reset came. If the earlier flag
+    had already been taken, the reset ends the handshake, the waiting pass end
     is raised during the reset or just after it, and it is lost by the rule
     above.
 
@@ -295,18 +331,20 @@ Resets
     Asserted, it resets every ``clk_core`` register at once and asserts ME's
     reset. All ``*_ready`` outputs and ``vec_valid`` go low at once, and
     ``pwr_me_idle`` low. It is released through a two-stage synchronizer. A
-    running pair is abandoned, and the sources must start again with pass 1
-    of a new pair. A request whose acknowledge has not yet reached the
-    ``hclk`` domain is taken again after the reset. One whose acknowledge has
-    arrived counts as taken, and its pair is abandoned like any other. ME's
-    reset ends 16 ``clk_core`` edges after ``rst_core_n`` is released (two
-    synchronizer stages and 14 cycles), if ME is powered and not isolated.
-    The ``hclk`` registers keep their values. ``STATUS`` may show one mixed
-    sample of ``PASS`` in the ``hclk`` cycle in which the reset is asserted.
-    A pass end that is waiting behind a busy handshake is lost. One whose
-    flag is already raised sets ``PASS_DONE`` if the ``hclk`` synchronizer
-    has taken the flag before the reset clears it, and is lost otherwise, so
-    a pass end within 2 ``hclk`` cycles before the reset may go either way.
+    running pair is abandoned, and the sources must start again with pass 1 of
+    a new pair. It leaves the clamps as the power inputs set them, so
+    ``ISOLATED`` keeps its value. A request whose acknowledge has not yet
+    reached the ``hclk`` domain is taken again after the reset. One whose
+    acknowledge has arrived counts as taken, and its pair is abandoned like
+    any other. ME's reset ends 16 ``clk_core`` edges after ``rst_core_n`` is
+    released (two synchronizer stages and 14 cycles), if ME is powered and not
+    isolated. The ``hclk`` registers keep their values. ``STATUS`` may show
+    one mixed sample of ``PASS`` in the ``hclk`` cycle in which the reset is
+    asserted. A pass end that is waiting behind a busy handshake is lost. One
+    whose flag is already raised sets ``PASS_DONE`` if the ``hclk``
+    synchronizer has taken the flag before the reset clears it, and is lost
+    otherwise, so a pass end within 2 ``hclk`` cycles before the reset may go
+    either way.
 
 Both resets may be asserted in any order and for any overlap. In
 ``test_mode`` every internal reset follows its reset pin.
@@ -344,6 +382,13 @@ A stream word offered after its third            Not accepted until the next pai
 ``rst_core_n`` while a request crosses           Taken after the reset unless its
                                                  acknowledge had reached ``hclk``.
 Clamps closed during a pair                      The pair is abandoned; ``BUSY`` falls.
+``START`` and the clamps closing, no pair        A request that reaches ``clk_core`` through
+running and ``ME_READY`` set                     its synchronizer at the first ``clk_core``
+                                                 edge after the close, or earlier, is taken
+                                                 and its pair abandoned at once (``START``
+                                                 reads 0, no ``DONE``). One that reaches it
+                                                 at the second edge may go either way. A
+                                                 later one waits for the next power-up.
 ===============================================  ============================================
 
 Partition boundary

@@ -173,7 +173,10 @@ Each stream's words are counted against its ``*_last``. A luma picture has
 Either case sets the stream's error bit in ``IRQ_STATUS``. Every pass still
 sends exactly ``WB x HB`` vectors. The stream's next word belongs to the next
 pass, and in the store ring the next pass's line 0 follows the last line
-written, which after an early ``*_last`` is the last line begun.
+written. After an early ``*_last`` on a luma stream that is the last line
+begun. The vector band writes every field row of the field, the missing
+vectors included, so there the next pass's field row 0 always follows the
+field's last row.
 
 Stores
 ------

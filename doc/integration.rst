@@ -246,15 +246,16 @@ pins. At the slow corner the block's sinks are thus clocked between 2.47 and
 Resets
 ------
 
-=====================  =============================  =====================  ====================================
-Reset                  Clears                         Minimum length         Release
-=====================  =============================  =====================  ====================================
-``rst_core_n``         all ``clk_core`` registers     4 ``clk_core`` cycles  through a two-stage synchronizer
-                       and ME's reset
-``hresetn``            all ``hclk`` registers         4 ``hclk`` cycles      on an ``hclk`` edge, used directly
-ME reset (internal)    ``me_core``                                           by the sequencer, shown by
-                                                                             ``STATUS.ME_READY``
-=====================  =============================  =====================  ====================================
+=====================  =============================  =========================  ====================================
+Reset                  Clears                         Minimum length             Release
+=====================  =============================  =========================  ====================================
+``rst_core_n``         all ``clk_core`` registers     4 ``clk_core`` cycles      through a two-stage synchronizer
+                       and ME's reset                 and 3 ``hclk`` cycles
+``hresetn``            all ``hclk`` registers         4 ``hclk`` cycles          on an ``hclk`` edge, used directly
+                                                      and 4 ``clk_core`` cycles
+ME reset (internal)    ``me_core``                                               by the sequencer, shown by
+                                                                                 ``STATUS.ME_READY``
+=====================  =============================  =========================  ====================================
 
 Both reset pins assert asynchronously. ``hresetn`` must be released on an
 ``hclk`` edge, as AHB-Lite requires, because the block uses it without a
@@ -651,6 +652,10 @@ The following was not checked, or was checked only in part:
   ``PAIRS`` and the error bits, ``STATUS`` just after ``hresetn``,
   ``ISOLATED`` during ``rst_core_n``, sources after an abandon, and
   ``START`` against the clamps closing.
+- The bench holds ``rst_core_n`` for 4 rising ``clk_core`` edges in all
+  but one trial (about 29 to 47 ns), below the reset's minimum, whose 3
+  ``hclk`` cycles come to 60 ns at the rated clocks. That reset is therefore
+  not tested at its minimum length.
 - Scan was checked by shifting only. No test patterns were generated and
   no fault coverage was measured.
 - The release run judged the build of the record run in the same folder

@@ -100,8 +100,11 @@ Offset   Name            Access  Reset           Fields
     ``BUSY`` is 1 while a pair runs. ``PASS`` is the pass in progress (1 to 3),
     and 0 when no pair runs. ``ME_READY`` is 1 when ME is powered, its clamps
     are open and its reset has ended. ``ISOLATED`` is 1 while the clamps are
-    closed. These fields are synchronized from ``clk_core`` and lag it by up
-    to three ``hclk`` cycles.
+    closed. These fields are synchronized from ``clk_core``. ``BUSY`` and
+    ``PASS`` lag the core by up to three ``clk_core`` cycles and three
+    ``hclk`` cycles, and ``ME_READY`` and ``ISOLATED`` by up to three
+    ``hclk`` cycles. The third ``clk_core`` cycle is needed only when a pair
+    starts two ``clk_core`` edges after the previous pair ends.
 
 ``IRQ_STATUS``
     ``DONE`` is set when a pair ends (see Picture pairs): its last vector
@@ -307,27 +310,31 @@ ME's clock runs.
 Resets
 ------
 
-``hresetn`` (at least 4 ``hclk`` cycles)
+``hresetn`` (at least 4 ``hclk`` cycles and 4 ``clk_core`` cycles)
     Resets every ``hclk`` register to the values above, clears ``IRQ_STATUS``
     and lowers ``irq``. During it ``hreadyout`` is high and ``hresp`` OKAY. A
     transfer in the first cycle after it ends is taken. ``STATUS`` reads 0 in
     the first two ``hclk`` cycles after it, since its synchronizers start
     again from 0. The held copy is not reset. A request that was already
     raised is either taken by the core with the complete configuration that it
-    carried or not taken at all, and a running pair is not disturbed. An event
-    that occurs during ``hresetn``, or in the first ``hclk`` cycle after it,
-    is lost. For a pass end this counts from the ``clk_core`` edge after it,
-    when its flag rises, and near the first ``hclk`` edge after the reset it
-    may go either way. A pass end whose flag was already up when the reset
-    came is lost too, whether or not it had set ``PASS_DONE``, and is not sent
-    again. A pass end waiting behind a busy handshake is raised when the
-    handshake is over. That happens after the reset, and the pass end is sent,
-    if the earlier flag was still up when the reset came. If the earlier flag
-    had already been taken, the reset ends the handshake, the waiting pass end
-    is raised during the reset or just after it, and it is lost by the rule
-    above.
+    carried or not taken at all, and a running pair is not disturbed. The
+    ``clk_core`` cycles let the core's side of the request handshake follow
+    the reset, so that ``START`` reads 0 after it and a request written then
+    is taken. An event that occurs during ``hresetn``, or in the first
+    ``hclk`` cycle after it, is lost, and one near the first ``hclk`` edge
+    after the reset may go either way. This counts from the ``clk_core`` edge
+    at which the event's flag rises, which is the edge after a pass end and
+    the second edge after a pair end. A framing error's flag rises within one
+    ``clk_core`` cycle of the write of the word that shows the error. A pass
+    end whose flag was already up when the reset came is lost too, whether or
+    not it had set ``PASS_DONE``, and is not sent again. A pass end waiting
+    behind a busy handshake is raised when the handshake is over. That happens
+    after the reset, and the pass end is sent, if the earlier flag was still
+    up when the reset came. If the earlier flag had already been taken, the
+    reset ends the handshake, the waiting pass end is raised during the reset
+    or just after it, and it is lost by the rule above.
 
-``rst_core_n`` (at least 4 ``clk_core`` cycles)
+``rst_core_n`` (at least 4 ``clk_core`` cycles and 3 ``hclk`` cycles)
     Asserted, it resets every ``clk_core`` register at once and asserts ME's
     reset. All ``*_ready`` outputs and ``vec_valid`` go low at once, and
     ``pwr_me_idle`` low. It is released through a two-stage synchronizer. A
@@ -336,15 +343,16 @@ Resets
     ``ISOLATED`` keeps its value. A request whose acknowledge has not yet
     reached the ``hclk`` domain is taken again after the reset. One whose
     acknowledge has arrived counts as taken, and its pair is abandoned like
-    any other. ME's reset ends 16 ``clk_core`` edges after ``rst_core_n`` is
-    released (two synchronizer stages and 14 cycles), if ME is powered and not
-    isolated. The ``hclk`` registers keep their values. ``STATUS`` may show
-    one mixed sample of ``PASS`` in the ``hclk`` cycle in which the reset is
-    asserted. A pass end that is waiting behind a busy handshake is lost. One
-    whose flag is already raised sets ``PASS_DONE`` if the ``hclk``
-    synchronizer has taken the flag before the reset clears it, and is lost
-    otherwise, so a pass end within 2 ``hclk`` cycles before the reset may go
-    either way.
+    any other. The ``hclk`` cycles let such an acknowledge clear the request
+    before the core leaves reset. ME's reset ends 16 ``clk_core`` edges after
+    ``rst_core_n`` is released (two synchronizer stages and 14 cycles), if ME
+    is powered and not isolated. The ``hclk`` registers keep their values.
+    ``STATUS`` may show one mixed sample of ``PASS`` in the ``hclk`` cycle in
+    which the reset is asserted. A pass end that is waiting behind a busy
+    handshake is lost. One whose flag is already raised sets ``PASS_DONE`` if
+    the ``hclk`` synchronizer has taken the flag before the reset clears it,
+    and is lost otherwise, so a pass end within one ``clk_core`` cycle and two
+    ``hclk`` cycles before the reset may go either way.
 
 Both resets may be asserted in any order and for any overlap. In
 ``test_mode`` every internal reset follows its reset pin.

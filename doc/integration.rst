@@ -652,10 +652,10 @@ The following was not checked, or was checked only in part:
   ``PAIRS`` and the error bits, ``STATUS`` just after ``hresetn``,
   ``ISOLATED`` during ``rst_core_n``, sources after an abandon, and
   ``START`` against the clamps closing.
-- The bench holds ``rst_core_n`` for 4 rising ``clk_core`` edges in all
-  but one trial (about 29 to 47 ns), below the reset's minimum, whose 3
-  ``hclk`` cycles come to 60 ns at the rated clocks. That reset is therefore
-  not tested at its minimum length.
+- The bench holds ``hresetn`` for 4 rising ``hclk`` edges and 1 ns (61 to
+  81 ns), in almost every trial below the reset's minimum of 4 ``hclk``
+  cycles, 80 ns at the rated clocks. That reset is therefore not tested at
+  its minimum length.
 - Scan was checked by shifting only. No test patterns were generated and
   no fault coverage was measured.
 - The release run judged the build of the record run in the same folder

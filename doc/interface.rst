@@ -140,7 +140,7 @@ later abandoned or, in pass 3, still waits for a late ``*_last``.
 Each pass end crosses to ``hclk`` on a flag with a request and acknowledge
 handshake and sets ``PASS_DONE``. With the handshake idle, ``PASS_DONE`` and
 ``irq`` rise within 4 ``hclk`` cycles after the ``clk_core`` edge that follows
-the pass end. The handshake is idle again at most 6 ``hclk`` and 6
+the pass end. The handshake is idle again at most 6 ``hclk`` and 8
 ``clk_core`` cycles after the pass end. A pass end that comes while it is busy
 waits and is sent when it is idle again, and every pass end that waits behind
 the same handshake is sent as one. Such pass ends are merged into one setting
@@ -153,8 +153,8 @@ when it is empty. They set ``PASS_DONE`` twice, once for pass 1 and once for
 passes 2 and 3. Because at most one vector leaves per cycle, two pass ends are
 at least as many ``clk_core`` cycles apart as a pass has blocks. Every pass
 therefore sets ``PASS_DONE`` on its own when a pass has more blocks than there
-are ``clk_core`` cycles in the handshake's 6 ``hclk`` and 6 ``clk_core``
-cycles, which at the rated clocks holds in a picture of 20 blocks or more.
+are ``clk_core`` cycles in the handshake's 6 ``hclk`` and 8 ``clk_core``
+cycles, which at the rated clocks holds in a picture of 21 blocks or more.
 
 ``DONE`` and ``PASS_DONE`` cross on handshakes of their own, so at the end of
 a pair either may be seen first. When pass 3's end is merged with pass 2's

@@ -421,9 +421,13 @@ CASES = (
 # PASS_DONE cases, in a folder of their own beside the picture-pair cases above
 PASS_DONE_FOLDER = "pass_done"
 
-# The pass end handshake is idle again at most 6 hclk and 6 clk_core cycles after it
-# starts, 19 clk_core cycles at 103 and 50 MHz. Three cycles is the least for which pass
-# ends in three consecutive cycles set PASS_DONE twice, as Pass ends says they do.
+# Idle cycles of the pass end handshake, counted from the pass end. Pass ends gives at most
+# 6 hclk and 8 clk_core cycles, counting each of the handshake's four synchronizers as
+# resolving one cycle late. No synchronizer resolves late in simulation, where the
+# handshake is idle within 4 hclk and 6 clk_core cycles, 15 clk_core cycles at 103 and
+# 50 MHz, so the bench's settings are judged over 3 to 19 cycles. Three cycles is the
+# least for which pass ends in three consecutive cycles set PASS_DONE twice, as Pass ends
+# says they do.
 HANDSHAKE_IDLE_CYCLES = range(3, 20)
 LARGEST_GAP = 31
 

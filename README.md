@@ -162,21 +162,11 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
   marks no cell as an isolation cell. The UPF names the 49 clamp instances,
   and `make check-upf` reads it with OpenROAD's `read_upf` and a reader of
   our own. No power-aware simulator has read it.
-- **`rst_core_n` below its minimum in the bench.** The interface
-  specification gives its minimum as 4 `clk_core` cycles and 3 `hclk`
-  cycles, 60 ns at the rated clocks. The bench holds it for 4 rising
-  `clk_core` edges (about 29 to 47 ns) in all but one trial, including the
-  trial that it names the minimum, so the reset is not tested at its
-  minimum length.
-- **Pass-end handshake bound.** Pass ends in the interface specification
-  gives the handshake as idle at most 6 `hclk` and 6 `clk_core` cycles after
-  a pass end. That figure counts a late-resolving synchronizer on the `hclk`
-  side only. Counting it on the two `clk_core` synchronizers as well, as
-  the page's other figures do, gives 8 `clk_core` cycles, and the picture
-  width from which every pass sets `PASS_DONE` on its own at the rated
-  clocks becomes 21 blocks, not 20. The bench's expected counts
-  (`model/gen_cases.py`) assume 3 to 19 cycles, which covers simulation,
-  where no synchronizer resolves late.
+- **`hresetn` below its minimum in the bench.** The interface
+  specification gives its minimum as 4 `hclk` cycles and 4 `clk_core`
+  cycles, 80 ns at the rated clocks. The bench holds it for 4 rising `hclk`
+  edges and 1 ns, 61 to 81 ns, so almost every trial, the one that it
+  names the minimum among them, holds it below 80 ns.
 - **`PASS_DONE` cases not reached.** The bench's `hresetn` trial always
   finds the earlier flag already taken, so a waiting pass end that should be
   sent after `hresetn` is coded in the bench but never occurs. Three hand

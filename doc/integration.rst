@@ -652,10 +652,14 @@ The following was not checked, or was checked only in part:
   ``PAIRS`` and the error bits, ``STATUS`` just after ``hresetn``,
   ``ISOLATED`` during ``rst_core_n``, sources after an abandon, and
   ``START`` against the clamps closing.
-- The bench holds ``hresetn`` for 4 rising ``hclk`` edges and 1 ns (61 to
-  81 ns), in almost every trial below the reset's minimum of 4 ``hclk``
-  cycles, 80 ns at the rated clocks. That reset is therefore not tested at
-  its minimum length.
+- The testbench is a locked file, which this project cannot change. Read
+  as lengths, it holds ``rst_core_n`` for 4 rising ``clk_core`` edges in
+  all but one trial (about 29 to 47 ns, against a minimum of 60 ns at the
+  rated clocks), and ``hresetn`` for 4 rising ``hclk`` edges and 1 ns in
+  almost every trial (61 to 81 ns, against 80 ns). Neither reset is
+  therefore tested at its minimum length. Its model of a pass end just
+  before ``rst_core_n`` allows 2 ``hclk`` cycles, not the one ``clk_core``
+  cycle and 2 ``hclk`` cycles of the interface specification.
 - Scan was checked by shifting only. No test patterns were generated and
   no fault coverage was measured.
 - The release run judged the build of the record run in the same folder

@@ -1014,17 +1014,16 @@ module gumweed_me_tb;
   always @(posedge hresetn)
     hresetn_released_ns = $realtime;
 
-  // rst_core_n abandons the pair. A pass end within one clk_core cycle and 2 hclk cycles
-  // before it may go either way, unless no hclk edge has come since it: then the hclk
-  // synchronizer cannot have taken its flag, and it is lost.
+  // rst_core_n abandons the pair. A pass end within 2 hclk cycles before it may go either
+  // way, unless no hclk edge has come since it: then the hclk synchronizer cannot have taken
+  // its flag, and it is lost.
   always @(negedge rst_core_n) begin
     pair_running = 0;
     for (int n = end_oldest; n < end_count; n++)
       if (end_waiting(n) && hclk_edge_after(end_ns[n % ENDS], 1) > $realtime) begin
         end_state[n % ENDS] = END_LOST;
         pass_done_lost++;
-      end else if (end_state[n % ENDS] == END_REQUIRED
-                   && $realtime - end_ns[n % ENDS] <= core_period + 2.0 * HCLK_PERIOD) begin
+      end else if (end_state[n % ENDS] == END_REQUIRED && $realtime - end_ns[n % ENDS] <= 2.0 * HCLK_PERIOD) begin
         end_state[n % ENDS] = END_EITHER;
       end
   end
@@ -1064,26 +1063,13 @@ module gumweed_me_tb;
                      ref_ready, cur_ready, pvec_ready, vec_valid, pwr_me_idle));
   endtask
 
-  // rst_core_n's minimum length, 4 clk_core cycles and 3 hclk cycles (interface
-  // specification, Resets): 60 ns at the rated clocks
-  function automatic real core_reset_minimum_ns();
-    return 4.0 * core_period > 3.0 * HCLK_PERIOD ? 4.0 * core_period : 3.0 * HCLK_PERIOD;
-  endfunction
-
-  // Asserts rst_core_n at a random point of a cycle, or at the planned time, for its
-  // minimum length and the given number of clk_core cycles more, and gives up the bench's
-  // pair. The sources offer their first word right after the release, which must wait
-  // for the next START.
+  // Asserts rst_core_n at a random point of a cycle for the given number of rising
+  // edges and gives up the bench's pair. The sources offer their first word right
+  // after the release, which must wait for the next START.
   realtime core_reset_at_ns;
   realtime hresetn_at_ns;
-  realtime core_edge_ns;
-
-  always @(posedge clk_core)
-    core_edge_ns = $realtime;
 
   task automatic core_reset_body(input int cycles);
-    realtime asserted_ns;
-    realtime release_ns;
     polling = 0;
     if (core_reset_at_ns > 0.0) begin
       if ($realtime > core_reset_at_ns)
@@ -1094,20 +1080,15 @@ module gumweed_me_tb;
       #(core_period * random_fraction());
     end
     rst_core_n = 1'b0;
-    asserted_ns = $realtime;
-    release_ns = asserted_ns + core_reset_minimum_ns() + real'(cycles) * core_period;
     abandon_streams();
     #0.1;
     expect_core_reset_outputs("at once");
-    while (core_edge_ns + core_period < release_ns - 0.2) begin
+    repeat (cycles) begin
       @(posedge clk_core);
       #0.1;
       expect_core_reset_outputs("held");
     end
-    if (release_ns > $realtime)
-      #(release_ns - $realtime);
-    if ($realtime - asserted_ns < core_reset_minimum_ns() - 0.001)
-      fail($sformatf("bench: rst_core_n held for %0.3f ns, below its minimum", $realtime - asserted_ns));
+    #(core_period * 0.8 * random_fraction());
     rst_core_n = 1'b1;
     offer_streams(1);
   endtask
@@ -1550,11 +1531,8 @@ module gumweed_me_tb;
       fail($sformatf("one-block pair: PASS_DONE first set at %0t, after the bound for the pass end at %0t",
                      irq_high_ns[0], ends[0]));
 
-    // The last pass end waits at most until the handshake is idle, and then crosses like
-    // any other. Pass ends gives the handshake as idle within 6 hclk and 8 clk_core cycles
-    // of the pass end before it, counting synchronizers that resolve one cycle late. None
-    // does in simulation, where it is idle within 4 hclk and 6 clk_core cycles, and the
-    // bench allows 6 hclk and 6 clk_core cycles.
+    // The last pass end waits at most until the handshake is idle, 6 hclk and 6 clk_core
+    // cycles after the one before it, and then crosses like any other.
     if (irq_high_ns[irq_high_ns.size() - 1] < ends[2]
         || irq_high_ns[irq_high_ns.size() - 1] > hclk_edge_after(ends[2] + 6.0 * HCLK_PERIOD + 7.0 * core_period, 4) + 0.01)
       fail($sformatf("one-block pair: PASS_DONE last set at %0t, outside the bounds for the pass end at %0t",
@@ -1677,7 +1655,7 @@ module gumweed_me_tb;
         core_released_ns = 0.0;
         fork
           begin
-            core_reset(0);
+            core_reset(4);
             core_released_ns = $realtime;
           end
         join_none
@@ -1862,9 +1840,8 @@ module gumweed_me_tb;
       end_pair();
     end
 
-    // rst_core_n abandons the pair. A pass end more than one clk_core cycle and 2 hclk
-    // cycles before it sets PASS_DONE, a later one may go either way, and none comes after
-    // it.
+    // rst_core_n abandons the pair. A pass end more than 2 hclk cycles before it sets
+    // PASS_DONE, a later one may go either way, and none comes after it.
     for (int cycle = -1; cycle <= 20; cycle++) begin
       polling = 0;
       prepare_one_block();
@@ -1873,7 +1850,7 @@ module gumweed_me_tb;
       ends_before = end_count;
       release_pass_end(12, phase);
       core_reset_at_ns = planned_end_ns + real'(cycle) * core_period + 3.0;
-      core_reset(0);
+      core_reset(4);
       wait_me_ready($time, 16, "after rst_core_n near a pass end");
       hclk_cycles(10);
       if (end_count - ends_before != (cycle < 0 ? 0 : 1))
@@ -1898,7 +1875,7 @@ module gumweed_me_tb;
       fail("bench: no room between the pass end's next clk_core edge and the next hclk edge");
     reset_ns = (planned_end_ns + core_period + hclk_edge_after(planned_end_ns, 1)) / 2.0;
     core_reset_at_ns = reset_ns;
-    core_reset(0);
+    core_reset(4);
     wait_me_ready($time, 16, "after rst_core_n before an hclk edge");
     hclk_cycles(10);
     if (end_count - ends_before != 1 || end_state[ends_before % ENDS] != END_LOST)
@@ -2124,7 +2101,7 @@ module gumweed_me_tb;
     prepare_pair(name);
     begin_pair();
     wait_vectors(case_wb * case_hb + random_below(case_wb * case_hb));
-    core_reset(random_below(12));
+    core_reset(4 + random_below(12));
     wait_me_ready($time, 16, "after rst_core_n");
     reg_expect(ADDR_SIZE, size_stored(case_size), "after rst_core_n");
     reg_expect(ADDR_PEN0, case_pen0, "after rst_core_n");
@@ -2179,7 +2156,7 @@ module gumweed_me_tb;
     watch_pass_done();
     polling = 1;
     wait_vectors(vector_sink.received + case_wb);
-    core_reset(0);
+    core_reset(4);
     wait_me_ready($time, 16, "after a minimum rst_core_n");
     prepare_pair(name);
     begin_pair();
@@ -2191,7 +2168,8 @@ module gumweed_me_tb;
         #(HCLK_PERIOD * 2.0 * random_fraction());
         rst_core_n = 1'b0;
         abandon_streams();
-        #(core_reset_minimum_ns());
+        core_cycles(4);
+        #(core_period * 0.5);
         rst_core_n = 1'b1;
         release_ns = $time;
         offer_streams(1);
@@ -2210,7 +2188,8 @@ module gumweed_me_tb;
       #(0.2 + core_period * real'(offset));
       rst_core_n = 1'b0;
       abandon_streams();
-      #(core_reset_minimum_ns());
+      core_cycles(4);
+      #(core_period * 0.3);
       rst_core_n = 1'b1;
       launch_pair();
       polling = 1;
@@ -2233,7 +2212,7 @@ module gumweed_me_tb;
         started_count++;
         polling = 1;
         wait_vectors(case_wb * case_hb);
-        core_reset(0);
+        core_reset(4);
         wait_me_ready($time, 16, "after the crossing check");
       end else begin
         reg_read(ADDR_STATUS, value);

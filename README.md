@@ -162,11 +162,20 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
   marks no cell as an isolation cell. The UPF names the 49 clamp instances,
   and `make check-upf` reads it with OpenROAD's `read_upf` and a reader of
   our own. No power-aware simulator has read it.
-- **`hresetn` below its minimum in the bench.** The interface
-  specification gives its minimum as 4 `hclk` cycles and 4 `clk_core`
-  cycles, 80 ns at the rated clocks. The bench holds it for 4 rising `hclk`
-  edges and 1 ns, 61 to 81 ns, so almost every trial, the one that it
-  names the minimum among them, holds it below 80 ns.
+- **Resets below their minima in the bench.** The testbench
+  (`tb/gumweed_me_tb.sv`) is a locked file: signoff's lock check fails on
+  any change to it, so it cannot be mended in this project. Read as
+  lengths, it holds both resets below the minima that the interface
+  specification gives, so neither reset is tested at its minimum length:
+  - `rst_core_n` (minimum 4 `clk_core` cycles and 3 `hclk` cycles, 60 ns at
+    the rated clocks) for 4 rising `clk_core` edges, about 29 to 47 ns, in
+    all but one trial, the one that it names the minimum among them;
+  - `hresetn` (minimum 4 `hclk` cycles and 4 `clk_core` cycles, 80 ns) for
+    4 rising `hclk` edges and 1 ns, 61 to 81 ns, in almost every trial.
+  - Its model of a pass end just before `rst_core_n` lets one within
+    2 `hclk` cycles of the reset go either way, where the specification
+    gives one `clk_core` cycle and 2 `hclk` cycles. The bench is stricter
+    there than the specification, and the design meets it.
 - **`PASS_DONE` cases not reached.** The bench's `hresetn` trial always
   finds the earlier flag already taken, so a waiting pass end that should be
   sent after `hresetn` is coded in the bench but never occurs. Three hand

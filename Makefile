@@ -97,7 +97,7 @@ $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/.cts.stamp
 	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
 	  $(OPENROAD) flow/clock_tree.tcl > $$(@D)/logs/4_cts.log
 
-$$($(1)_DIR)/.grt.stamp: $$($(1)_DIR)/4_cts.odb $$($(1)_SDC) flow/global_route.tcl $$($(1)_ROUTE) flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+$$($(1)_DIR)/.grt.stamp: $$($(1)_DIR)/4_cts.odb $$($(1)_SDC) flow/global_route.tcl flow/sram_diodes.tcl $$($(1)_ROUTE) flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
 
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/.grt.stamp
@@ -111,7 +111,7 @@ $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/.route.stamp
 	DESIGN=$(1) BUILD_DIR=$$(@D) SDC_FILES="$$($(1)_SDC)" $$($(1)_ENV) \
 	  $(OPENROAD) flow/detail_route.tcl > $$(@D)/logs/5_2_route.log
 
-$$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) flow/eco.tcl flow/late_leaves.tcl flow/extract.tcl flow/extract_db.tcl $$($(1)_ECO) $$($(1)_CLOCK) flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
+$$($(1)_DIR)/.eco.stamp: $$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) flow/eco.tcl flow/late_leaves.tcl flow/sram_diodes.tcl flow/extract.tcl flow/extract_db.tcl $$($(1)_ECO) $$($(1)_CLOCK) flow/report_timing.tcl $(FLOW_COMMON) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
 
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/.eco.stamp

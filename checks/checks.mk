@@ -273,10 +273,16 @@ CHECK_ANTENNA_TOP ?= gumweed_me
 CHECK_ANTENNA_WORK ?= build/checks/antenna_strict/$(CHECK_ANTENNA_TOP)
 CHECK_ANTENNA_TIMEOUT ?= 10800
 
-.PHONY: check-antenna-strict check-antenna-cases
+.PHONY: check-antenna-strict check-antenna-strict-me_core check-antenna-cases
 check-antenna-strict:
 	@$(CHECK_PYTHON) checks/antenna_strict.py --gds $(CHECK_ANTENNA_GDS) --top $(CHECK_ANTENNA_TOP) \
 	  --work $(CHECK_ANTENNA_WORK) --threads 4 --timeout $(CHECK_ANTENNA_TIMEOUT)
+
+# The same on me_core's own GDS, whose nets to and from the SRAMs are all
+# inside it
+check-antenna-strict-me_core:
+	@$(CHECK_PYTHON) checks/antenna_strict.py --gds $(CHECK_CORE_BUILD)/6_final.gds --top me_core \
+	  --work build/checks/antenna_strict/me_core --threads 4 --timeout $(CHECK_ANTENNA_TIMEOUT)
 
 check-antenna-cases:
 	@tests/cases/antenna_strict/run_cases.sh

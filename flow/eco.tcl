@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
 source $::env(FLOW_DIR)/late_leaves.tcl
+source $::env(FLOW_DIR)/sram_diodes.tcl
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 
@@ -196,6 +197,7 @@ if { [file exists $level_eco] } {
   source $level_eco
 }
 repair_extracted
+sram_diodes sram_diode_eco1
 close_round 1
 
 # Each round's database is written as soon as it is routed, and the next
@@ -216,6 +218,8 @@ for { set round 2 } { $round <= 3 } { incr round } {
   open_round
   delay_capture_leaves $round
   repair_extracted
+  sram_diodes sram_diode_eco$round
   close_round $round
   write_db $build/5_3_eco.odb
 }
+sram_diode_report

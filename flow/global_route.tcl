@@ -18,6 +18,14 @@ if { [file exists $level_route] } {
   source $level_route
 }
 
+# Diodes at the SRAMs' pins and beside the gates that they drive
+source $::env(FLOW_DIR)/sram_diodes.tcl
+if { [sram_diodes sram_diode] > 0 } {
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
 # Route
 global_route -congestion_iterations 100 -congestion_report_file [report_file 5_1_congestion.rpt] -verbose
 
@@ -31,6 +39,16 @@ detailed_placement
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file [report_file 5_1_congestion_repair.rpt]
+
+# SRAM diodes for the nets that repair made or split, routed incrementally
+global_route -start_incremental
+if { [sram_diodes sram_diode_repair] > 0 } {
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+global_route -end_incremental
+sram_diode_report
 
 # Antennas
 # Diodes go in after the repairs, since each repair round moves wires

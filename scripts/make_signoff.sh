@@ -77,8 +77,9 @@ upf_check() {
   make check-upf CHECK_UPF_BUILD=$top_build
 }
 
-# antenna-strict reads the top's GDS alone, on one core, for about 41 minutes
-database_checks="xcheck iso pass-time meander-loop scan-flush utilization layout-targets spares antenna-strict"
+# antenna-strict reads the top's GDS alone, on one core, for about 41
+# minutes, and antenna-strict-me_core the partition's
+database_checks="xcheck iso pass-time meander-loop scan-flush utilization layout-targets spares antenna-strict antenna-strict-me_core"
 
 if step build_me_core make gds-me_core views-me_core; then
   # The partition's run needs only its own build, so it goes beside the

@@ -74,7 +74,8 @@ puts "ECO SRAM clock buffers: [trim_sram_clocks 6 extracted clk_eco_sram_delay]"
 #
 # An SRAM output that drove a far load (up to 400 um, 83.5 fF against the
 # macro's 64 fF in run 31) or several loads gets a buf_4 at the pin that
-# takes all its loads. An SRAM input whose slew at the slow corner exceeds
+# takes all its loads. Antenna diodes count as neither, and go with the
+# gates beside which they sit. An SRAM input whose slew at the slow corner exceeds
 # 0.35 ns gets a buf_4 of its own at the pin, since its limit is 0.595 ns
 # and a buf_1 far away had given 0.748 ns there.
 proc sram_pin_buffer { net loads iterm name } {
@@ -98,17 +99,22 @@ foreach inst [$block getInsts] {
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
     if { [[$iterm getMTerm] getIoType] == "OUTPUT" } {
       set loads {}
+      set gates 0
       set farthest 0.0
       foreach load [$net getITerms] {
         if { $load == $iterm } {
           continue
         }
         lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        if { [sram_diode_is_diode [$load getInst]] } {
+          continue
+        }
+        incr gates
         set load_box [$load getBBox]
         set distance [um [expr {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin])}]]
         set farthest [expr {max($farthest, $distance)}]
       }
-      if { [llength $loads] > 1 || $farthest > 100.0 } {
+      if { $gates > 1 || $farthest > 100.0 } {
         sram_pin_buffer [$net getName] $loads $iterm eco_sram_out_$output_buffers
         incr output_buffers
       }

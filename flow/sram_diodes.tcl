@@ -13,10 +13,14 @@
 #
 # sram_diodes adds only what is missing, so each stage that may split or
 # make such nets (global route's repair, each ECO round) calls it again. A
-# diode within sram_diode_reach um of the pin or gate, centre to centre, on
-# the same net counts as beside it. The new diodes are placed at the pin or
-# gate and left for the caller's detailed_placement. The count added is
-# returned. A level without SRAMs gets none.
+# pin or gate has its diode when the net holds the diode made for it (each
+# diode names its pin or gate in the property sram_diode_for), or any diode
+# or tie cell within sram_diode_reach um of it, centre to centre. The new
+# diodes are placed at the pin or gate and left for the caller's
+# detailed_placement, which may put one further away than that where the
+# rows beside the SRAM pins are full; it stays the pin's diode while it is
+# on the pin's net. The count added is returned. A level without SRAMs gets
+# none.
 
 set ::sram_diode_reach 25.0
 set ::sram_diode_count 0
@@ -36,11 +40,18 @@ proc sram_diode_distance { box other } {
   return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
 }
 
-# A diode or a tie cell on the net within reach of the box
-proc sram_diode_protected { net box reach } {
+# The diode made for the pin or gate named by key, or a diode or tie cell
+# within reach of its box, on the net
+proc sram_diode_protected { net box reach key } {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if { [sram_diode_is_diode $inst] } {
+      set made [odb::dbStringProperty_find $inst sram_diode_for]
+      if { $made != "NULL" && [$made getValue] eq $key } {
+        return 1
+      }
+    }
     if { ([sram_diode_is_diode $inst] || $master in {sg13g2_tiehi sg13g2_tielo})
          && [sram_diode_distance [$inst getBBox] $box] <= $reach } {
       return 1
@@ -49,7 +60,11 @@ proc sram_diode_protected { net box reach } {
   return 0
 }
 
-proc sram_diode_add { net x y prefix } {
+proc sram_diode_key { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc sram_diode_add { net x y prefix key } {
   set block [ord::get_db_block]
   set name "${prefix}_$::sram_diode_count"
   while { [$block findInst $name] != "NULL" } {
@@ -64,6 +79,7 @@ proc sram_diode_add { net x y prefix } {
   $net setDoNotTouch 0
   [$diode findITerm A] connect $net
   $net setDoNotTouch $held
+  odb::dbStringProperty_create $diode sram_diode_for $key
 }
 
 # Just outside the macro's halo, across the edge nearest the pin
@@ -106,11 +122,12 @@ proc sram_diodes { prefix } {
       }
       set pin [$iterm getBBox]
       if { [$mterm getIoType] == "INPUT" } {
-        if { [sram_diode_protected $net $pin $reach] } {
+        set key [sram_diode_key $iterm]
+        if { [sram_diode_protected $net $pin $reach $key] } {
           incr protected
           continue
         }
-        sram_diode_add $net {*}[sram_diode_site [$inst getBBox] $pin $halo] $prefix
+        sram_diode_add $net {*}[sram_diode_site [$inst getBBox] $pin $halo] $prefix $key
         incr inputs
         continue
       }
@@ -124,28 +141,33 @@ proc sram_diodes { prefix } {
           continue
         }
         set gate [$load_inst getBBox]
-        if { [sram_diode_protected $net $gate $reach] } {
+        set key [sram_diode_key $load]
+        if { [sram_diode_protected $net $gate $reach $key] } {
           incr protected
           continue
         }
-        sram_diode_add $net [$gate xMin] [$gate yMin] $prefix
+        sram_diode_add $net [$gate xMin] [$gate yMin] $prefix $key
         incr gates
       }
     }
   }
   puts "SRAM diodes $prefix: $inputs at SRAM inputs, $gates beside gates that SRAM outputs drive,\
-    $protected pins and gates with a diode or tie cell within $::sram_diode_reach um"
+    $protected pins and gates with their diode or a tie cell within $::sram_diode_reach um"
   return [expr {$inputs + $gates}]
 }
 
-# Distance in um from each SRAM input pin, and from each gate that an SRAM
-# output drives, to the nearest diode or tie cell on its net: the largest,
-# and how many lie beyond reach
+# Each SRAM input pin and each gate that an SRAM output drives: how many
+# lack their diode (none made for them on the net and no diode or tie cell
+# within reach), and the distance in um to the nearest diode or tie cell on
+# the net, the largest and how many lie beyond reach. The count lacking is
+# returned.
 proc sram_diode_report { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::sram_diode_reach * $dbu)}]
   set worst 0
   set beyond 0
+  set lacking 0
   set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -158,19 +180,23 @@ proc sram_diode_report { } {
       if { $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$mterm getSigType] ni {SIGNAL CLOCK} } {
         continue
       }
-      set boxes {}
+      set pins {}
       if { [$mterm getIoType] == "INPUT" } {
-        lappend boxes [$iterm getBBox]
+        lappend pins $iterm [$iterm getBBox]
       } elseif { [$mterm getIoType] == "OUTPUT" } {
         foreach load [$net getITerms] {
           set load_inst [$load getInst]
           if { $load != $iterm && [$load isInputSignal] && ![[$load_inst getMaster] isBlock]
                && ![sram_diode_is_diode $load_inst] } {
-            lappend boxes [$load_inst getBBox]
+            lappend pins $load [$load_inst getBBox]
           }
         }
       }
-      foreach box $boxes {
+      foreach {pin box} $pins {
+        incr count
+        if { ![sram_diode_protected $net $box $reach [sram_diode_key $pin]] } {
+          incr lacking
+        }
         set nearest ""
         foreach other [$net getITerms] {
           set other_inst [$other getInst]
@@ -181,8 +207,7 @@ proc sram_diode_report { } {
             }
           }
         }
-        incr count
-        if { $nearest == "" || $nearest > round($::sram_diode_reach * $dbu) } {
+        if { $nearest == "" || $nearest > $reach } {
           incr beyond
         }
         if { $nearest != "" } {
@@ -191,7 +216,7 @@ proc sram_diode_report { } {
       }
     }
   }
-  puts [format "SRAM diodes: %d pins and gates, %d without a diode or tie cell within %.1f um, nearest at most %.2f um" \
-    $count $beyond $::sram_diode_reach [expr {double($worst) / $dbu}]]
-  return $beyond
+  puts [format "SRAM diodes: %d pins and gates, %d without their diode, %d with no diode or tie cell within %.1f um,\
+    nearest at most %.2f um" $count $lacking $beyond $::sram_diode_reach [expr {double($worst) / $dbu}]]
+  return $lacking
 }

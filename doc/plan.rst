@@ -1031,3 +1031,33 @@ come from the flow and not from this respin. A later layout would run that
 check on ``me_core``'s routed database before the ECO and repair what it
 marks, with a diode beside the input or a jumper to a higher metal near it,
 as the ECO does for its own long nets.
+
+Antenna diodes at the SRAMs
+---------------------------
+
+The SRAMs' LEF gives each input pin its gate area (0.2 um2) but nothing of
+the macro's own metal behind the pin, which takes up to 41% of the kit's
+limit of 200. OpenROAD's antenna checker and ``repair_antennas`` see a net
+only up to the pin, so they passed SRAM inputs whose cumulative ratio in
+the GDS broke the rule, and a larger ``-ratio_margin`` does not reach them
+all. The kit's rule counts a diffusion only from the metal layer that joins
+it, so the diode has to sit beside the gate that it protects, where the
+router joins it on the lowest layers.
+
+``me_core``'s global-route stage therefore puts an ``sg13g2_antennanp``
+beside each SRAM input on a signal or clock net, just outside the macro's
+4 um keep-out across the edge nearest the pin, and one beside each gate
+that an SRAM output drives, then legalizes them before the first global
+route (``flow/sram_diodes.tcl``). An input whose tie cell lies within 25 um
+of the pin has that cell's diffusion beside it already (0.30 um2 or more,
+over the 0.16 um2 from which the kit's deck counts a diffusion), and gets
+none. Each diode names its pin or gate, and the same step runs again after
+global route's repair and in each ECO round, so that a net which a repair
+buffer split or made gets its own diode, and a diode that legalization put
+further away is not made again. The top already puts a diode beside each
+partition input and each gate that a partition output drives
+(``flow/gumweed_me/route.tcl``).
+
+On the clock-tree database the rows beside the SRAM pins are full of the
+capture registers, tie cells and buffers, and legalization puts many diodes
+25 to 54 um from their pins.

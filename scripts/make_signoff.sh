@@ -78,8 +78,8 @@ upf_check() {
 }
 
 # antenna-strict reads the top's GDS alone, on one core, for about 41
-# minutes, and antenna-strict-me_core the partition's
-database_checks="xcheck iso pass-time meander-loop scan-flush utilization layout-targets spares antenna-strict antenna-strict-me_core"
+# minutes, and antenna-strict-me_core the partition's for about 37
+database_checks="antenna-strict-me_core xcheck iso pass-time meander-loop scan-flush utilization layout-targets spares antenna-strict"
 
 if step build_me_core make gds-me_core views-me_core; then
   # The partition's run needs only its own build, so it goes beside the

@@ -669,8 +669,11 @@ The following was not checked, or was checked only in part:
   design is over 10,000 cells, and density was not checked at either level.
 - The signoff command's antenna check passes both levels, but a stricter
   copy of the kit's antenna deck, in which a diffusion protects a gate only
-  from the layer that joins it, marks 8 gates inside ``me_core`` at
-  cumulative ratios of 201.01 to 257.27 against 200, most of them probably
-  on SRAM data inputs fed over long single-layer wires. This is an open
-  item of the release, not fixed in it (``checks/README.rst``, Strict
-  antenna ratios).
+  from the layer that joins it, marks 8 gates inside ``me_core`` in release
+  2.1's GDS at cumulative ratios of 201.01 to 257.27 against 200, most of
+  them SRAM inputs fed over long single-layer wires. This is an open item
+  of the release, not fixed in it. The layout after release 2.1 puts a
+  diode beside each SRAM input and each gate that an SRAM output drives,
+  and the check then marks one gate in ``me_core``'s GDS, a hold buffer's
+  input at 202.12, and no SRAM pin (runs 101 and 102; ``checks/README.rst``,
+  Strict antenna ratios).

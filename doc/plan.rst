@@ -1027,10 +1027,8 @@ allows. A stricter reading of the kit's antenna rule, written after the
 release run as ``make check-antenna-strict``, marks 8 gates inside
 ``me_core``, most probably on SRAM data inputs fed by long-wire buffers
 over one metal for 140 to 350 um. Release 2.0 shows 7 such gates, so they
-come from the flow and not from this respin. A later layout would run that
-check on ``me_core``'s routed database before the ECO and repair what it
-marks, with a diode beside the input or a jumper to a higher metal near it,
-as the ECO does for its own long nets.
+come from the flow and not from this respin. The layout after release 2.1
+puts diodes at the SRAMs (Antenna diodes at the SRAMs, below).
 
 Antenna diodes at the SRAMs
 ---------------------------
@@ -1060,4 +1058,23 @@ partition input and each gate that a partition output drives
 
 On the clock-tree database the rows beside the SRAM pins are full of the
 capture registers, tie cells and buffers, and legalization puts many diodes
-25 to 54 um from their pins.
+25 to 56 um from their pins (887 of 5,526 pins and gates have no diode or
+tie cell within 25 um on the final database of run 101).
+
+The build of runs 101 and 102 (``runs/29_sram_antenna_diodes.rst``) holds
+2,157 such diodes, 5.44 um2 each, and its strict antenna check marks no
+SRAM pin. It cost 86 repair buffers against release 2.1 (9,746 against
+9,660, most of them at global route) and 0.14 points of flat utilization
+(52.79%), and setup before the ECO rose to +0.010 ns.
+
+A diode beside a pin protects it only where the router joins the two on
+the lower metals. On the routed database before the ECO, the deck marked
+an SRAM address input at 225.64 whose pin ran 380 um on Metal3 to a far
+load while its driver and diode, both beside the pin, were joined only
+through Metal4, and a scan input at 346.29 whose two repair diodes were
+joined through Metal3 above 388 um of Metal2. The ECO's reroute cleared
+both. The one gate left on the final GDS, at 202.12, is a hold buffer's
+input on 108 um of Metal2 with no diode, which OpenROAD's checker passes
+at 198.2 for Metal2 alone. A layout that must meet the stricter reading
+would check, after each route, which layer joins each gate's nearest
+diffusion, and repair with a jumper beside the gate where it is too high.

@@ -101,3 +101,5 @@ run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 98,gumweed_me,final (the same run's top: SIGNOFF PASS with 29 checks; 110.40 mW over pass 3 row 0; partition clock pin 24.4 ps at typical; every own check passes but layout-targets),0.284,0.000,0.054,0,0,87383,27_release_2_1_record.rst
 99,me_core,final (release 2.1 release run: make signoff RELEASE=1 of 2a86bc0 on the build of runs 97 and 98; SIGNOFF PASS with 30 checks under the release bars; record 22 of 22; lock passed),0.213,0.000,0.081,0,0,760780,28_release_2_1.rst
 100,gumweed_me,final (the same run's top: SIGNOFF PASS with 31 checks under the release bars; record 23 of 23; every own check passes but layout-targets),0.284,0.000,0.054,0,0,87383,28_release_2_1.rst
+101,me_core,final (make signoff of 810433d with antenna diodes at the SRAMs: 2157 diodes; setup +0.010 ns before the ECO and two ECO rounds; SIGNOFF PASS with 30 checks; 104.92 mW over pass 3 row 0; 9746 repair buffers against at most 9630; the strict antenna deck marks one gate at 202.12 and no SRAM pin),0.208,0.000,0.085,0,0,773730,29_sram_antenna_diodes.rst
+102,gumweed_me,final (the same run's top: SIGNOFF PASS with 31 checks; 110.49 mW over pass 3 row 0; removal +0.041 ns; the strict antenna deck on the top's GDS marks the same gate inside me_core),0.409,0.000,0.041,0,0,87382,29_sram_antenna_diodes.rst

@@ -47,6 +47,17 @@ below, which the respin's rule for a target missed after three attempts
 leaves open. The stricter antenna check, written after the release run,
 fails on both releases (Open items).
 
+Since release 2.1, `me_core`'s flow puts an antenna diode beside each SRAM
+input and beside each gate that an SRAM output drives (plan, Antenna
+diodes at the SRAMs), with the same function, clocks, targets and
+footprint. Its build is `make signoff` of 810433d (runs 101 and 102,
+`runs/29_sram_antenna_diodes.rst`, not a release): `me_core` gives SIGNOFF
+PASS with 104.92 mW, +0.208 ns setup and +0.085 ns hold, and the top
+SIGNOFF PASS with 110.49 mW, +0.409 ns setup and +0.041 ns removal. Flat
+utilization is 52.79%, and `me_core` holds 9,746 repair buffers. The
+strict antenna check no longer marks any SRAM pin, and marks one gate of
+the standard cells in `me_core` at 202.12 against 200 (Open items).
+
 ## Targets
 
 Release 2.0's figures are from its release run (runs 85 and 86), release
@@ -131,18 +142,23 @@ routed top would reuse of release 1.2's ECO is in `flow/functional_eco/`.
 
 - **Strict antenna ratios** (`signoff/pending`). With the kit's antenna
   deck made stricter, so that a diffusion protects a gate only from the
-  layer that joins it, `make check-antenna-strict` marks 8 gates inside
-  `me_core` at cumulative ratios of 201.01 to 257.27 against 200 in release
-  2.1's top GDS, and 7 gates at 203.48 to 227.97 in release 2.0's. Five of
-  release 2.1's probably lie on SRAM data inputs and a scan input fed by
-  long-wire buffers over 141 to 347 um of one metal. The signoff command's
-  antenna check passes them, and the nets were not traced
-  (`checks/README.rst`, Strict antenna ratios).
-- **Repair buffers in `me_core`** (`signoff/pending`): 9,660 in release
-  2.1's record build against at most 9,630. Global route leaves 9,547; the
-  ECO's first round adds 96 as in release 2.0, and a second round, needed
-  for a candidate-generator path whose shared gates sit beside the window
-  path, adds 17. Setup before the ECO meets its target (-0.024 ns).
+  layer that joins it, `make check-antenna-strict-me_core` marks one gate
+  in `me_core`'s GDS of runs 101 and 102: the input of a hold buffer on a
+  write-address net of reference bank 0, 108 um of Metal2 from its
+  register without a diode, at 202.12 against 200 (Metal2 alone gives
+  198.2, under the limit for one layer that OpenROAD's checker applies).
+  `make check-antenna-strict` marks the same gate, and nothing else, in
+  the top's GDS. Since the flow puts diodes at the SRAMs, no SRAM pin is
+  marked; release 2.1's GDS had 8 marked gates inside `me_core`, most of
+  them probably SRAM inputs. The signoff command's antenna check passes every one. A diode
+  protects a pin only where the router joins the two on the lower metals,
+  which nothing in the flow checks (`checks/README.rst`, Strict antenna
+  ratios).
+- **Repair buffers in `me_core`** (`signoff/pending`): 9,746 in the
+  build of runs 101 and 102 against at most 9,630 (release 2.1's record
+  build: 9,660). Global route leaves 9,624 (release 2.1: 9,547), with the
+  SRAM diodes in the rows beside the SRAM pins, and the ECO's two rounds
+  add 122 (113). Setup before the ECO meets its target (+0.010 ns).
 - **Spare-cell distance in the gaps.** Every row site outside a blockage
   lies within 300 um of a complete spare group. The rows under the gaps'
   soft blockages between R2 and R3 are not covered: their farthest points
